@@ -1,0 +1,315 @@
+Ashburton-CRG interface
+=======================
+
+Ashburton-CRG resamples each colour of one 672-pixel stripe at its own offset and adds a shared luma detail term. This page states what you see at the ports and in the registers, fully enough to build a testbench or a driver. The number formats and derivations are in the plan (``plan.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_pix``
+     - in
+     - 1
+     -
+     - pixel clock, 115 MHz
+   * - ``rst_pix_n``
+     - in
+     - 1
+     - async
+     - pixel-domain reset, active low
+   * - ``pix_in_tdata``
+     - in
+     - 32
+     - clk_pix
+     - input pixel: [31] frame start, [30] line end, [29:20] red, [19:10] green, [9:0] blue
+   * - ``pix_in_tvalid``, ``pix_in_tready``
+     - in, out
+     - 1, 1
+     - clk_pix
+     - AXI4-Stream handshake of the input
+   * - ``pix_out_tdata``
+     - out
+     - 32
+     - clk_pix
+     - output pixel, same layout as the input
+   * - ``pix_out_tvalid``, ``pix_out_tready``
+     - out, in
+     - 1, 1
+     - clk_pix
+     - AXI4-Stream handshake of the output
+   * - ``clk_ctl``
+     - in
+     - 1
+     -
+     - control clock, 25 MHz
+   * - ``rst_ctl_n``
+     - in
+     - 1
+     - async
+     - control-domain reset, active low
+   * - ``ctl_req``, ``ctl_we``
+     - in
+     - 1, 1
+     - clk_ctl
+     - request and write enable of the register port
+   * - ``ctl_addr``, ``ctl_wdata``
+     - in
+     - 12, 32
+     - clk_ctl
+     - word address and write data
+   * - ``ctl_ack``, ``ctl_rdata``
+     - out
+     - 1, 32
+     - clk_ctl
+     - acknowledge and read data
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - fabric clock, 133 MHz; the fabric channel has no reset
+   * - ``fab_in_data``, ``fab_in_ctl``
+     - in
+     - 128, 32
+     - clk_fab
+     - DDR write channel from the input processor
+   * - ``fab_out_data``, ``fab_out_ctl``
+     - out
+     - 128, 32
+     - clk_fab
+     - the same channel towards the memory controller
+   * - ``fab_credit_in``
+     - in
+     - 4
+     - clk_fab
+     - credits from the memory controller
+   * - ``fab_credit_out``
+     - out
+     - 4
+     - clk_fab
+     - credits towards the input processor
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - scan shift enable and test mode; both must be 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10, 10
+     -
+     - scan chains 0 to 7 on clk_pix, 8 on clk_fab, 9 on clk_ctl
+
+The three clocks are asynchronous to one another.
+
+Pixel stream
+------------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+A line has 672 pixels. The first pixel of a subframe carries the frame-start flag (bit 31) and the last pixel of every line carries the line-end flag (bit 30). A subframe has ``FRAME_LINES`` lines (1080 after reset). Transfers follow AXI4-Stream: a pixel moves on a rising edge of ``clk_pix`` where ``tvalid`` and ``tready`` are both high.
+
+For each input subframe the block sends one output subframe of ``FRAME_LINES`` lines of 672 pixels, with the flags in the same positions. Output pixel (x, y) of colour c is computed as follows.
+
+#. The offset of colour c at (x, y) is interpolated from the grid (see `Offset field`_). Its horizontal part ``dx`` and vertical part ``dy`` are in 1/32 pixel.
+#. ``ix = x + (dx >>> 5)``, ``px = dx & 31``, ``iy = y + (dy >>> 5)``, ``py = dy & 31``. The horizontal phase is ``p = px >> S`` and the vertical phase ``q = py >> S``, where ``S = 5 - log2(PHASES)``.
+#. For each tap line k = 0 to 3, with line ``t_k = clamp(iy - 1 + k, 0, last)``:
+   ``Hsum_k = sum over j = 0..3 of HCOEF[p][j] * P(t_k, clamp(ix - 1 + j, 0, 671))`` and
+   ``Hr_k = (Hsum_k + 128) >>> 8``. ``P(t, x)`` is the input colour c of line t, column x, and ``last`` is the last line of the subframe (``FRAME_LINES - 1``, or the last complete line when a frame start arrived early).
+#. ``Vsum = sum over k = 0..3 of VCOEF[q][k] * Hr_k`` and ``F_c = clamp((Vsum + 128) >>> 8, 0, 1023)``.
+#. The luma of the pixel is ``Y(x) = (77 * F_red + 150 * F_green + 29 * F_blue + 128) >> 8``.
+#. The detail is ``d = 2 * Y(x) - Y(x - 1) - Y(x + 1)``, with ``Y(-1) = Y(0)`` and ``Y(672) = Y(671)``.
+#. The cored detail is ``d - T`` where ``d > T``, ``d + T`` where ``d < -T``, and 0 otherwise, with ``T`` the coring threshold.
+#. ``g = (cored * GAIN + 8) >>> 4`` and ``lim = clamp(g, -LIMIT, LIMIT)``.
+#. The output colour is ``clamp(F_c + lim, 0, 1023)``.
+
+``>>>`` is an arithmetic shift (it rounds towards minus infinity), and ``clamp(v, lo, hi)`` is v limited to [lo, hi]. All arithmetic is exact; nothing wraps. With the registers at their reset values the sharpener adds 0.
+
+The coefficients are signed 10-bit values with 8 fractional bits. Tap j of the horizontal filter weights column ``ix - 1 + j`` and tap k of the vertical filter weights line ``iy - 1 + k``. Coefficients that sum to 256 give unit gain.
+
+Throughput and line timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block accepts and delivers one pixel per clock. Output line y is started once input line ``y + 5`` is complete (or the input of the subframe has ended), and uses input lines ``y - 4`` to ``y + 5``. The input is held off (``pix_in_tready`` low) while the next line would overwrite a line that an unfinished output line still needs. Twelve lines of each colour are stored. After the last input line of a subframe the remaining output lines are produced without further input.
+
+With ``pix_out_tready`` always high, every output line leaves in 672 consecutive cycles, provided the offset field meets both of these bounds for each colour:
+
+* the horizontal offset changes by at most 1/4 pixel from one pixel to the next, and
+* the vertical offset changes by less than one pixel over any 16 consecutive pixels of a line.
+
+Beyond these bounds the block can pause inside a line (``pix_out_tvalid`` low), and the output values stay as computed above. Between lines there is a gap of a few tens of cycles, well inside the line period of 852 cycles.
+
+A frame start is accepted only when the output of the previous subframe is complete, so the input is held off at a subframe boundary until the last output lines of the previous subframe have been produced (about 3,500 cycles). A source with at least six lines of vertical blanking never sees this.
+
+Errors in the input stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each error sets a sticky bit in ``STATUS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behaviour
+     - Bit
+   * - Short line: a line end before the 672nd pixel
+     - the line is completed with copies of its last pixel while the input is held off
+     - SHORT_LINE
+   * - Long line: no line end on the 672nd pixel
+     - the line ends at the 672nd pixel, and the pixels after it are discarded up to and including the next pixel with a line end (or up to a frame start)
+     - LONG_LINE
+   * - Early frame start: a frame start before ``FRAME_LINES`` lines are complete
+     - a partial line is discarded; the old subframe ends with its complete lines, and its output still has ``FRAME_LINES`` lines, with missing lines replicated from its last complete line; a subframe with no complete line produces no output
+     - EARLY_FRAME
+   * - Late frame start: a pixel without frame start after ``FRAME_LINES`` complete lines
+     - the pixel is discarded, as are all others up to the next frame start
+     - LATE_FRAME
+
+After a pixel reset, every pixel before the first frame start is accepted and discarded. A frame start in mid-line counts as an early frame start and ends the line.
+
+Offset field
+------------
+
+The misconvergence grid has 13 columns and 18 rows at a pitch of 64 pixels. Grid point n = ``row * 13 + col`` holds six signed 10-bit offsets in 1/32 pixel: red, green and blue, each horizontal and vertical. Column 0 lies ``GRID_ORIGIN`` pixels before the first pixel of the stripe.
+
+For output pixel (x, y), with ``r = y >> 6``, ``fy = y & 63``, ``u = x + GRID_ORIGIN``, ``col = u >> 6`` and ``fx = u & 63``, each of the six components is
+
+* ``V_j = G[r][j] * (64 - fy) + G[r + 1][j] * fy`` for the columns j = col and col + 1,
+* ``off = (V_col * (64 - fx) + V_col+1 * fx + 2048) >>> 12``,
+* plus ``ESHIFT_H`` (horizontal) or ``ESHIFT_V`` (vertical) in a subframe of parity 1,
+* clamped to [-448, 447] horizontally and [-96, 127] vertically, which is -14 to just under +14 pixels and -3 to just under +4 lines. A clamp in any component of any pixel sets OFFSET_RANGE.
+
+Subframe parity
+~~~~~~~~~~~~~~~
+
+The stream carries no parity, so the block counts it. Each accepted frame start gives the new subframe the parity held in ``PARITY`` and then inverts ``PARITY``. A pixel reset sets ``PARITY`` to 0. After an early or late frame start, write ``PARITY`` again to realign the shift.
+
+Register port
+-------------
+
+Handshake
+~~~~~~~~~
+
+The port uses a four-phase handshake on ``clk_ctl``.
+
+#. Drive ``ctl_we``, ``ctl_addr`` and ``ctl_wdata`` and raise ``ctl_req``. Hold them until ``ctl_ack`` is high.
+#. The block performs the access in the pixel domain and raises ``ctl_ack``. For a read, ``ctl_rdata`` is valid from one cycle before ``ctl_ack`` rises until ``ctl_ack`` falls.
+#. Lower ``ctl_req``. The block lowers ``ctl_ack``.
+#. Raise ``ctl_req`` for the next transfer only after ``ctl_ack`` is low.
+
+Inputs are sampled on the falling edge of ``clk_ctl``. A transfer takes about 12 ``clk_ctl`` cycles, and longer while a grid access waits for the interpolator. Every address is acknowledged; unmapped addresses read 0 and ignore writes. ``ctl_ack`` and ``ctl_rdata`` are 0 after a control reset.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses on ``ctl_addr``. Signed fields are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0x000
+     - ID
+     - [31:0] RO
+     - 0x43524701
+     - block identifier
+   * - 0x001
+     - STATUS
+     - [4:0] W1C, [8] RO
+     - 0
+     - sticky bits: [0] OFFSET_RANGE, [1] EARLY_FRAME, [2] LATE_FRAME, [3] SHORT_LINE, [4] LONG_LINE; [8] parity of the subframe being received
+   * - 0x002
+     - FRAME_LINES
+     - [10:0]
+     - 1080
+     - lines per subframe; a write below 16 stores 16 and a write above 1080 stores 1080
+   * - 0x003
+     - GRID_ORIGIN
+     - [5:0]
+     - 0
+     - pixels from grid column 0 to the first pixel of the stripe
+   * - 0x004
+     - ESHIFT
+     - [7:0], [15:8]
+     - 0
+     - signed horizontal and vertical e-shift in 1/32 pixel, added in subframes of parity 1
+   * - 0x005
+     - PARITY
+     - [0]
+     - 0
+     - parity of the next subframe
+   * - 0x006
+     - SHARPEN
+     - [7:0], [15:8], [25:16]
+     - 0
+     - GAIN in 1/16, coring threshold T, LIMIT
+   * - 0x100 + 4p + j
+     - HCOEF[p][j]
+     - [9:0]
+     - 0
+     - horizontal coefficient of phase p (p < PHASES), tap j
+   * - 0x200 + 4q + k
+     - VCOEF[q][k]
+     - [9:0]
+     - 0
+     - vertical coefficient of phase q, tap k
+   * - 0x400 + 2n
+     - GRID_LO[n]
+     - [29:0]
+     - none
+     - grid point n < 234: [9:0] red horizontal, [19:10] red vertical, [29:20] green horizontal
+   * - 0x401 + 2n
+     - GRID_HI[n]
+     - [29:0]
+     - none
+     - grid point n: [9:0] green vertical, [19:10] blue horizontal, [29:20] blue vertical
+
+Unused bits read 0. A write to GRID_LO is held inside the block; the following write to GRID_HI of the same point stores the whole point. Reads of either word return the stored point. The grid is not cleared by any reset. Coefficient addresses at or above PHASES read 0 and ignore writes.
+
+Concurrent use
+~~~~~~~~~~~~~~
+
+* A grid write or read waits for a cycle in which the interpolator does not read the grid. Lines interpolated after the write use the new point. Which line of the current subframe is the first to do so is not specified, so change the grid during vertical blanking, or accept one mixed subframe.
+* A coefficient write takes effect from one pixel onwards; which pixel is not specified. The same holds for ``SHARPEN``.
+* ``GRID_ORIGIN`` and ``ESHIFT`` are sampled at the start of each output line, and ``FRAME_LINES`` at each accepted frame start.
+* A write to STATUS clears the bits written as 1. A sticky event in the same cycle wins, so the bit stays set.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_pix_n``
+     - 8 cycles of ``clk_pix``
+     - clears the pixel pipeline, the line-buffer bookkeeping (stored lines are marked empty), the interpolator, all registers but the grid, and both coefficient tables. ``pix_in_tready`` and ``pix_out_tvalid`` are low from the assertion until a few cycles after the release. A control transfer is acknowledged only once the pixel domain is out of reset.
+   * - ``rst_ctl_n``
+     - 4 cycles of ``clk_ctl``
+     - ends a transfer in progress and clears ``ctl_ack`` and ``ctl_rdata``. A write that the pixel domain had already taken is completed there; otherwise it is not performed. The next transfer starts only once both sides are idle.
+
+The two resets are independent and may overlap in any way. Neither touches the fabric channel or the grid contents. Memory enables are held inactive before any other pixel-domain register is cleared, so a reset during a grid write never writes another grid point. A grid write that is interrupted by ``rst_pix_n`` either completes or leaves the point unchanged.
+
+With ``test_mode`` high, both resets act directly, without their synchronizers.
+
+Fabric channel
+--------------
+
+The channel runs on ``clk_fab`` and has no reset. ``fab_in_ctl[31]`` is the valid bit of a beat, ``[30:15]`` its byte strobes and ``[14:0]`` its address. ``fab_out_ctl[31]`` repeats ``fab_in_ctl[31]`` two cycles later, and in every cycle in which it is high the other bits of ``fab_out_ctl`` and ``fab_out_data`` repeat those of the beat. While it is low they hold the last beat. ``fab_credit_out`` repeats ``fab_credit_in`` two cycles later. The block neither drops nor creates a beat or a credit. The channel is flushed within two cycles by the idle values at its ends, and the pixel and control resets leave it untouched.
+
+Scan
+----
+
+In scan shift (``test_mode`` and ``scan_en`` high, all clocks at 25 MHz), each ``scan_in[i]`` shifts through chain i to ``scan_out[i]``. Chains 0 to 7 hold the pixel-domain registers, chain 8 the fabric registers and chain 9 the control-domain registers. Every clock gate passes its clock while ``scan_en`` is high. In functional operation ``scan_out`` is not defined.
