@@ -141,7 +141,9 @@ The block accepts and delivers one pixel per clock. Output line y is started onc
 With ``pix_out_tready`` always high, every output line leaves in 672 consecutive cycles, provided the offset field meets both of these bounds for each colour:
 
 * the horizontal offset changes by at most 1/4 pixel from one pixel to the next, and
-* the vertical offset changes by less than one pixel over any 16 consecutive pixels of a line.
+* the vertical offset spreads (largest minus smallest) by less than one pixel over any 16 consecutive pixels of a line.
+
+Both bounds apply to the offsets after the e-shift and the clamp.
 
 Beyond these bounds the block can pause inside a line (``pix_out_tvalid`` low), and the output values stay as computed above. Between lines there is a gap of a few tens of cycles, well inside the line period of 852 cycles.
 
@@ -162,7 +164,7 @@ Each error sets a sticky bit in ``STATUS``.
      - the line is completed with copies of its last pixel while the input is held off
      - SHORT_LINE
    * - Long line: no line end on the 672nd pixel
-     - the line ends at the 672nd pixel, and the pixels after it are discarded up to and including the next pixel with a line end (or up to a frame start)
+     - the line ends at the 672nd pixel, and the pixels after it are discarded up to and including the next pixel with a line end (or up to a frame start); the bit is set by the 672nd pixel
      - LONG_LINE
    * - Early frame start: a frame start before ``FRAME_LINES`` lines are complete
      - a partial line is discarded; the old subframe ends with its complete lines, and its output still has ``FRAME_LINES`` lines, with missing lines replicated from its last complete line; a subframe with no complete line produces no output
@@ -171,7 +173,7 @@ Each error sets a sticky bit in ``STATUS``.
      - the pixel is discarded, as are all others up to the next frame start
      - LATE_FRAME
 
-After a pixel reset, every pixel before the first frame start is accepted and discarded. A frame start in mid-line counts as an early frame start and ends the line.
+After a pixel reset, every pixel before the first frame start is accepted and discarded, and no bit is set. A frame start in mid-line counts as an early frame start and ends the line. A pixel with both flags is a one-pixel short line. The tail of a long last line counts only as LONG_LINE, and LATE_FRAME starts after its line end.
 
 Offset field
 ------------
@@ -227,12 +229,12 @@ Addresses are word addresses on ``ctl_addr``. Signed fields are two's complement
      - STATUS
      - [4:0] W1C, [8] RO
      - 0
-     - sticky bits: [0] OFFSET_RANGE, [1] EARLY_FRAME, [2] LATE_FRAME, [3] SHORT_LINE, [4] LONG_LINE; [8] parity of the subframe being received
+     - sticky bits: [0] OFFSET_RANGE, [1] EARLY_FRAME, [2] LATE_FRAME, [3] SHORT_LINE, [4] LONG_LINE; [8] parity of the last accepted subframe (0 after reset)
    * - 0x002
      - FRAME_LINES
      - [10:0]
      - 1080
-     - lines per subframe; a write below 16 stores 16 and a write above 1080 stores 1080
+     - lines per subframe; a write stores bits [10:0], raised to 16 if below and lowered to 1080 if above
    * - 0x003
      - GRID_ORIGIN
      - [5:0]
@@ -252,7 +254,7 @@ Addresses are word addresses on ``ctl_addr``. Signed fields are two's complement
      - SHARPEN
      - [7:0], [15:8], [25:16]
      - 0
-     - GAIN in 1/16, coring threshold T, LIMIT
+     - unsigned GAIN in 1/16, unsigned coring threshold T, unsigned LIMIT
    * - 0x100 + 4p + j
      - HCOEF[p][j]
      - [9:0]
@@ -274,7 +276,7 @@ Addresses are word addresses on ``ctl_addr``. Signed fields are two's complement
      - none
      - grid point n: [9:0] green vertical, [19:10] blue horizontal, [29:20] blue vertical
 
-Unused bits read 0. A write to GRID_LO is held inside the block; the following write to GRID_HI of the same point stores the whole point. Reads of either word return the stored point. The grid is not cleared by any reset. Coefficient addresses at or above PHASES read 0 and ignore writes.
+Unused bits read 0. A write to GRID_LO only loads a staging register; a write to GRID_HI of point n stores point n with the staging register as its low word. Write GRID_LO of a point, then its GRID_HI. Reads do not change the staging register, and a pixel reset clears it. Reads of either word return the stored point. The grid is not cleared by any reset. Grid addresses of points 234 and above (0x5D4 to 0x7FF) and coefficient addresses at or above PHASES read 0 and ignore writes.
 
 Concurrent use
 ~~~~~~~~~~~~~~

@@ -1,0 +1,210 @@
+Ashburton-CRG design plan
+=========================
+
+Ashburton-CRG corrects the chroma registration of one stripe of a three-panel LCoS e-shift projector. Each of the three instances in the projector processor owns 640 columns of the 1920 x 1080 panels plus 32 columns of overlap, so a stripe line has 672 pixels, at 120 subframes per second. Every colour is resampled at its own offset, which is interpolated bilinearly from a measured misconvergence grid and includes the half-pixel shift of the current subframe. A sharpener then adds cored and limited luma detail to all three colours. The block also carries the DDR write channel from the input processor to the memory controller through two register stages on the fabric clock.
+
+The block is one flat level, top module ``crg``, on IHP SG13G2 with the kit's standard cells and single-port SRAM macros. The ports and registers are specified in ``interface.rst``, and the findings of the design review are in ``design_review.rst``.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   pix_in -> input skid -> stream parser -> packers (x3) -> line-buffer banks (9) -> fetch (x3) -> polyphase (x3) -> sharpener -> output skid -> pix_out
+                             field interpolator (grid SRAM) -> offsets -> fetch
+                             fetch -> phases -> coefficient tables (6 lookups) -> polyphase
+   ctl_* -> control port (clk_ctl) -> handshake crossing -> register file (clk_pix) -> settings, coefficient tables, grid SRAM
+   fab_in -> stage 1 -> latch -> stage 2 -> fab_out ;  fab_credit_in -> stage A -> latch -> stage B -> fab_credit_out   (clk_fab)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Front end
+     - ``crg_linebuf``
+     - input skid and stream parser, line and subframe sequencing, packers, nine SRAM banks, three fetch schedulers
+   * - Fetch scheduler
+     - ``crg_fetch`` (x3)
+     - six line windows per colour, refills, offset select of the sixteen tap pixels
+   * - Field interpolator
+     - ``crg_field``
+     - grid SRAM, vertical interpolation per column and line, horizontal per pixel, e-shift, clamp
+   * - Coefficient tables
+     - ``crg_coef``
+     - horizontal and vertical flop tables of PHASES x 4 taps x 10 bits, six lookups per clock
+   * - Polyphase filter
+     - ``crg_polyphase`` (x3)
+     - 4-tap horizontal filter on four lines, 4-tap vertical filter, rounding and clamp
+   * - Sharpener
+     - ``crg_sharpen``
+     - luma, 3-tap high-pass, coring, gain, limit, added to each colour
+   * - Output skid
+     - ``crg_out_skid``
+     - output register with a bypass and a 32-entry FIFO, issue credit
+   * - Register port
+     - ``crg_ctl_port``, ``crg_regfile``
+     - four-phase port on clk_ctl, crossing, register map
+   * - Fabric channel
+     - ``crg_fabric``
+     - two stages of 160 bits forward and 4 credit bits back, lockup latches between the stages
+   * - Wrappers
+     - ``crg_sram_512x64``, ``crg_sram_256x64``, ``crg_clock_gate``, ``crg_lockup_latch``, ``crg_sync``, ``crg_reset_sync``
+     - kit macros and cells behind fixed ports
+
+Line buffers and fetch
+----------------------
+
+Line L of a subframe is stored in bank ``L mod 3`` of its colour, in slot ``(L div 3) mod 4``, at word addresses ``slot * 128`` to ``slot * 128 + 111``. A word holds six pixels of one colour, column ``6w + i`` in bits ``[10i+9:10i]``. Twelve lines of each colour are stored: the ten that output line y uses (y - 4 to y + 5), the line being written and one line of slack.
+
+Input line L may be written once ``L <= 11 + max(0, out_done - 4)``, where ``out_done`` counts the output lines whose pixels have all been fetched, because line L replaces line L - 12, and the oldest line still needed by output line ``out_done`` is ``out_done - 4``. Output line y starts once input line ``y + 5`` is complete. A frame start is accepted only when the previous subframe has been fetched completely, so two subframes never share the buffers.
+
+Each fetch scheduler keeps six line windows. Slot s holds the line congruent to s modulo 6 among ``iy - 2`` to ``iy + 3``, and each window holds three consecutive words, enough for the four tap columns and the next word. The four tap lines ``iy - 1`` to ``iy + 2`` are always among the six, so when the vertical offset crosses a line only the outermost slot reloads, and it is not yet a tap line. A window slides by one word as the horizontal position moves on. Each bank serves two windows and the packer's writes, which take priority; refills need ``2 * (1 + g) / 6`` reads per clock for a horizontal gradient g, plus ``1 / 6`` writes, so a bank is at most about 60% busy within the throughput bounds of ``interface.rst``.
+
+Pipeline and latency
+--------------------
+
+Latency is counted from the clock edge at which a bank samples a read address to the edge that sets ``pix_out_tdata``. The bound is 12 cycles without contention, and the budget uses 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 1
+     - bank read data, captured at the macro pins
+   * - 2
+     - tap-line windows (bank select)
+   * - 3
+     - sixteen tap pixels of each colour (offset select), looked-up coefficients
+   * - 4, 5
+     - horizontal products; horizontal sums rounded to ``Hr``
+   * - 6, 7
+     - vertical products; vertical sum rounded and clamped
+   * - 8, 9
+     - luma; luma of the next pixel
+   * - 10
+     - detail, cored and limited
+   * - 11
+     - detail added to the three colours and clamped, ``pix_out_tdata``
+
+The spare cycle is kept for transport. Timing is bought by carry-save and Booth forms, not by extra stages, because the panel formatter's line timing sets the bound.
+
+Number formats
+--------------
+
+Widths follow the guard-bit count and interval bounds of the Static Analysis Guide, sections 1 and 2. A sum of N terms needs ``ceil(log2(N))`` guard bits, and the interval of each result is taken over the full range of its operands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Operands
+     - Interval
+     - Width
+   * - horizontal product
+     - pixel [0, 1023] x coefficient [-512, 511]
+     - [-523776, 522753]
+     - 20 bits signed
+   * - ``Hsum``
+     - four products, 2 guard bits
+     - [-2095104, 2091012]
+     - 22 bits signed
+   * - ``Hr = (Hsum + 128) >>> 8``
+     -
+     - [-8184, 8168]
+     - 14 bits signed
+   * - vertical product
+     - ``Hr`` x coefficient [-512, 511]
+     - [-4182024, 4190208]
+     - 23 bits signed
+   * - ``Vsum``
+     - four products, 2 guard bits
+     - [-16728096, 16760832]
+     - 25 bits signed
+   * - ``V_j`` (field, vertical)
+     - convex sum of two offsets [-512, 511]
+     - [-32768, 32704]
+     - 16 bits signed
+   * - field, horizontal
+     - convex sum of two ``V_j``
+     - [-2097152, 2093056]
+     - 22 bits signed
+   * - offset with e-shift
+     - [-512, 511] + [-128, 127]
+     - [-640, 638]
+     - 11 bits signed
+   * - detail ``d``
+     - ``2Y - Y - Y``, Y in [0, 1023]
+     - [-2046, 2046]
+     - 12 bits signed
+   * - ``cored * GAIN``
+     - [-2046, 2046] x [0, 255]
+     - [-521730, 521730]
+     - 20 bits signed
+
+Nothing wraps or saturates inside the filters. Each colour is clamped once at the end of the vertical filter and once after the detail is added.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Uncertainty, hold / setup
+     - Sinks
+   * - ``clk_pix``
+     - 8.695 ns
+     - 40 ns
+     - 0.05 / 0.26 ns
+     - pixel domain and the ten SRAMs
+   * - ``clk_fab``
+     - 7.518 ns
+     - 40 ns
+     - 0.225 / 0.225 ns
+     - fabric stages in the two gaps
+   * - ``clk_ctl``
+     - 40 ns
+     - 40 ns
+     - 1.2 / 1.2 ns
+     - control port only
+
+The SRAM clock pins hang on their own branch of the ``clk_pix`` tree, 1.0 to 1.4 ns ahead of the mean register arrival at the slow corner. Read data leaves a macro 6.4 to 6.7 ns after its clock, so the early branch gives the read path its margin, and it covers the macros' input hold (1.03 ns on A_DIN and 0.89 ns on A_ADDR at slow) without delay cells. The input setup side keeps over 5 ns.
+
+The control port captures its inputs on the falling edge of ``clk_ctl``, which leaves 0.8 ns of the 18 ns budget for setup and makes the 1.2 ns hold uncertainty harmless. ``ctl_rdata`` is loaded a cycle before ``ctl_ack`` rises and held while it is high, so both outputs take a hold multicycle, and the testbench asserts the stability that justifies it.
+
+The fabric's registers that capture from a port are clocked early and those that launch to a port late, within 500 ps of the mean. A lockup latch, transparent while the clock is low, sits between the two stages of each direction, so the middle segment has half a period of hold margin whatever the skew.
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. In the pixel domain the assertion is also synchronized: the flops that drive the SRAM enables are cleared synchronously first, and the rest of the domain two cycles later, so no address or data flop of a macro changes while its enable is still active. Only the port handshake flops clear at once, so no transfer is accepted during a reset. The fabric domain has no reset.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as it is tall, sized so that the synthesized cells and the macros fill 52% of the core. The red and green banks stand back to back as one strip across the block, the blue banks along the south edge, and the grid memory at the top left. Every macro turns its pin edge toward a logic street, and no pin edge faces another macro.
+
+.. code-block:: text
+
+    north: pix_in_*, ctl_*, clk_pix, clk_ctl, resets, scan_en, test_mode, scan_in
+   +--------------------------------------------------------------------------+
+   | [grid, pins down]    street N: input, red fetch and filters, control,     |
+   |                      register file, field interpolator                    |
+   | [ red0  MX ]    gap W    [ red1  MX ]    gap E    [ red2  MX ]            |
+   W [ grn0  R0 ]  stage 1    [ grn1  R0 ]  stage 2    [ grn2  R0 ]            E
+   | street M: green and blue fetch and filters, coefficient tables and        |
+   |           sharpener at the centre, output skid                            |
+   | [ blu0  MX ]    gap      [ blu1  MX ]    gap      [ blu2  MX ]            |
+   +--------------------------------------------------------------------------+
+    south: pix_out_*, scan_out (in the gaps of the blue row)
+
+The fabric bus crosses the strip west to east on Metal5, in a band kept free of power straps, with stage 1 in gap W and stage 2 in gap E, so each of its three segments spans one macro. The gaps also carry the traffic between the streets. The fabric pins have one order on both edges: ``fab_in_data[i]`` lies at the same height as ``fab_out_data[i]``, and ``fab_credit_out[j]`` at the same height as ``fab_credit_in[j]``.
+
+The power grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, which are the block's supply pins. Metal5 straps cross the SRAMs' Metal4 supply pins, and one TopMetal1 strap runs down each gap because the gaps' Metal1 rails end at the macros. TopMetal2 is left to the chip, so the block draws no TopMetal2 shape. Signals route on Metal1 to Metal5.
+
+Test
+----
+
+Every flop is a scan flop. Chains 0 to 7 are on ``clk_pix``, chain 8 on ``clk_fab`` and chain 9 on ``clk_ctl``. They never mix clock domains, are stitched by location after global placement, and never end on a synchronizer's first stage. Chain 9 meets shift hold with lockup latches. With ``test_mode`` high the reset synchronizers pass their reset port straight through, and every clock gate passes its clock while ``scan_en`` is high.
