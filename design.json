@@ -11,6 +11,7 @@
     "rtl/crg_linebuf.sv",
     "rtl/crg_field.sv",
     "rtl/crg_coef.sv",
+    "rtl/crg_booth_sum.sv",
     "rtl/crg_polyphase.sv",
     "rtl/crg_sharpen.sv",
     "rtl/crg_out_skid.sv",
@@ -21,26 +22,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_pix", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "clk_fab", "period_ns": 7.518, "target_ns": 7.518},
-    {"port": "clk_ctl", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_pix",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "clk_ctl",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_pix_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ctl_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_pix_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ctl_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "crg_tb",
-    "files": ["tb/crg_tb.sv"],
+    "files": [
+      "tb/crg_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=range",
+      "+test=origin",
+      "+test=errors",
+      "+test=stall",
+      "+test=regs",
+      "+test=parity",
+      "+test=reset_pix +seed=1",
+      "+test=reset_ctl +seed=1",
+      "+test=reset_min +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/crg_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/crg_func.sdc"]},
-  "goal": {"figure": "bench_line_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/crg_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -201,7 +201,7 @@ Handshake
 The port uses a four-phase handshake on ``clk_ctl``.
 
 #. Drive ``ctl_we``, ``ctl_addr`` and ``ctl_wdata`` and raise ``ctl_req``. Hold them until ``ctl_ack`` is high.
-#. The block performs the access in the pixel domain and raises ``ctl_ack``. For a read, ``ctl_rdata`` is valid from one cycle before ``ctl_ack`` rises until ``ctl_ack`` falls.
+#. The block performs the access in the pixel domain and raises ``ctl_ack``. For a read, ``ctl_rdata`` is valid from one cycle before ``ctl_ack`` rises until ``ctl_ack`` falls. After a write its value is not specified.
 #. Lower ``ctl_req``. The block lowers ``ctl_ack``.
 #. Raise ``ctl_req`` for the next transfer only after ``ctl_ack`` is low.
 

@@ -1,0 +1,116 @@
+// Polyphase filter of one colour
+
+module crg_polyphase (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 in_valid,
+  input  logic [3:0][3:0][9:0] in_pix,
+  input  logic [3:0][9:0]      hcoef,
+  input  logic [3:0][9:0]      vcoef,
+  input  logic                 in_first,
+  input  logic                 in_last,
+  output logic                 out_valid,
+  output logic [9:0]           out_pix,
+  output logic                 out_first,
+  output logic                 out_last
+);
+
+  // Widths from the full register ranges:
+  //   Hsum in [-2095104, 2091012], 22 bits
+  //   Hr = (Hsum + 128) >>> 8 in [-8184, 8168], 14 bits
+  //   Vsum in [-16728096, 16760832], 25 bits
+  // vcoef arrives two cycles after in_pix, together with Hr.
+
+  logic [3:0][21:0] hsum_next;
+  logic [3:0][21:0] hcarry_next;
+  logic [3:0][21:0] hsum;
+  logic [3:0][21:0] hcarry;
+  logic [3:0][21:0] htotal;
+  logic [3:0][13:0] hround;
+  logic [24:0]      vsum_next;
+  logic [24:0]      vcarry_next;
+  logic [24:0]      vsum;
+  logic [24:0]      vcarry;
+  logic [24:0]      vtotal;
+  logic [16:0]      vround;
+  logic [3:0][2:0]  flags;
+
+  // Form each tap line's horizontal sum in carry-save form
+  for (genvar k = 0; k < 4; k++) begin : g_line
+    logic [3:0][10:0] pixel;
+
+    for (genvar j = 0; j < 4; j++) begin : g_tap
+      assign pixel[j] = {1'b0, in_pix[k][j]};
+    end
+
+    crg_booth_sum #(
+      .XW    (11),
+      .OW    (22),
+      .ROUND (128)
+    ) u_hdot (
+      .coef  (hcoef),
+      .x     (pixel),
+      .sum   (hsum_next[k]),
+      .carry (hcarry_next[k])
+    );
+  end
+
+  // Form the vertical sum from the rounded lines
+  crg_booth_sum #(
+    .XW    (14),
+    .OW    (25),
+    .ROUND (128)
+  ) u_vdot (
+    .coef  (vcoef),
+    .x     (hround),
+    .sum   (vsum_next),
+    .carry (vcarry_next)
+  );
+
+  // Resolve the horizontal sums
+  for (genvar k = 0; k < 4; k++) begin : g_total
+    assign htotal[k] = hsum[k] + hcarry[k];
+  end
+
+  // Resolve the vertical sum, then round and clamp
+  assign vtotal = vsum + vcarry;
+  assign vround = 17'(vtotal >> 8);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hsum <= '0;
+      hcarry <= '0;
+      hround <= '0;
+      vsum <= '0;
+      vcarry <= '0;
+      out_pix <= '0;
+    end else begin
+      hsum <= hsum_next;
+      hcarry <= hcarry_next;
+      for (int k = 0; k < 4; k++) begin
+        hround[k] <= 14'(htotal[k] >> 8);
+      end
+      vsum <= vsum_next;
+      vcarry <= vcarry_next;
+      if (vround[16]) begin
+        out_pix <= '0;
+      end else if (vround[15:10] != '0) begin
+        out_pix <= '1;
+      end else begin
+        out_pix <= vround[9:0];
+      end
+    end
+  end
+
+  // Carry the flags along the four stages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flags <= '0;
+    end else begin
+      flags <= {flags[2:0], {in_valid, in_first, in_last}};
+    end
+  end
+
+  assign {out_valid, out_first, out_last} = flags[3];
+
+endmodule
