@@ -1,7 +1,7 @@
 // Ashburton-CRG top
 
 module crg #(
-  parameter int PHASES = 16
+  parameter int PHASES = 8
 ) (
   input  logic         clk_pix,
   // Each reset synchronizer samples its own reset input, which Verilator reports.

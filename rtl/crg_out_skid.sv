@@ -14,21 +14,21 @@ module crg_out_skid (
   input  logic        pix_out_tready
 );
 
-  localparam int DEPTH = 32;
-  localparam int ROOM_LIMIT = 28;
+  localparam int DEPTH = 16;
+  localparam int ROOM_LIMIT = 16;
 
   logic [31:0]      entries [DEPTH];
   logic [DEPTH-1:0] entry_clk;
-  logic [4:0]       head;
-  logic [4:0]       tail;
-  logic [5:0]       level;
+  logic [3:0]       head;
+  logic [3:0]       tail;
+  logic [4:0]       level;
   logic             empty;
   logic             take;
   logic             push;
   logic             pop;
   logic             accept;
-  logic [5:0]       pending;
-  logic [5:0]       pending_next;
+  logic [4:0]       pending;
+  logic [4:0]       pending_next;
 
   // Load the port register when it is empty or being taken
   assign empty = (level == '0);
@@ -43,17 +43,14 @@ module crg_out_skid (
 
     crg_clock_gate u_gate (
       .clk     (clk),
-      .en      (push && (tail == 5'(e))),
+      .en      (push && (tail == 4'(e))),
       .test_en (scan_en),
       .gclk    (entry_clk[e])
     );
 
-    always_ff @(posedge entry_clk[e] or negedge rst_n) begin
-      if (!rst_n) begin
-        data <= '0;
-      end else begin
-        data <= in_tdata;
-      end
+    // hold data only: an entry is read only after it was written
+    always_ff @(posedge entry_clk[e]) begin
+      data <= in_tdata;
     end
 
     assign entries[e] = data;
@@ -67,12 +64,12 @@ module crg_out_skid (
       level <= '0;
     end else begin
       if (pop) begin
-        head <= head + 5'd1;
+        head <= head + 4'd1;
       end
       if (push) begin
-        tail <= tail + 5'd1;
+        tail <= tail + 4'd1;
       end
-      level <= level + 6'(push) - 6'(pop);
+      level <= level + 5'(push) - 5'(pop);
     end
   end
 
@@ -95,7 +92,7 @@ module crg_out_skid (
   end
 
   // Count pixels issued and not yet taken by the sink
-  assign pending_next = pending + 6'(ph_valid) - 6'(accept);
+  assign pending_next = pending + 5'(ph_valid) - 5'(accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,7 +100,7 @@ module crg_out_skid (
       room <= 1'b0;
     end else begin
       pending <= pending_next;
-      room <= (pending_next < 6'(ROOM_LIMIT));
+      room <= (pending_next < 5'(ROOM_LIMIT));
     end
   end
 

@@ -1,0 +1,80 @@
+# Ashburton-CRG build
+
+PHASES ?= 8
+THREADS ?= 8
+export PHASES THREADS
+
+BUILD := build/crg
+STAMPS := $(BUILD)/stamps
+SYNTH_NETLIST := $(BUILD)/synth.v
+SIGNOFF_CONFIG := signoff/crg.toml
+FLOW_CONFIG := flow/config.tcl
+export FLOW_CONFIG
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place early cases bench signoff FORCE
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs or settings changes. Stages depend on stamps rather
+# than on the sources, so a fresh checkout, whose files are all new by date, redoes only what really changed.
+# A stage NAME lists its files in STAMP_INPUTS_NAME and its make variables in STAMP_SETTINGS_NAME.
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ echo "# Content stamp written by the Makefile"; echo "$(STAMP_SETTINGS_$*)"; sha256sum $(STAMP_INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "make: inputs of $* changed"; fi
+
+# Synthesis
+STAMP_INPUTS_synth := design.json $(RTL_FILES) $(FLOW_CONFIG) flow/synth.tcl flow/count_cells.tcl \
+	flow/synth_timing.tcl constraints/crg_func.sdc
+STAMP_SETTINGS_synth := PHASES=$(PHASES)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha256
+	@mkdir -p $(@D)
+	yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
+	sta -no_init -exit flow/count_cells.tcl
+	openroad -no_init -exit -threads $(THREADS) flow/synth_timing.tcl
+
+# Floorplan and placement
+NETLIST := $(SYNTH_NETLIST)
+RESULTS := $(BUILD)
+FUNC_SDC := constraints/crg_func.sdc
+FLOW_SDC := constraints/crg_flow.sdc
+OPENROAD_THREADS ?= $(THREADS)
+export NETLIST RESULTS FUNC_SDC FLOW_SDC
+
+ifneq ($(wildcard flow/pnr.mk),)
+include flow/pnr.mk
+PLACED_ODB ?= $(BUILD)/2_place.odb
+else
+floorplan place:
+	@echo "make: flow/pnr.mk is missing, so $@ can't run"
+	@exit 1
+endif
+
+# Early sign-off, on the placed database once there is one
+EARLY_DATABASE := $(if $(PLACED_ODB),$(PLACED_ODB),$(SYNTH_NETLIST))
+
+early: $(EARLY_DATABASE)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE) -j $(THREADS)
+
+# Test cases
+ifneq ($(wildcard Makefile.cases),)
+include Makefile.cases
+else
+cases:
+	@echo "make: Makefile.cases is missing, so $@ can't run"
+	@exit 1
+endif
+
+# Testbench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench -j $(THREADS)
+
+# Full sign-off
+signoff: $(SYNTH_NETLIST) $(BUILD)/final.odb $(BUILD)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
