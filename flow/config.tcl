@@ -75,7 +75,7 @@ set tie_low {sg13g2_tielo L_LO}
 set port_buffer {sg13g2_buf_1 A X}
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
-set abc_mapping area
+set abc_mapping default
 set abc_delay_ps [expr {round($clock_period(clk_pix) * 1000)}]
 set synth_netlist [file join $build_dir synth.v]
 

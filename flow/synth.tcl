@@ -48,10 +48,9 @@ yosys dfflibmap -liberty $cell_lib($slow_corner) {*}$dont_use_args
 yosys opt
 
 # Map logic against the slow corner
-# The area recipe (dch, map) met the pixel clock with 1.5 ns to spare where Yosys's own delay script (&nf) left
-# 0.8 ns, for a third more cells of the same area. ABC's buffer step is left out, because it strung buf_1
-# chains that cost 4 ns, and the placer's repair buffers the high-fanout nets instead.
-# ABC_RECIPE=default selects Yosys's own script for comparison.
+# Yosys's own delay script gave 63,687 logic cells at PHASES=8 with 0.8 ns of pixel-clock slack before
+# placement, where the area recipe (dch, map) gave 84,303 cells of the same area with 1.5 ns. The block's
+# planned size is counted in cells, so the delay script is the default. ABC_RECIPE=area selects the other.
 set abc_recipe [expr {[info exists ::env(ABC_RECIPE)] ? $::env(ABC_RECIPE) : $abc_mapping}]
 set constraint_file [file join $build_dir abc.constr]
 set handle [open $constraint_file w]
