@@ -64,6 +64,8 @@ module crg_booth_sum #(
         one = triple[1] ^ triple[0];
         two = (triple == 3'b011) || (triple == 3'b100);
         negative = triple[2];
+        // Pick each digit bit from a four-entry row table addressed by two multiplicand
+        // bits, which maps to one mux4 per bit
         select = {negative ^ (one | two), negative ^ one, negative ^ two, negative};
         wide = {x[j][XW-1], x[j], 1'b0};
         for (int k = 0; k <= XW; k++) begin
@@ -103,6 +105,7 @@ module crg_booth_sum #(
         b = tree[l-1][3*n+1];
         c = tree[l-1][3*n+2];
         tree[l][2*n] = a ^ b ^ c;
+        // Write the carry as a mux on a ^ b so the sum and carry share one XOR
         tree[l][2*n+1] = (((a ^ b) & c) | (~(a ^ b) & a)) << 1;
       end
       for (int n = 3 * (level_rows(l - 1) / 3); n < level_rows(l - 1); n++) begin

@@ -15,7 +15,7 @@ module crg_out_skid (
 );
 
   localparam int DEPTH = 16;
-  localparam int ROOM_LIMIT = 16;
+  localparam int ROOM_LIMIT = 15;
 
   logic [31:0]      entries [DEPTH];
   logic [DEPTH-1:0] entry_clk;
