@@ -67,12 +67,13 @@
       "+test=range",
       "+test=origin",
       "+test=errors",
-      "+test=stall",
-      "+test=regs",
+      "+test=throughput",
+      "+test=regs +loose=1",
       "+test=parity",
       "+test=reset_pix +seed=1",
       "+test=reset_ctl +seed=1",
-      "+test=reset_min +seed=1"
+      "+test=reset_min +seed=1",
+      "+test=test_mode +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,7 +25,6 @@ module crg_coef #(
   logic [1:0][PHASES-1:0]           row_clk;
   logic                             lookup_clk;
   logic [2:0][PB-1:0]               q_issue;
-  logic [2:0][PB-1:0]               q_late;
 
   // Write one tap of a row under that row's own clock gate
   for (genvar t = 0; t < 2; t++) begin : g_table
@@ -71,16 +70,15 @@ module crg_coef #(
     end
   end
 
-  // Look up the vertical rows two cycles later, when the filters use them.
+  // Look up the vertical rows one cycle later; each filter registers them again on arrival, so the long
+  // wires from the tables to the red filter across the memory strip get a cycle of their own.
   // Delaying the phases instead of the rows saves 240 flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      q_late <= '0;
       vcoef <= '0;
     end else begin
-      q_late <= q_issue;
       for (int c = 0; c < 3; c++) begin
-        vcoef[c] <= coefs[1][q_late[c]];
+        vcoef[c] <= coefs[1][q_issue[c]];
       end
     end
   end

@@ -19,7 +19,7 @@ module crg_polyphase (
   //   Hsum in [-2095104, 2091012], 22 bits
   //   Hr = (Hsum + 128) >>> 8 in [-8184, 8168], 14 bits
   //   Vsum in [-16728096, 16760832], 25 bits
-  // vcoef arrives two cycles after in_pix, together with Hr.
+  // vcoef arrives one cycle after in_pix and is registered here, so it meets Hr.
 
   logic [3:0][21:0] hsum_next;
   logic [3:0][21:0] hcarry_next;
@@ -34,6 +34,7 @@ module crg_polyphase (
   logic [24:0]      vtotal;
   logic [16:0]      vround;
   logic [3:0][2:0]  flags;
+  logic [3:0][9:0]  vcoef_local;
 
   // Form each tap line's horizontal sum in carry-save form
   for (genvar k = 0; k < 4; k++) begin : g_line
@@ -61,7 +62,7 @@ module crg_polyphase (
     .OW    (25),
     .ROUND (128)
   ) u_vdot (
-    .coef  (vcoef),
+    .coef  (vcoef_local),
     .x     (hround),
     .sum   (vsum_next),
     .carry (vcarry_next)
@@ -81,6 +82,7 @@ module crg_polyphase (
       hsum <= '0;
       hcarry <= '0;
       hround <= '0;
+      vcoef_local <= '0;
       vsum <= '0;
       vcarry <= '0;
       out_pix <= '0;
@@ -90,6 +92,7 @@ module crg_polyphase (
       for (int k = 0; k < 4; k++) begin
         hround[k] <= 14'(htotal[k] >> 8);
       end
+      vcoef_local <= vcoef;
       vsum <= vsum_next;
       vcarry <= vcarry_next;
       if (vround[16]) begin

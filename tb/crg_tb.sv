@@ -28,6 +28,7 @@ module crg_tb;
   localparam int STALL_LIMIT = 60000;
   localparam longint RUN_LIMIT = 1500000;
   localparam int LINE_LIMIT = 672;
+  localparam int SLOW_READY_PERCENT = 20;
   localparam real FAB_PERIOD = 7.518;
   localparam real CTL_PERIOD = 40.0;
   localparam int PIX_RESET_CYCLES = 8;
@@ -99,6 +100,8 @@ module crg_tb;
   int gap_percent = 0;
   int ready_percent = 100;
   bit long_stalls = 1'b0;
+  bit slow_sink = 1'b0;
+  int sink_phase = 0;
   real pix_period = 8.695;
 
   // clocks, started at odd offsets to keep them asynchronous
@@ -269,6 +272,8 @@ module crg_tb;
   bit line_open = 1'b0;
   int line_cycles_max = 0;
   int lines_seen = 0;
+  longint line_end_cycle = 0;
+  int line_gap_max = 0;
 
   always @(posedge clk_pix) begin
     if (pix_out_tvalid !== 1'b0) begin
@@ -302,9 +307,13 @@ module crg_tb;
       if (!line_open) begin
         line_start = pix_cycle;
         line_open = 1'b1;
+        if (lines_seen > 0 && !pix_out_tdata[31] && int'(pix_cycle - line_end_cycle) > line_gap_max) begin
+          line_gap_max = int'(pix_cycle - line_end_cycle);
+        end
       end
       if (pix_out_tdata[30]) begin
         line_open = 1'b0;
+        line_end_cycle = pix_cycle;
         lines_seen++;
         if (int'(pix_cycle - line_start + 1) > line_cycles_max) begin
           line_cycles_max = int'(pix_cycle - line_start + 1);
@@ -331,6 +340,9 @@ module crg_tb;
     end else if (long_stalls && $urandom_range(2999) == 0) begin
       stall_left = $urandom_range(600, 50);
       pix_out_tready = 1'b0;
+    end else if (slow_sink) begin
+      sink_phase = (sink_phase + 1) % 1000;
+      pix_out_tready = sink_phase < 600 || $urandom_range(99) < SLOW_READY_PERCENT;
     end else begin
       pix_out_tready = (ready_percent >= 100) || ($urandom_range(99) < ready_percent);
     end
@@ -385,10 +397,23 @@ module crg_tb;
   // register port, driven and sampled a quarter period after the rising edge of clk_ctl
   bit ctl_read_active = 1'b0;
   longint ctl_transfers = 0;
+  bit ctl_loose = 1'b0;
+  realtime ctl_idle_time = -1.0;
 
   task automatic ctl_step();
     @(posedge clk_ctl);
     #(CTL_PERIOD / 4.0);
+  endtask
+
+  // With loose timing the bench also reacts a quarter period after the falling edge, which is
+  // still a quarter period away from the edge that samples the inputs.
+  task automatic ctl_poll();
+    if (ctl_loose) begin
+      @(clk_ctl);
+      #(CTL_PERIOD / 4.0);
+    end else begin
+      ctl_step();
+    end
   endtask
 
   task automatic ctl_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
@@ -396,9 +421,16 @@ module crg_tb;
     int waited;
     done = 1'b0;
     rdata = '0;
-    ctl_step();
-    while (!rst_ctl_n || ctl_ack) begin
+
+    // Start in the same cycle that saw ctl_ack low when the timing is loose, else one cycle later.
+    if (!(ctl_loose && $realtime == ctl_idle_time && $urandom_range(1) == 0)) begin
       ctl_step();
+    end
+    if (ctl_loose) begin
+      repeat ($urandom_range(3) == 0 ? $urandom_range(4) : 0) ctl_step();
+    end
+    while (!rst_ctl_n || ctl_ack) begin
+      ctl_poll();
     end
     ctl_we = write;
     ctl_addr = addr;
@@ -409,15 +441,23 @@ module crg_tb;
     // wait for the acknowledge, or give up on a control reset
     waited = 0;
     forever begin
-      ctl_step();
+      ctl_poll();
       if (!rst_ctl_n) break;
       if (ctl_ack) begin
         rdata = ctl_rdata;
         done = 1'b1;
+
+        // hold the request a little longer when the timing is loose
+        if (ctl_loose) begin
+          repeat ($urandom_range(2) == 0 ? $urandom_range(3, 1) : 0) begin
+            ctl_poll();
+            if (!rst_ctl_n) break;
+          end
+        end
         break;
       end
       waited++;
-      if (waited > CTL_TIMEOUT) begin
+      if (waited > (ctl_loose ? 2 * CTL_TIMEOUT : CTL_TIMEOUT)) begin
         fail($sformatf("no ctl_ack for %s of 0x%03h within %0d clk_ctl cycles", choose(write, "write", "read"), addr, CTL_TIMEOUT));
         break;
       end
@@ -430,14 +470,15 @@ module crg_tb;
     // wait for the acknowledge to fall
     waited = 0;
     while (rst_ctl_n && ctl_ack) begin
-      ctl_step();
+      ctl_poll();
       waited++;
-      if (waited > CTL_TIMEOUT) begin
+      if (waited > (ctl_loose ? 2 * CTL_TIMEOUT : CTL_TIMEOUT)) begin
         fail($sformatf("ctl_ack stays high after the transfer to 0x%03h", addr));
         break;
       end
     end
     ctl_read_active = 1'b0;
+    ctl_idle_time = $realtime;
     if (done) begin
       ctl_transfers++;
       progress();
@@ -793,16 +834,87 @@ module crg_tb;
     end
   endtask
 
-  // workload: full case at full rate, with the line timing figure
-  task automatic test_workload();
-    replay_case(case_option == "" ? "workload" : case_option);
-    $display("FIGURE line_cycles %0d", line_cycles_max);
+  // replay a case at full rate and require every output line to leave in 672 cycles
+  task automatic timed_replay(input string name);
+    line_cycles_max = 0;
+    line_gap_max = 0;
+    lines_seen = 0;
+    replay_case(name);
+    $display("case %s: %0d lines, longest %0d cycles, largest gap between lines %0d cycles",
+             name, lines_seen, line_cycles_max, line_gap_max);
     if (lines_seen == 0) begin
-      fail("no output line was seen");
+      fail($sformatf("case %s: no output line was seen", name));
     end
     if (line_cycles_max > LINE_LIMIT) begin
-      fail($sformatf("an output line took %0d cycles, more than %0d", line_cycles_max, LINE_LIMIT));
+      fail($sformatf("case %s: an output line took %0d cycles, more than %0d", name, line_cycles_max, LINE_LIMIT));
     end
+  endtask
+
+  // pixel reset between two cases, so that each starts from the reset state
+  task automatic next_case(input string name, input bit timed);
+    repeat (20) @(posedge clk_pix);
+    jitter(pix_period);
+    pix_reset(PIX_RESET_CYCLES);
+    repeat (10) @(posedge clk_pix);
+    if (timed) timed_replay(name);
+    else replay_case(name);
+  endtask
+
+  // workload: full case at full rate, with the line timing figure
+  task automatic test_workload();
+    timed_replay(case_option == "" ? "workload" : case_option);
+    $display("FIGURE line_cycles %0d", line_cycles_max);
+  endtask
+
+  // throughput: a field at the bounds must keep the line timing, fields beyond them may pause
+  task automatic test_throughput();
+    $display("phase throughput: field at the bounds, output always ready");
+    timed_replay(case_option == "" ? "bounds" : case_option);
+    $display("phase throughput: fields beyond the bounds, output ready in 600 of every 1000 cycles and %0d%% of the rest",
+             SLOW_READY_PERCENT);
+    slow_sink = 1'b1;
+    next_case("stall", 1'b0);
+    next_case("steep", 1'b0);
+  endtask
+
+  // origin, then a subframe taller than 128 lines
+  task automatic test_origin();
+    replay_case(case_option == "" ? "origin" : case_option);
+    next_case("tall", 1'b0);
+  endtask
+
+  // test mode without scan shift: both resets act directly and the block works normally
+  task automatic test_scan_mode();
+    logic [31:0] data;
+    bit done;
+    $display("phase test mode: register access after the direct resets");
+    ctl_loose = 1'b1;
+    ctl_check(ADDR_ID, ID_VALUE, "ID in test mode");
+    ctl_check(ADDR_FRAME_LINES, 1080, "FRAME_LINES in test mode");
+    ctl_check(ADDR_PARITY, 0, "PARITY in test mode");
+    replay_case("regs");
+
+    // both resets again, each asserted and released away from its clock edges
+    $display("phase test mode: resets in mid-transfer");
+    fork
+      begin
+        ctl_transfer(1'b0, ADDR_FRAME_LINES, '0, data, done);
+        if (done && data !== 32'd16) fail($sformatf("FRAME_LINES reads %08h with rst_ctl_n in the transfer", data));
+      end
+      begin
+        repeat (3) @(posedge clk_ctl);
+        jitter(CTL_PERIOD);
+        ctl_reset(CTL_RESET_CYCLES);
+      end
+    join
+    ctl_check(ADDR_ID, ID_VALUE, "ID after rst_ctl_n in test mode");
+    ctl_check(ADDR_FRAME_LINES, 16, "FRAME_LINES after rst_ctl_n in test mode");
+    jitter(pix_period);
+    pix_reset(PIX_RESET_CYCLES);
+    ctl_check(ADDR_FRAME_LINES, 1080, "FRAME_LINES after rst_pix_n in test mode");
+
+    // a short case with its pixels
+    replay_case(case_option == "" ? "stall" : case_option);
   endtask
 
   // back-pressure: random gaps on both sides
@@ -1172,6 +1284,10 @@ module crg_tb;
     void'($value$plusargs("gap=%d", gap_percent));
     void'($value$plusargs("ready=%d", ready_percent));
     void'($urandom(seed));
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+    end
+    void'($value$plusargs("loose=%d", ctl_loose));
     $display("test %s, seed %0d, clk_pix %0.3f ns, clk_fab %0.3f ns, clk_ctl %0.3f ns",
              test_name, seed, pix_period, FAB_PERIOD, CTL_PERIOD);
 
@@ -1179,7 +1295,10 @@ module crg_tb;
     case (test_name)
       "workload": test_workload();
       "backpressure": test_backpressure();
-      "range", "origin", "errors", "stall", "regs": replay_case(case_option == "" ? test_name : case_option);
+      "throughput": test_throughput();
+      "origin": test_origin();
+      "test_mode": test_scan_mode();
+      "range", "errors", "stall", "regs", "bounds", "steep", "tall": replay_case(case_option == "" ? test_name : case_option);
       "parity": test_parity();
       "reset_pix": test_pixel_reset();
       "reset_ctl": begin
