@@ -50,6 +50,7 @@ export NETLIST RESULTS FUNC_SDC FLOW_SDC
 ifneq ($(wildcard flow/pnr.mk),)
 include flow/pnr.mk
 PLACED_ODB ?= $(BUILD)/2_place.odb
+include flow/post.mk
 else
 floorplan place:
 	@echo "make: flow/pnr.mk is missing, so $@ can't run"
@@ -61,6 +62,9 @@ EARLY_DATABASE := $(if $(PLACED_ODB),$(PLACED_ODB),$(SYNTH_NETLIST))
 
 early: $(EARLY_DATABASE)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE) -j $(THREADS)
+
+# Scan shift simulation
+include tests/scan_shift/scan.mk
 
 # Test cases
 ifneq ($(wildcard Makefile.cases),)

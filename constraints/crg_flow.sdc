@@ -8,8 +8,10 @@ source [file join [file dirname [info script]] crg_func.sdc]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$pix_clock -max 3.478 $test_inputs
-set_input_delay {*}$pix_clock -min 0.0 $test_inputs
+# These inputs count from the clock's source, not its mean arrival: with the reference pin, the bounds to the
+# other clocks below added the tree's latency to the arrival and showed false misses to repair.
+set_input_delay -clock clk_pix -max 3.478 $test_inputs
+set_input_delay -clock clk_pix -min 0.0 $test_inputs
 # scan_en and test_mode also reach the fabric and control registers, which have no fixed phase to clk_pix, so
 # those paths are bounded by the fastest period and have no hold check.
 set_max_delay -ignore_clock_latency -from $test_inputs -to [get_clocks {clk_fab clk_ctl}] 7.518

@@ -1,0 +1,426 @@
+# Clock trees of crg
+
+source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : [file join [file dirname [info script]] config.tcl]}]
+source [file join $project_dir flow stage_report.tcl]
+set reports $build_dir/reports
+file mkdir $reports
+set_thread_count $threads
+set start [clock seconds]
+
+# Read the placed design at the slow and fast corners
+define_corners $slow_corner $fast_corner
+foreach corner [list $slow_corner $fast_corner] {
+  foreach lib $libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $build_dir/2_place.odb
+read_sdc $sdc(flow)
+source $platform_dir/setRC.tcl
+set_dont_use [concat $dont_use $delay_cells]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the SRAM clock pins off the pixel clock
+# The tree builder would balance the macros against the registers. They get their own early branch below.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm A_CLK]
+  if {[[$iterm getNet] getName] ne "clk_pix"} {
+    error "cts: [$inst getName]/A_CLK is not on clk_pix"
+  }
+  $iterm disconnect
+  lappend sram_clock_pins $iterm
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off clk_pix"
+
+# Build the register trees
+# Liberty's fanout limit of 8 binds the clock nets too, so leaves take at most 8 sinks. Buffers stand at
+# the branch points, because without them one root buffer drove 32 branches at 1.4 ns of slew.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set_max_transition -clock_path 0.150 [all_clocks]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 400 -branching_point_buffers_distance 50 -apply_ndr none -repair_clock_nets
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+puts "cts: register trees built after [expr {[clock seconds] - $start}] s"
+
+# Split clock wires whose far end is over the slew limit
+# The tree builder leaves some long wires and some weak clock gate outputs at 0.2 to 0.5 ns of slew at the
+# slow corner. Pins over the limit that lie within 100 um of each other share a buffer at their centre, and
+# every other one gets a buffer halfway to its driver, until each pin is under the limit with 10 ps kept for
+# the extracted wires.
+proc repair_clock_slew {limit} {
+  global slow_corner
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set scene [list [sta::find_scene $slow_corner]]
+  set added 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    sta::worst_slack_cmd max
+    set fixes [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew 0.0
+        foreach rf {rise fall} {
+          set slew [expr {max($slew, [[lindex [$pin vertices] 0] slew_scenes_string $rf $scene max 0 6])}]
+        }
+        if {$slew > $limit} {
+          dict lappend fixes [$net getName] [list $pin [$iterm getInst]]
+        }
+      }
+    }
+    if {![dict size $fixes]} {
+      break
+    }
+    dict for {net_name loads} $fixes {
+      set net [$block findNet $net_name]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        set driver_box [[$driver getInst] getBBox]
+      } else {
+        set driver_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      }
+      set xs [lmap load $loads {[[lindex $load 1] getBBox] xMin}]
+      set ys [lmap load $loads {[[lindex $load 1] getBBox] yMin}]
+      set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+        - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      if {[llength $loads] > 1 && $spread < 100.0} {
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins [lmap load $loads {lindex $load 0}] \
+          -location [list $x $y] -buffer_name clk_slew_buf -net_name clk_slew_net
+        incr added
+        continue
+      }
+      foreach load $loads x $xs y $ys {
+        set x [expr {($x + [$driver_box xMin]) / 2.0 / $dbu}]
+        set y [expr {($y + [$driver_box yMin]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects [lindex $load 0]]] \
+          -load_pins [lindex $load 0] -location [list $x $y] -buffer_name clk_slew_buf -net_name clk_slew_net
+        incr added
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "cts: slew pass $pass, [dict size $fixes] clock nets over $limit ns"
+  }
+  return $added
+}
+set slew_buffers [repair_clock_slew 0.140]
+
+# Find the streets and gaps from the placed SRAMs
+proc macro_box {pattern} {
+  set inst [sta::sta_to_db_inst [get_cells -filter "ref_name =~ RM_IHPSG13_*" $pattern]]
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+set red [lmap column {0 1 2} {macro_box *u_bank_r$column*}]
+set green [lmap column {0 1 2} {macro_box *u_bank_g$column*}]
+set blue [lmap column {0 1 2} {macro_box *u_bank_b$column*}]
+set grid_box [macro_box *u_field*u_grid*]
+set column_x [lmap box $red {expr {([lindex $box 0] + [lindex $box 2]) / 2}}]
+set north_y [expr {([lindex $red 0 3] + [lindex $grid_box 1]) / 2}]
+set middle_y [expr {([lindex $blue 0 3] + [lindex $green 0 1]) / 2}]
+set gap_west_x [expr {([lindex $red 0 2] + [lindex $red 1 0]) / 2}]
+set gap_east_x [expr {([lindex $red 1 2] + [lindex $red 2 0]) / 2}]
+
+# Place one clock buffer between two nets
+set branch_count 0
+proc branch_buffer {master x y input_net} {
+  global block dbu branch_count
+  set name clk_pix_sram_buf_$branch_count
+  incr branch_count
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output_net
+  return $output_net
+}
+
+# Lay a buffered wire along a path of points
+# The SRAMs block Metal1 to Metal4 and the rows, so every path keeps to the streets and gaps, with
+# repeaters at most 600 um apart to hold the slew.
+proc branch_path {input_net points} {
+  set net $input_net
+  lassign [lindex $points 0] x0 y0
+  foreach point [lrange $points 1 end] {
+    lassign $point x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set steps [expr {max(1, int(ceil($length / 600.0)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set fraction [expr {double($step) / $steps}]
+      set net [branch_buffer sg13g2_buf_16 [expr {$x0 + ($x1 - $x0) * $fraction}] \
+        [expr {$y0 + ($y1 - $y0) * $fraction}] $net]
+    }
+    lassign $point x0 y0
+  }
+  return $net
+}
+
+# Drive one SRAM clock pin from a leaf buffer beside it
+proc branch_leaf {input_net pattern} {
+  global block
+  set inst [sta::sta_to_db_inst [get_cells -filter "ref_name =~ RM_IHPSG13_*" $pattern]]
+  set iterm [$inst findITerm A_CLK]
+  set box [$iterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$box yMin] / double($dbu)}]
+  if {[$box yMin] > ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2} {
+    set y [expr {$y + 25.0}]
+  } else {
+    set y [expr {$y - 25.0}]
+  }
+  set net [branch_buffer sg13g2_buf_8 $x $y $input_net]
+  $iterm connect $net
+}
+
+# Build the SRAM branch from the clock port
+set port_box [[lindex [[$block findBTerm clk_pix] getBPins] 0] getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {[$port_box yMin] / double($dbu) - 25.0}]
+set root_net [branch_buffer sg13g2_buf_16 $root_x $root_y [$block findNet clk_pix]]
+set north_hub [branch_path $root_net [list [list $root_x $root_y] [list $root_x $north_y]]]
+set north_west [branch_path $north_hub [list [list $root_x $north_y] [list [lindex $column_x 0] $north_y]]]
+set north_east [branch_path $north_hub [list [list $root_x $north_y] [list [lindex $column_x 2] $north_y]]]
+set gap_west [branch_path $north_hub [list [list $root_x $north_y] [list $gap_west_x $north_y] [list $gap_west_x $middle_y]]]
+set gap_east [branch_path $north_hub [list [list $root_x $north_y] [list $gap_east_x $north_y] [list $gap_east_x $middle_y]]]
+set middle_west [branch_path $gap_west [list [list $gap_west_x $middle_y] [list [lindex $column_x 0] $middle_y]]]
+set middle_centre [branch_path $gap_west [list [list $gap_west_x $middle_y] [list [lindex $column_x 1] $middle_y]]]
+set middle_east [branch_path $gap_east [list [list $gap_east_x $middle_y] [list [lindex $column_x 2] $middle_y]]]
+branch_leaf $north_west *u_field*u_grid*
+branch_leaf $north_west *u_bank_r0*
+branch_leaf $north_hub *u_bank_r1*
+branch_leaf $north_east *u_bank_r2*
+branch_leaf $middle_west *u_bank_g0*
+branch_leaf $middle_west *u_bank_b0*
+branch_leaf $middle_centre *u_bank_g1*
+branch_leaf $middle_centre *u_bank_b1*
+branch_leaf $middle_east *u_bank_g2*
+branch_leaf $middle_east *u_bank_b2*
+detailed_placement
+estimate_parasitics -placement
+puts "cts: SRAM branch of $branch_count buffers built"
+
+# Measure the SRAM clock pins and the registers at the slow corner
+proc sram_arrivals {} {
+  global slow_corner sram_clock_pins
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach iterm $sram_clock_pins {
+    set pin [get_pins [[$iterm getInst] getName]/A_CLK]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    lappend arrivals $iterm [sta::time_sta_ui [dict get $times clk_pix $slow_corner]]
+  }
+  return $arrivals
+}
+
+# Set the SRAM lead to 1.2 ns at the slow corner
+# Leaves that arrive early get a buffer in front of their pin, and a branch that is late as a whole
+# delays the register tree at its root instead.
+set lead_target 1.2
+set lead_tolerance 0.1
+set sram_delay_count 0
+set register_delay_count 0
+for {set pass 0} {$pass < 40} {incr pass} {
+  set registers [mean_clock_arrival clk_pix $slow_corner]
+  set target [expr {$registers - $lead_target}]
+  set arrivals [sram_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  puts [format "cts: pass %d, registers at %.3f ns, SRAMs at %.3f to %.3f ns" $pass $registers $earliest $latest]
+  if {$latest > $target + $lead_tolerance} {
+    set register_loads {}
+    foreach iterm [[$block findNet clk_pix] getITerms] {
+      if {[[$iterm getInst] getName] ne "clk_pix_sram_buf_0"} {
+        lappend register_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net clk_pix -load_pins $register_loads \
+      -location [list $root_x $root_y] -buffer_name clk_pix_delay -net_name clk_pix_delayed
+    incr register_delay_count
+    detailed_placement
+    estimate_parasitics -placement
+    continue
+  }
+  set added 0
+  dict for {iterm arrival} $arrivals {
+    set deficit [expr {$target - $arrival}]
+    for {set count 0} {$count < max(1, int($deficit / 0.12)) && $deficit > $lead_tolerance / 2} {incr count} {
+      set pin [get_pins [[$iterm getInst] getName]/A_CLK]
+      set box [[[[$iterm getNet] getFirstOutput] getInst] getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [[$iterm getNet] getName] -load_pins $pin \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name clk_pix_sram_delay -net_name clk_pix_sram_delayed
+      incr added
+      incr sram_delay_count
+    }
+  }
+  if {!$added} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Find the fabric registers at the ports
+# Registers that capture from a fabric port, and the lockup latches behind them, are clocked early. Registers
+# that launch to a port are clocked late. The latches then keep the hold of the middle segment local.
+set fab_inputs [get_ports {fab_in_data[*] fab_in_ctl[*] fab_credit_in[*]}]
+set fab_outputs [get_ports {fab_out_data[*] fab_out_ctl[*] fab_credit_out[*]}]
+proc clock_pins {cells} {
+  set pins {}
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set fab_early [clock_pins [concat [get_fanout -from $fab_inputs -flat -endpoints_only -only_cells] \
+  [all_registers -level_sensitive -clock clk_fab -cells]]]
+set fab_late [clock_pins [get_fanin -to $fab_outputs -flat -startpoints_only -only_cells]]
+puts "cts: [llength $fab_early] early and [llength $fab_late] late fabric clock pins"
+
+proc pin_arrival {pin clock corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+proc mean_arrival {pins clock corner} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin $clock $corner]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Bring each leaf net of a group up to a target arrival
+# Each step is one buf_4 of about 0.1 ns at the slow corner, placed beside the first load.
+set fab_delay_count 0
+proc delay_to_target {pins target} {
+  global fab_delay_count dbu slow_corner
+  set by_net [dict create]
+  foreach pin $pins {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set added 0
+  dict for {net loads} $by_net {
+    set total 0.0
+    foreach pin $loads {
+      set total [expr {$total + [pin_arrival $pin clk_fab $slow_corner]}]
+    }
+    set deficit [expr {$target - $total / [llength $loads]}]
+    if {$deficit < 0.05} {
+      continue
+    }
+    set box [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    for {set step 0} {$step < max(1, round($deficit / 0.1))} {incr step} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects [lindex $loads 0]]] \
+        -load_pins $loads -location $location -buffer_name clk_fab_delay -net_name clk_fab_delayed
+      incr fab_delay_count
+      incr added
+    }
+  }
+  return $added
+}
+
+# Place the fabric groups about the mean at the slow corner
+# The early group is held 0.2 ns before the mean and the late group 0.3 ns after it, and each leaf net is
+# brought to its target on its own, so that the spread of the tree does not push a register past 0.5 ns.
+set early_offset -0.2
+set late_offset 0.3
+for {set pass 0} {$pass < 6} {incr pass} {
+  set mean [mean_clock_arrival clk_fab $slow_corner]
+  puts [format "cts: pass %d, fabric early %+.3f ns, late %+.3f ns from the mean %.3f ns" $pass \
+    [expr {[mean_arrival $fab_early clk_fab $slow_corner] - $mean}] \
+    [expr {[mean_arrival $fab_late clk_fab $slow_corner] - $mean}] $mean]
+  set added [delay_to_target $fab_late [expr {$mean + $late_offset}]]
+  incr added [delay_to_target $fab_early [expr {$mean + $early_offset}]]
+  if {!$added} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $fab_delay_count fabric delay buffers"
+
+# Repair the slew of the branches added since the tree
+incr slew_buffers [repair_clock_slew 0.140]
+
+# Read the constraints again
+# The port budgets now count from the mean register arrival of each tree.
+read_sdc $sdc(flow)
+set_max_transition -clock_path 0.150 [all_clocks]
+estimate_parasitics -placement
+puts "cts: constraints read again after [expr {[clock seconds] - $start}] s"
+
+# Buffer the nets that placement saw as constants
+# Placement timed the functional mode, where scan_en and test_mode are held, so their nets still drive every
+# scan flop and clock gate unbuffered.
+repair_design
+puts "cts: design repair took [expr {[clock seconds] - $start}] s in all"
+
+# Repair setup, then hold
+# Delay cells are freed only for hold, after the structural margin of the SRAM branch, the fabric offsets and
+# the control port's falling-edge capture. Their count is the forecast for the kit update.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+puts "cts: setup repair took [expr {[clock seconds] - $start}] s in all"
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+set_dont_use $delay_cells
+puts "cts: hold repair took [expr {[clock seconds] - $start}] s in all"
+
+# Legalize
+# The clock wires are left as they are here, because a slew repair after hold repair moved the arrivals and
+# broke hold again. The clock report checks the slew of the final trees.
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $build_dir/3_cts.odb
+puts "cts: written after [expr {[clock seconds] - $start}] s"
+
+# Record the clock structure
+set structure {}
+set registers [mean_clock_arrival clk_pix $slow_corner]
+set arrivals [dict values [sram_arrivals]]
+lappend structure [format "SRAM lead at %s      %.3f to %.3f ns (registers at %.3f ns, SRAMs at %.3f to %.3f ns)" \
+  $slow_corner [expr {$registers - [tcl::mathfunc::max {*}$arrivals]}] [expr {$registers - [tcl::mathfunc::min {*}$arrivals]}] \
+  $registers [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+foreach corner [list $slow_corner $fast_corner] {
+  set fab_mean [mean_clock_arrival clk_fab $corner]
+  lappend structure [format "fabric offsets at %s early %+.3f ns, late %+.3f ns from the mean %.3f ns" $corner \
+    [expr {[mean_arrival $fab_early clk_fab $corner] - $fab_mean}] [expr {[mean_arrival $fab_late clk_fab $corner] - $fab_mean}] \
+    $fab_mean]
+}
+lappend structure "slew repair buffers   $slew_buffers"
+lappend structure "SRAM branch buffers   $branch_count, and $sram_delay_count delay buffers"
+lappend structure "register root delay   $register_delay_count buffers"
+lappend structure "fabric delay buffers  $fab_delay_count"
+foreach line $structure {
+  puts "cts: $line"
+}
+
+# Report the stage
+estimate_parasitics -placement
+report_cts -out_file $reports/cts_tree.rpt
+write_stage_report cts $reports/cts.rpt $structure
