@@ -82,3 +82,8 @@ bench:
 # Full sign-off
 signoff: $(SYNTH_NETLIST) $(BUILD)/final.odb $(BUILD)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# Continuous integration: the checks that .ci/run calls
+.PHONY: ci
+ci:
+	bash tests/run_ci.sh

@@ -181,6 +181,11 @@ The fabric's registers that capture from a port are clocked early and those that
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. In the pixel domain the assertion is also synchronized: the flops that drive the SRAM enables are cleared synchronously first, and the rest of the domain two cycles later, so no address or data flop of a macro changes while its enable is still active. Only the port handshake flops clear at once, so no transfer is accepted during a reset. The fabric domain has no reset.
 
+Size
+----
+
+The first synthesis corrected the planned size. At PHASES = 8 the block has about 63,600 logic cells (no buffers or ties), 9,000 flops and 1.12 mm2 of cells, against the 33,000 cells first planned. PHASES moves the count by only about 5,000 cells between 8 and 16, so it is set to 8, the value nearest the plan. The kit has no full-adder cell, so each adder bit takes three or more cells, and the three fetch schedulers keep 3,240 window flops. The figures and the choice are recorded in ``runs/synthesis.rst``.
+
 Floorplan
 ---------
 
@@ -199,6 +204,8 @@ The outline is a rectangle 1.6 times as wide as it is tall, sized so that the sy
    | [ blu0  MX ]    gap      [ blu1  MX ]    gap      [ blu2  MX ]            |
    +--------------------------------------------------------------------------+
     south: pix_out_*, scan_out (in the gaps of the blue row)
+
+With 1.12 mm2 of cells and 1.44 mm2 of macros at 52% the core is 2879 x 1799 um. The north street is 435 um and the middle street 790 um tall, from the logic that each holds. The outer banks stand 30 um inside the core's west and east edges, because the global router found no capacity over banks flush with the core's edge, so the two gaps are about 230 um wide.
 
 The fabric bus crosses the strip west to east on Metal5, in a band kept free of power straps, with stage 1 in gap W and stage 2 in gap E, so each of its three segments spans one macro. The gaps also carry the traffic between the streets. The fabric pins have one order on both edges: ``fab_in_data[i]`` lies at the same height as ``fab_out_data[i]``, and ``fab_credit_out[j]`` at the same height as ``fab_credit_in[j]``.
 

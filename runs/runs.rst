@@ -1,0 +1,71 @@
+Run table
+=========
+
+Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column says otherwise. Each row names its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - clk_pix WNS / TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth PHASES 16, area script
+     - ``5c8131d``
+     - synthesis
+     - +1.49 (no wires)
+     -
+     -
+     -
+     - 1,228,692
+     - ``synthesis.rst``
+   * - synth PHASES 8, delay script
+     - ``e9686ee``
+     - synthesis
+     - +0.84 (no wires)
+     -
+     -
+     -
+     - 1,118,979
+     - ``synthesis.rst``
+   * - place, banks flush with the core
+     - ``abcafd8``
+     - placement, global-route estimate
+     - -0.737 / -6.2
+     -
+     - 12,265
+     -
+     - 1,359,519
+     - ``fabric_congestion.rst``
+   * - global route of the fabric nets alone
+     - ``abcafd8``
+     - experiment
+     -
+     -
+     - 8,276 flush, 145 inset 30 um
+     -
+     -
+     - ``fabric_congestion.rst``
+   * - place, banks inset, chains stitched
+     - ``c04f0ac``
+     - placement
+     - -1.006 / -192.1
+     -
+     -
+     -
+     - 1,392,008
+     - ``placement.rst``
+   * - clock tree, first attempt
+     - ``c04f0ac``
+     - clock tree (database removed by the make rule when the tree report failed)
+     - -0.607 / -153.4
+     - -1.358 (slow), -0.778 (clk_ctl, fast)
+     -
+     -
+     - 1,626,303
+     - this table
