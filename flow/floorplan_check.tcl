@@ -309,5 +309,21 @@ foreach inst $cells {
 }
 finding [expr {$plain == 0 && $scan > 0}] "scan flops" "$scan scan flops, $plain flops without scan"
 
+# Check that every supply pin is on its net and each net is in one piece
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+finding [expr {[llength $loose] == 0}] "supply pins" "[llength $loose] supply pins unconnected [lrange $loose 0 3]"
+foreach net {VDD VSS} {
+  set broken [catch {check_power_grid -net $net} message]
+  finding [expr {!$broken}] "grid $net" [expr {$broken ? $message : "in one piece"}]
+}
+
 puts "check: [expr {$failures ? "$failures findings failed" : "all findings passed"}]"
 exit [expr {$failures ? 1 : 0}]

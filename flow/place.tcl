@@ -38,6 +38,9 @@ puts "place: repair took [expr {[clock seconds] - $start}] s in all"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Join the supply pins of the cells that repair added
+global_connect
 write_db $build_dir/2_place.odb
 write_def $build_dir/2_place.def
 puts "place: legal placement written after [expr {[clock seconds] - $start}] s"
