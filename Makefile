@@ -66,6 +66,9 @@ early: $(EARLY_DATABASE)
 # Scan shift simulation
 include tests/scan_shift/scan.mk
 
+# Four-state reset simulation and latency measurement
+include tests/checks.mk
+
 # Test cases
 ifneq ($(wildcard Makefile.cases),)
 include Makefile.cases

@@ -7,6 +7,10 @@ step cases_current bash -c 'make -s -f Makefile.cases cases && git diff --exit-c
 # testbench, coverage and mutants on the RTL
 step signoff_function signoff run signoff/crg.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
 
+# four-state simulation of the resets, and its bad input
+step four_state make four-state
+step four_state_bad_input make four-state-bad
+
 # flow through placement, and the checks on the placed design
 step flow_place make place CONGESTION=0 THREADS=8
 step floorplan_check make floorplan_check
