@@ -69,3 +69,12 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      -
      - 1,626,303
      - this table
+   * - clock tree and global route
+     - ``c04f0ac``
+     - global route (stopped on overflow)
+     - -0.607 / -153.4
+     - -1.358 (slow), -0.778 (clk_ctl, fast)
+     - 6,227
+     -
+     - 1,626,303
+     - ``clock_and_route.rst``

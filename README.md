@@ -8,7 +8,7 @@ The picture is the placed design of commit `c04f0ac`: the red and green banks fo
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow through placement are complete and checked in CI. The placed design misses the pixel clock by 1.0 ns, the clock tree leaves hold misses, and no routed database or GDS has passed the flow yet, so no full sign-off run has been made. Open items are listed in `signoff/pending` and below.
+The design is **not signed off**. The RTL, testbench, constraints and the flow through placement are complete and checked in CI. The placed design misses the pixel clock by 1.0 ns, the clock tree leaves hold misses, and global routing stops with an overflow of 6,227 around the memory strip's gaps, so no routed database, GDS or full sign-off run exists yet. Open items are listed in `signoff/pending` and below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -17,7 +17,7 @@ The design is **not signed off**. The RTL, testbench, constraints and the flow t
 | Control clock | 40 ns | WNS +0.36 ns after placement | `runs/placement.rst` |
 | Hold, slow and fast | >= 0 | -1.36 ns (clk_pix, slow) and -0.78 ns (clk_ctl, fast) after the clock tree | `runs/runs.rst` |
 | Throughput, cycles per output line | <= 672 | 672 (`+test=workload`, `+test=throughput`) | `signoff run --only bench` |
-| Latency, line-buffer read to output | <= 12 cycles | 11 by construction (`doc/plan.rst`); not measured by a script yet | - |
+| Latency, line-buffer read to output | <= 12 cycles | 14 at the least in the workload case; 12 structurally | `make latency` |
 | Outline and utilization | 1.6:1, 52% | 1.600, 51.9% at the floorplan, 54.5% placed | `make floorplan_check` |
 | Pin sides and fabric pin order | as planned | 502 of 502 pins on their edges, 164 of 164 fabric pairs level | `make floorplan_check` |
 | Macro area | >= 1,444,000 um2 | 1,444,102 um2 | `build/crg/reports/floorplan.rpt` |
@@ -34,7 +34,7 @@ The project needs the tools of the `chip` machine: Yosys (with `read_slang`), Op
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks (what `.ci/run` calls): model tests, case regeneration, bench, coverage and mutants under `signoff`, the flow through placement, the floorplan check and its bad input, `signoff --early` on the placed design, the scan shift simulation and its bad input |
+| `make ci` | the CI checks (what `.ci/run` calls): model tests, case regeneration, bench, coverage and mutants under `signoff`, the four-state reset simulation and its bad input, the flow through placement, the floorplan check and its bad input, `signoff --early` on the placed design, the scan shift simulation and its bad input |
 | `make synth` | synthesis to `build/crg/synth.v` and its cell count |
 | `make place` | floorplan, power grid, scan replacement and stitching, placement |
 | `make finish` | clock trees, routing, fill and the final database, netlist and GDS |
@@ -60,7 +60,8 @@ The project needs the tools of the `chip` machine: Yosys (with `read_slang`), Op
 
 * The pixel clock misses by 1.0 ns after placement. The paths are the horizontal coefficients into the filters and the sharpener's last stage; `runs/placement.rst` gives the cause and the planned fixes.
 * Hold misses remain after the clock tree. Chain 9's lockup latches do not meet shift hold under the 1.2 ns uncertainty of clk_ctl, because a latch open while the clock is low still has a same-edge hold check against the flop before it; opposite-edge elements are needed there.
-* Routing, the GDS, DRC, LVS, IR drop and the full sign-off run have not completed.
+* Global routing leaves an overflow of 6,227 around gap W and the strip's halo (`runs/clock_and_route.rst`); routing, the GDS, DRC, LVS, IR drop and the full sign-off run have not completed.
 * 24 of 30 mutants are caught (26 needed); the survivors are described in `signoff/pending`.
 * The cell count is about twice the planned 33,000; the plan records the corrected size.
-* The project's own scripts for latency, hold-buffer area, TopMetal2 spacing and the four-state reset simulation are not written yet. Clock-pin slew is measured by `flow/clock_report.tcl` at every corner and mode.
+* The read-to-output latency is 14 cycles against 12: the fetch issues a pixel three edges after the read that fills its window, one more than the plan, and words arrive ahead of need. The fix is to let the issue check see a word in the cycle it returns.
+* The project's own scripts for hold-buffer area and TopMetal2 spacing are not written yet (the floorplan check counts TopMetal2 shapes, of which there are none). Clock-pin slew is measured by `flow/clock_report.tcl` at every corner and mode; the four-state reset simulation (`make four-state`) passes and runs in CI.
