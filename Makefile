@@ -83,8 +83,16 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench -j $(THREADS)
 
 # Full sign-off
+# The command's run, then the project's own checks; every one runs, and any miss fails the target
 signoff: $(SYNTH_NETLIST) $(BUILD)/final.odb $(BUILD)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) clock_report || status=1; \
+	CHECK_DB=$(BUILD)/final.odb $(MAKE) floorplan_check || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) latency || status=1; \
+	exit $$status
 
 # Continuous integration: the checks that .ci/run calls
 .PHONY: ci
