@@ -22,7 +22,9 @@ The design is **not signed off**. The RTL, testbench, constraints and the flow t
 | Pin sides and fabric pin order | as planned | 502 of 502 pins on their edges, 164 of 164 fabric pairs level | `make floorplan_check` |
 | Macro area | >= 1,444,000 um2 | 1,444,102 um2 | `build/crg/reports/floorplan.rpt` |
 | Cells | about 33,000 | 63,580 logic cells at PHASES = 8 | `runs/synthesis.rst` |
-| Static IR drop, hold buffers, clock slew, DRC, LVS | 3%, 8%, 150 ps, clean | not measured: no routed database yet | - |
+| Hold buffers | under 8% of cell area | 2.5% after the clock tree (41,053 um2 of delay cells in 1,626,303 um2), read from `3_cts.odb`; no script yet | `runs/clock_and_route.rst` |
+| Clock-pin slew | 150 ps at every corner and mode | 6 pins over at slow after the clock tree (worst 0.474 ns) | `flow/clock_report.tcl`, `runs/clock_and_route.rst` |
+| Static IR drop, DRC, LVS | 3%, clean | not measured: no routed database yet | - |
 
 Figures come from the runs of commit `c04f0ac` named in the table.
 
