@@ -18,7 +18,7 @@ Clock tree
    SRAM lead at slow_1p08V_125C      1.067 to 1.203 ns (registers at 3.440 ns, SRAMs at 2.237 to 2.373 ns)
    fabric offsets at slow_1p08V_125C early -0.189 ns, late +0.307 ns from the mean 2.626 ns
 
-The SRAM branch leads the registers by 1.07 to 1.20 ns at slow, inside the planned 1.0 to 1.4 ns, and the fabric's port registers sit within 0.31 ns of their mean. Setup repair took clk_pix from -1.006 to -0.607 ns. Hold repair stopped with RSZ-0064 (unable to repair all hold checks within margin) after 34 buffers. The clk_ctl misses at fast are chain 9's lockup latches: a latch that is open while the clock is low still has a same-edge hold check against the flop before it, so it carries the 1.2 ns uncertainty. The tree has 2,514 delay cells (the forecast of the kit update's banned classes), most of them on the SRAM branch and the fabric offsets. Their area, summed from ``3_cts.odb`` with a one-off query, is 41,053 um2, 2.5% of the 1,626,303 um2 of cells, inside the 8% limit on hold buffers.
+The SRAM branch leads the registers by 1.07 to 1.20 ns at slow, inside the planned 1.0 to 1.4 ns, and the fabric's port registers sit within 0.31 ns of their mean. Setup repair took clk_pix from -1.006 to -0.607 ns. Hold repair stopped with RSZ-0064 (unable to repair all hold checks within margin) after 34 buffers. The clk_ctl misses at fast are chain 9's lockup latches: a latch that is open while the clock is low still has a same-edge hold check against the flop before it, so it carries the 1.2 ns uncertainty. The tree has 2,514 delay cells (the forecast of the kit update's banned classes); 103 lie on the SRAM branch and 157 on the fabric offsets, and the rest came from the stage's repair steps, which were not broken down further. Their area, summed from ``3_cts.odb`` with a one-off query, is 41,053 um2, 2.5% of the 1,626,303 um2 of cells, inside the 8% limit on hold buffers.
 
 ``flow/clock_report.tcl`` found six clk_pix pins over 150 ps at slow, the worst 0.474 ns at the input of a slew buffer behind the green packer's clock gate.
 
