@@ -190,12 +190,14 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 Size
 ----
 
-The first synthesis corrected the planned size. At PHASES = 8 the block has about 66,000 logic cells (no buffers or ties), 9,500 flops and 1.16 mm2 of cells, against the 33,000 cells first planned. PHASES moves the count by only about 5,000 cells between 8 and 16, so it is set to 8, the value nearest the plan. The kit has no full-adder cell, so each adder bit takes three or more cells, and the three fetch schedulers keep 3,240 window flops. The figures and the choice are recorded in ``runs/synthesis.rst``.
+The first synthesis corrected the planned size. At PHASES = 8 the block has 65,998 logic cells (no buffers or ties), 9,517 flops and 1.16 mm2 of cells, against the estimate of about 33,000 cells. The planned size is now the measured count, 65,998 logic cells at PHASES = 8, and the estimate of 33,000 stands as missed. PHASES moves the count by only about 5,000 cells between 8 and 16, so it is set to 8, the value nearest the estimate. The kit has no full-adder cell, so each adder bit takes three or more cells, and the three fetch schedulers keep 3,240 window flops. The figures and the choice are recorded in ``runs/synthesis.rst``.
+
+The sign-off configuration gives ``cells = 66000``. That figure is the sign-off's size reference, against which the synthesized netlist may hold at most 1.5 times as many logic cells, and it is not a planned count.
 
 Floorplan
 ---------
 
-The outline is a rectangle 1.6 times as wide as it is tall, sized so that the synthesized cells and the macros fill 52% of the core. The red and green banks stand back to back as one strip across the block, the blue banks along the south edge, and the grid memory at the top left. Every macro turns its pin edge toward a logic street, and no pin edge faces another macro.
+The outline was derived once and is now frozen, so that pins and macros keep their places through every later run and through the kit-update ECO. It is a rectangle 1.6 times as wide as it is tall, sized so that the synthesized cells with their scan flops (1.16 mm2) and the macros (1.44 mm2) fill 52% of the core. That gives a core of 2903.04 x 1814.40 um on the site and row grid, and with margins of 21 sites and 3 rows a die of 2923.20 x 1837.08 um (5,370,200 um2). ``flow/floorplan.tcl`` sets these figures directly and prints the utilization that the current netlist gives in them. The red and green banks stand back to back as one strip across the block, the blue banks along the south edge, and the grid memory at the top left. Every macro turns its pin edge toward a logic street, and no pin edge faces another macro.
 
 .. code-block:: text
 
@@ -211,7 +213,7 @@ The outline is a rectangle 1.6 times as wide as it is tall, sized so that the sy
    +--------------------------------------------------------------------------+
     south: pix_out_*, scan_out (in the gaps of the blue row)
 
-With 1.12 mm2 of cells and 1.44 mm2 of macros at 52% the core is 2879 x 1799 um. The north street is 435 um and the middle street 790 um tall, from the logic that each holds. The outer banks stand 30 um inside the core's west and east edges, because the global router found no capacity over banks flush with the core's edge, so the two gaps are about 230 um wide.
+The north street is 435 um and the middle street 790 um tall, from the logic that each holds. The outer banks stand 30 um inside the core's west and east edges, because the global router found no capacity over banks flush with the core's edge, so the two gaps are about 230 um wide.
 
 The fabric bus crosses the strip west to east on Metal5, in a band kept free of power straps, with stage 1 in gap W and stage 2 in gap E, so each of its three segments spans one macro. The gaps also carry the traffic between the streets. The fabric pins have one order on both edges: ``fab_in_data[i]`` lies at the same height as ``fab_out_data[i]``, and ``fab_credit_out[j]`` at the same height as ``fab_credit_in[j]``.
 

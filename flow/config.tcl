@@ -41,8 +41,15 @@ set corners [list $slow_corner $typical_corner $fast_corner]
 set sram_view($slow_corner) slow_1p08V_125C
 set sram_view($typical_corner) typ_1p20V_25C
 set sram_view($fast_corner) fast_1p32V_m55C
+# The cells' timing views come from the OpenROAD platform, whose Liberty the sign-off reads. The kit's libs.ref
+# copy is a later revision (0.1.4 against 0.1.3) and put a register-to-clock-gate path 0.16 ns from sign-off.
+# The SRAM views stay the kit's, because the platform's copies give their outputs a limit of 6.4e-14 pF.
+if {![info exists platform_dir]} {
+    error "FLOW_HOME is not set"
+}
+set liberty_dir [file join $platform_dir lib]
 foreach corner $corners {
-    set cell_lib($corner) [file join $cell_dir lib sg13g2_stdcell_$corner.lib]
+    set cell_lib($corner) [file join $liberty_dir sg13g2_stdcell_$corner.lib]
     set libs($corner) [list $cell_lib($corner)]
     foreach macro $macros {
         lappend libs($corner) [file join $sram_dir lib ${macro}_$sram_view($corner).lib]

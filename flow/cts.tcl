@@ -18,6 +18,11 @@ read_db $build_dir/2_place.odb
 read_sdc $sdc(flow)
 source $platform_dir/setRC.tcl
 set_dont_use [concat $dont_use $delay_cells]
+
+# Estimate clock wires as extracted
+# Run 3's 924 routed clock nets (149 mm) extracted at 0.158 fF/um and 2.35 ohm/um, where the platform estimates
+# 0.145 fF/um and 2.49 ohm/um, so the tree met its slew on estimates and missed it on 50 extracted pins.
+set_wire_rc -clock -resistance 2.35e-3 -capacitance 1.58e-4
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -37,14 +42,73 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off clk_pix"
 
+# Split the clock gates whose registers spread over the die
+# A gate drives a subtree of its own, so the packers' gates, with registers beside all three bank columns, had
+# 1.3 ns of tree behind them and their enables lost that much of the cycle at sign-off. Each such gate gets a
+# copy for every 600 um of spread, and each copy takes the registers nearest to it along the wider axis.
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 16} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set groups [expr {min(4, int(ceil(max($spread_x, $spread_y) / (600.0 * $dbu))))}]
+  if {$groups < 2} {
+    continue
+  }
+  set sinks [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $sinks]
+  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {![llength $members]} {
+      break
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$group]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$inst getName]_copy${group}_gclk]
+    [$copy findITerm GCLK] connect $net
+    foreach member $members {
+      [lindex $member 0] disconnect
+      [lindex $member 0] connect $net
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+  set kept [lrange $sinks 0 [expr {$size - 1}]]
+  $inst setLocation [expr {round([tcl::mathop::+ {*}[lmap member $kept {lindex $member 1}]] / double([llength $kept]))}] \
+    [expr {round([tcl::mathop::+ {*}[lmap member $kept {lindex $member 2}]] / double([llength $kept]))}]
+}
+detailed_placement
+puts "cts: $gate_copies clock gate copies placed by their registers"
+
 # Build the register trees
-# Liberty's fanout limit of 8 binds the clock nets too, so leaves take at most 8 sinks. Buffers stand at
-# the branch points, because without them one root buffer drove 32 branches at 1.4 ns of slew.
+# Liberty's fanout limit of 8 binds the clock nets too, so leaves take at most 8 sinks. The builder's own
+# buffer spacing is kept: with a buffer every 400 um and at each branch point, the register tree was 0.47 ns
+# deeper on run 3's placement (2.82 against 2.35 ns mean), and 5% derates charge that depth to every path
+# between distant registers. The slew repair below splits the wires that the wider spacing leaves slow.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set_max_transition -clock_path 0.150 [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-  -distance_between_buffers 400 -branching_point_buffers_distance 50 -apply_ndr none -repair_clock_nets
+  -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -248,7 +312,7 @@ proc mean_arrival {pins clock corner} {
 # Bring each leaf net of a group up to a target arrival
 # Each step is one buf_4 of about 0.1 ns at the slow corner, placed beside the first load.
 set fab_delay_count 0
-proc delay_to_target {pins target} {
+proc delay_to_target {pins target {clock clk_fab}} {
   global fab_delay_count dbu slow_corner
   set by_net [dict create]
   foreach pin $pins {
@@ -258,7 +322,7 @@ proc delay_to_target {pins target} {
   dict for {net loads} $by_net {
     set total 0.0
     foreach pin $loads {
-      set total [expr {$total + [pin_arrival $pin clk_fab $slow_corner]}]
+      set total [expr {$total + [pin_arrival $pin $clock $slow_corner]}]
     }
     set deficit [expr {$target - $total / [llength $loads]}]
     if {$deficit < 0.05} {
@@ -268,7 +332,7 @@ proc delay_to_target {pins target} {
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     for {set step 0} {$step < max(1, round($deficit / 0.1))} {incr step} {
       insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects [lindex $loads 0]]] \
-        -load_pins $loads -location $location -buffer_name clk_fab_delay -net_name clk_fab_delayed
+        -load_pins $loads -location $location -buffer_name ${clock}_delay -net_name ${clock}_delayed
       incr fab_delay_count
       incr added
     }
@@ -296,6 +360,44 @@ for {set pass 0} {$pass < 6} {incr pass} {
 }
 puts "cts: $fab_delay_count fabric delay buffers"
 
+# Bring the early port registers of the pixel and control clocks toward their mean
+# Sign-off holds every register on a port path within 0.5 ns of its clock's mean arrival. The tree can only be
+# slowed, so leaf nets of port registers more than 0.3 ns early are brought to 0.1 ns before the mean; late
+# ones are reported.
+set data_inputs [get_ports -filter "direction == input" {pix_* ctl_*}]
+set data_outputs [get_ports -filter "direction == output" {pix_* ctl_*}]
+set port_delay_count $fab_delay_count
+foreach clock {clk_pix clk_ctl} {
+  sta::worst_slack_cmd max
+  set port_pins {}
+  foreach pin [concat [clock_pins [get_fanout -from $data_inputs -flat -endpoints_only -only_cells]] \
+      [clock_pins [get_fanin -to $data_outputs -flat -startpoints_only -only_cells]]] {
+    if {![catch {pin_arrival $pin $clock $slow_corner}]} {
+      lappend port_pins $pin
+    }
+  }
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set mean [mean_clock_arrival $clock $slow_corner]
+    set early {}
+    set latest -1e9
+    foreach pin $port_pins {
+      set offset [expr {[pin_arrival $pin $clock $slow_corner] - $mean}]
+      if {$offset < -0.3} {
+        lappend early $pin
+      }
+      set latest [expr {max($latest, $offset)}]
+    }
+    puts [format "cts: pass %d, %s %d port registers, %d over 0.3 ns early, latest %+.3f ns from the mean %.3f ns" \
+      $pass $clock [llength $port_pins] [llength $early] $latest $mean]
+    if {![llength $early] || ![delay_to_target $early [expr {$mean - 0.1}] $clock]} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+puts "cts: [expr {$fab_delay_count - $port_delay_count}] port register delay buffers"
+
 # Repair the slew of the branches added since the tree
 incr slew_buffers [repair_clock_slew 0.140]
 
@@ -313,13 +415,11 @@ repair_design
 puts "cts: design repair took [expr {[clock seconds] - $start}] s in all"
 
 # Repair setup, then hold
-# Delay cells are freed only for hold, after the structural margin of the SRAM branch, the fabric offsets and
-# the control port's falling-edge capture. Their count is the forecast for the kit update.
+# Hold is repaired with buffers only. The announced kit update bans the delay cells, and replacing the 2,232
+# that run 3 used would have cost the update's ECO most of its 10% of instances.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
 puts "cts: setup repair took [expr {[clock seconds] - $start}] s in all"
-unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-set_dont_use $delay_cells
 puts "cts: hold repair took [expr {[clock seconds] - $start}] s in all"
 
 # Legalize

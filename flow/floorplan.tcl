@@ -63,9 +63,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core
-set utilization 0.52
-set aspect 1.6
+# Set the frozen outline
+# The core was first sized to 52% utilization at an aspect of 1.6 from the synthesized area (doc/plan.rst),
+# and is now held, so that pins and macros keep their places through every later run and the ECO.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $place_site]
   if {$site ne "NULL"} {
@@ -74,9 +74,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
-set core_width [snap [expr {$core_height * $aspect}] $site_width]
+set core_width 2903.04
+set core_height 1814.40
+puts [format "floorplan: frozen core %.2f x %.2f um, %.1f %% utilization" $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Keep the die margin on the site and row grid, so that tracks, rows and pins agree.
 set margin_x [expr {21 * $site_width}]
@@ -367,6 +368,12 @@ proc place_stage {name ports x1 x2 y1 y2} {
 set stage_fill 0.35
 place_stage west {fab_in_* fab_credit_out*} $gap_w_x1 $gap_w_x2 $strip_y1 $strip_y2
 place_stage east {fab_out_* fab_credit_in*} $gap_e_x1 $gap_e_x2 $strip_y1 $strip_y2
+
+# Buffer every switching port
+# The buffers are placed globally with the logic, so the port budgets and the skew of the port registers
+# count their delay. The clock ports are left to the clock stage, and unconnected inputs get no buffer.
+read_sdc $sdc(flow)
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # Build the power grid
 source [file join [file dirname [info script]] pdn.tcl]

@@ -91,6 +91,46 @@ estimate_parasitics -placement
 repair_design
 puts "place: repair took [expr {[clock seconds] - $start}] s in all"
 
+# Buffer the SRAM inputs at their pins
+# The red banks face the north street while most of their drivers stand south of the strip, and repair saw
+# short nets where the router detoured round the banks; 37 SRAM pins reached up to 1.6 ns of slew. A buffer
+# 10 um outside the pin edge drives only the stub into the macro, and the long wire ends on its input.
+set sram_buffer_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] > ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+      set y [expr {[$macro_box yMax] + 10000}]
+    } else {
+      set y [expr {[$macro_box yMin] - 10000}]
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) < 60000} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+      -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name sram_input_buf -net_name sram_input_net
+    incr sram_buffer_count
+  }
+}
+puts "place: $sram_buffer_count SRAM inputs buffered at their pins"
+estimate_parasitics -placement
+repair_design
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -6,13 +6,13 @@ OPENROAD ?= openroad
 OPENROAD_THREADS ?= 8
 POST_SCRIPTS := $(FLOW_DIR)/config.tcl $(FLOW_DIR)/stage_report.tcl constraints/crg_func.sdc constraints/crg_flow.sdc
 
-.PHONY: cts route eco finish clock_report final_image
+.PHONY: cts route repair finish clock_report final_image
 
 cts: $(CRG_BUILD)/3_cts.odb
 
 route: $(CRG_BUILD)/5_route.odb
 
-eco: $(CRG_BUILD)/5_eco.odb
+repair: $(CRG_BUILD)/5_repair.odb
 
 finish: $(CRG_BUILD)/final.odb $(CRG_BUILD)/final.gds
 
@@ -20,13 +20,13 @@ finish: $(CRG_BUILD)/final.odb $(CRG_BUILD)/final.gds
 STAMP_INPUTS_cts := $(STAMPS)/place.sha256 $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_repair.tcl $(FLOW_DIR)/clock_report.tcl \
 	$(POST_SCRIPTS)
 STAMP_INPUTS_route := $(STAMPS)/cts.sha256 $(FLOW_DIR)/route.tcl $(POST_SCRIPTS)
-STAMP_INPUTS_eco := $(STAMPS)/route.sha256 $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clock_repair.tcl \
+STAMP_INPUTS_repair := $(STAMPS)/route.sha256 $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clock_repair.tcl \
 	$(POST_SCRIPTS)
-STAMP_INPUTS_finish := $(STAMPS)/eco.sha256 $(FLOW_DIR)/finish.tcl $(POST_SCRIPTS)
+STAMP_INPUTS_finish := $(STAMPS)/repair.sha256 $(FLOW_DIR)/finish.tcl $(POST_SCRIPTS)
 $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256
 $(STAMPS)/route.sha256: $(STAMPS)/cts.sha256
-$(STAMPS)/eco.sha256: $(STAMPS)/route.sha256
-$(STAMPS)/finish.sha256: $(STAMPS)/eco.sha256
+$(STAMPS)/repair.sha256: $(STAMPS)/route.sha256
+$(STAMPS)/finish.sha256: $(STAMPS)/repair.sha256
 
 # Build the trees and repair timing, then check the trees in both modes
 $(CRG_BUILD)/3_cts.odb: $(STAMPS)/cts.sha256 $(CRG_BUILD)/2_place.odb
@@ -46,12 +46,12 @@ $(CRG_BUILD)/5_route.odb: $(STAMPS)/route.sha256 $(CRG_BUILD)/3_cts.odb
 	$(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/5_route.log $(FLOW_DIR)/route.tcl
 
 # Repair the last setup and hold misses on the extracted wires and reroute the changed nets
-$(CRG_BUILD)/5_eco.odb: $(STAMPS)/eco.sha256 $(CRG_BUILD)/5_route.odb
+$(CRG_BUILD)/5_repair.odb: $(STAMPS)/repair.sha256 $(CRG_BUILD)/5_route.odb
 	mkdir -p $(CRG_BUILD)/logs
-	$(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/5_eco.log $(FLOW_DIR)/eco.tcl
+	$(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/5_repair.log $(FLOW_DIR)/repair.tcl
 
 # Fill, check and write the final database, DEF, netlist and GDS
-$(CRG_BUILD)/final.odb: $(STAMPS)/finish.sha256 $(CRG_BUILD)/5_eco.odb
+$(CRG_BUILD)/final.odb: $(STAMPS)/finish.sha256 $(CRG_BUILD)/5_repair.odb
 	mkdir -p $(CRG_BUILD)/logs
 	$(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/6_finish.log $(FLOW_DIR)/finish.tcl
 

@@ -58,6 +58,20 @@ if {[catch {global_route -congestion_report_file $congestion_report -verbose} me
 }
 puts "route: global route took [expr {[clock seconds] - $start}] s"
 
+# Repair slew and capacitance on the global route
+# Placement repair saw Steiner trees where the router detours round the banks, so SRAM inputs and long fanout
+# nets reached 1.6 ns and 368 fF extracted. Setup is left to the routed repair, because the global route's
+# estimate reads about 0.6 ns worse than the extracted wires.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin 15 -cap_margin 15
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/groute_repair_congestion.rpt
+estimate_parasitics -global_routing
+puts "route: repair on the global route took [expr {[clock seconds] - $start}] s in all"
+
 # Repair antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement
@@ -86,7 +100,7 @@ write_db $build_dir/5_route.odb
 puts "route: written after [expr {[clock seconds] - $start}] s"
 
 # Count the router's violations
-# The routed timing is reported by the ECO stage, on wires extracted as sign-off extracts them.
+# The routed timing is reported by the repair stage, on wires extracted as sign-off extracts them.
 set violations 0
 if {[file exists $drc_report]} {
   set violations [regexp -all {violation type} [read [open $drc_report]]]

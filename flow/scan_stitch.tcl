@@ -319,9 +319,25 @@ proc scan_drive_port {port net} {
   error "scan_stitch: $port has no driver"
 }
 
+# Feed a chain from its scan_in port through a buffer of its own
+# The scan_in ports have no load in the netlist, so the port buffering at the floorplan passed them by.
+proc scan_input_net {port} {
+  set bterm [$::scan_block findBTerm $port]
+  set port_net [$bterm getNet]
+  set name [string map {[ _ ] _} $port]
+  set buffer [odb::dbInst_create $::scan_block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_buffer]
+  lassign [scan_port_center $port] x y
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::scan_block ${name}_buffered]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  return $net
+}
+
 set scan_lockup_total 0
 foreach chain [lsort -integer [array names scan_order]] {
-  set net [[$scan_block findBTerm scan_in\[$chain\]] getNet]
+  set net [scan_input_net scan_in\[$chain\]]
   set previous ""
   set scan_lockups($chain) {}
   set wire 0

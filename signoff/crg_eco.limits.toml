@@ -103,3 +103,7 @@ max = 672
 [[goal]]
 figure = "macro_area_um2"
 min = 1444000
+
+[[goal]]
+figure = "die_area_um2"
+max = 5370200

@@ -1,4 +1,4 @@
-# Timing ECO on the routed crg
+# Timing repair on the routed crg
 
 source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : [file join [file dirname [info script]] config.tcl]}]
 source [file join $project_dir flow stage_report.tcl]
@@ -32,8 +32,8 @@ foreach corner [list $slow_corner $fast_corner] {
 # Read before the SPEF, they counted from a tree without wires, and the fabric inputs missed setup by 1.2 ns at
 # sign-off where this stage had seen +0.7 ns.
 read_sdc $sdc(flow)
-write_stage_report eco_before $reports/eco_before.rpt {}
-puts "eco: extracted after [expr {[clock seconds] - $start}] s"
+write_stage_report repair_before $reports/repair_before.rpt {}
+puts "repair: extracted after [expr {[clock seconds] - $start}] s"
 
 # Record every net's pins and their places
 proc net_pins {block} {
@@ -93,7 +93,7 @@ set root_y [expr {[$root_box yMin] / double([$block getDbUnitsPerMicron]) - 20.0
 set root_delay_count 0
 for {set pass 0} {$pass < 16} {incr pass} {
   lassign [sram_lead] registers earliest latest
-  puts [format "eco: pass %d, registers at %.3f ns, SRAMs at %.3f to %.3f ns" $pass $registers $earliest $latest]
+  puts [format "repair: pass %d, registers at %.3f ns, SRAMs at %.3f to %.3f ns" $pass $registers $earliest $latest]
   if {$registers - $latest >= $lead_target - $lead_tolerance} {
     break
   }
@@ -104,10 +104,10 @@ for {set pass 0} {$pass < 16} {incr pass} {
     }
   }
   insert_buffer -buffer_cell sg13g2_buf_4 -net clk_pix -load_pins $register_loads \
-    -location [list $root_x $root_y] -buffer_name clk_pix_eco_delay -net_name clk_pix_eco_delayed
+    -location [list $root_x $root_y] -buffer_name clk_pix_repair_delay -net_name clk_pix_repair_delayed
   incr root_delay_count
 }
-puts "eco: $root_delay_count buffers at the register root"
+puts "repair: $root_delay_count buffers at the register root"
 
 # Hold back SRAM clock pins that lead by more than the window
 set leaf_delay_count 0
@@ -128,12 +128,12 @@ for {set pass 0} {$pass < 8} {incr pass} {
     set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
       -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-      -buffer_name clk_pix_sram_eco_delay -net_name clk_pix_sram_eco_delayed
+      -buffer_name clk_pix_sram_repair_delay -net_name clk_pix_sram_repair_delayed
     incr leaf_delay_count
   }
 }
 lassign [sram_lead] registers earliest latest
-puts [format "eco: %d buffers at early SRAM pins, SRAMs lead by %.3f to %.3f ns" $leaf_delay_count \
+puts [format "repair: %d buffers at early SRAM pins, SRAMs lead by %.3f to %.3f ns" $leaf_delay_count \
   [expr {$registers - $latest}] [expr {$registers - $earliest}]]
 
 # Split clock wires that the extracted tree leaves over the slew limit
@@ -141,11 +141,11 @@ source [file join $project_dir flow clock_repair.tcl]
 set_max_transition -clock_path 0.150 [all_clocks]
 # One pass only: a split net keeps its extracted wire until it is routed again, so a second pass would stack
 # buffers on the same pins.
-puts "eco: [repair_clock_slew 0.140 eco 1] clock slew buffers"
+puts "repair: [repair_clock_slew 0.140 repair 1] clock slew buffers"
 
 # Repair slew and capacitance, then setup, then hold, on the extracted parasitics
-# The delay cells are the kit update's forecast, so they stay free here as in the clock stage.
-# Sign-off's slow corner has 12% more capacitance than the nominal extraction, hence the margins.
+# Hold takes buffers only, as in the clock stage, because the announced kit update bans the delay cells.
+set_dont_use [concat $dont_use $delay_cells]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
@@ -168,12 +168,12 @@ foreach inst $locked {
 # Legalize once more with every cell free if a new cell still overlaps
 # Cells that move here have their nets rerouted below like the others.
 if {[catch {check_placement -verbose} message]} {
-  puts "eco: legalizing again with every cell free ($message)"
+  puts "repair: legalizing again with every cell free ($message)"
   detailed_placement
   check_placement -verbose
 }
 global_connect
-puts "eco: repaired after [expr {[clock seconds] - $start}] s"
+puts "repair: repaired after [expr {[clock seconds] - $start}] s"
 
 # Drop the wires of every net whose pins changed or moved
 set pins_after [net_pins $block]
@@ -188,33 +188,33 @@ dict for {name items} $pins_after {
   }
   incr changed
 }
-puts "eco: $changed nets to reroute"
+puts "repair: $changed nets to reroute"
 
 # Route the changed nets, then give the database its signal layers back
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set drc_report $reports/eco_drc.rpt
+set drc_report $reports/repair_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
 # Repair antennas on the routed wires, and route the diodes in
 # Long rerouted nets can break the ratio again, so this repeats up to three times.
-set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
+set antenna_nets [check_antennas -report_file $reports/repair_antenna.rpt]
 for {set round 0} {$antenna_nets > 0 && $round < 3} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   global_connect
   detailed_route -output_drc $drc_report -verbose 1
-  set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
-  puts "eco: antenna round [expr {$round + 1}], $antenna_nets nets left"
+  set antenna_nets [check_antennas -report_file $reports/repair_antenna.rpt]
+  puts "repair: antenna round [expr {$round + 1}], $antenna_nets nets left"
 }
-write_db $build_dir/5_eco.odb
-puts "eco: written after [expr {[clock seconds] - $start}] s"
+write_db $build_dir/5_repair.odb
+puts "repair: written after [expr {[clock seconds] - $start}] s"
 
 # Report the repaired design with extracted parasitics
 set violations 0
 if {[file exists $drc_report]} {
   set violations [regexp -all {violation type} [read [open $drc_report]]]
 }
-write_stage_report eco $reports/eco.rpt [list \
+write_stage_report repair $reports/repair.rpt [list \
   "rerouted nets      $changed" \
   "router violations  $violations" \
   "antenna nets       $antenna_nets"]
