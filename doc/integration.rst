@@ -1,55 +1,300 @@
-Integration notes
-=================
+Ashburton-CRG integration
+=========================
 
-These notes are for the chip team that places Ashburton-CRG. The ports and registers are specified in ``interface.rst``, and the design itself in ``plan.rst``.
+Ashburton-CRG is delivered to the chip as a hard block, top cell ``crg``, with ten SRAM macros inside. The outline of run 3 (flow ``486f338``) is 2923.20 x 1837.08 um with a core of 2903.04 x 1814.40 um. Signals are routed on Metal1 to Metal5, the supply pins are vertical TopMetal1 straps, and TopMetal2 is left to you. The ports and registers are specified in ``interface.rst`` and the design in ``plan.rst``.
+
+The block is not signed off yet (see ``README.md``). Use the views of run 3 for floorplanning and early chip timing, and take the final views from the release run.
 
 Outline and pins
 ----------------
 
-The block is a rectangle 1.6 times as wide as it is tall (2884.8 x 1803.1 um core in the run of commit ``c04f0ac``). Its pins are on the edges that the data flow gives them.
+Every signal pin sits on the die edge that the data flow gives it. The north and south pins are Metal2 shapes of 0.20 x 0.72 um at a pitch of 0.96 um. The west and east pins are Metal5 shapes of 0.60 x 0.24 um at a pitch of 0.84 um. In the table below, positions run from west to east on the north and south edges and from south to north on the west and east edges, measured from the lower left corner of the die. A range such as ``ctl_addr[11:0]`` lists the bits in that order.
 
-.. list-table::
-   :header-rows: 1
+.. include:: pins.rst
 
-   * - Edge
-     - Pins
-     - Layer
-   * - north
-     - ``pix_in_*``, ``ctl_*``, ``clk_pix``, ``clk_ctl``, ``rst_pix_n``, ``rst_ctl_n``, ``scan_en``, ``test_mode``, ``scan_in``
-     - Metal2
-   * - south
-     - ``pix_out_*``, ``scan_out``, inside the two gaps of the blue bank row
-     - Metal2
-   * - west
-     - ``clk_fab``, ``fab_in_data``, ``fab_in_ctl``, ``fab_credit_out``
-     - Metal5
-   * - east
-     - ``fab_out_data``, ``fab_out_ctl``, ``fab_credit_in``
-     - Metal5
+The table is generated into ``pins.rst`` by ``flow/pin_table.tcl`` from the database of run 3.
 
-The fabric pins have one order on both edges, so ``fab_in_data[i]`` and ``fab_out_data[i]`` stand at the same height, as do ``fab_credit_out[j]`` and ``fab_credit_in[j]``. They lie inside the height of the memory strip, at a pitch of 0.84 um. Abut the input processor on the west and the memory controller on the east without crossing the bus.
-
-Power
------
-
-The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and ``VSS``. The block draws nothing on TopMetal2, which is left to the chip's grid. Connect the chip's TopMetal2 straps down to these TopMetal1 straps. The static IR-drop limit of 3% is the block's own share; the chip's grid drop comes on top.
+The fabric pins have one order on both edges, so ``fab_in_data[i]`` and ``fab_out_data[i]`` stand at the same height, as do ``fab_in_ctl[i]`` and ``fab_out_ctl[i]``, and ``fab_credit_out[j]`` and ``fab_credit_in[j]``. ``clk_fab`` takes the slot between bits 63 and 64 on the west edge, and the east edge leaves that slot empty. Place the input processor on the west and the memory controller on the east so that the bus runs straight across on Metal5 without crossing itself.
 
 Clocks and resets
 -----------------
 
-The three clocks are asynchronous to one another, and every crossing inside the block is synchronized. Drive each clock and each reset from a cell no stronger than ``sg13g2_buf_4``, which is what the constraints assume. The resets are asserted asynchronously and released inside the block, and their minimum lengths are given in ``interface.rst``. The fabric channel has no reset and is flushed by its ends' idle values.
+The three clocks are asynchronous to one another, and every crossing inside the block is synchronized. The insertion delay below is the mean clock arrival at the block's registers, measured from the clock pin in func mode on the extracted layout of run 3. The SRAM clock pins are left out of the mean, because they hang on their own branch 1.0 to 1.4 ns ahead at the slow corner.
 
-Timing at the ports
--------------------
+.. list-table::
+   :header-rows: 1
 
-The port budgets count from the mean clock arrival at the block's port registers: pixel input 3.5 ns, pixel output 4.35 ns, fabric 3.75 ns on each side, control port 18 ns, with minimum delays of 0. The fabric's registers that capture from a port are clocked up to 0.2 ns early and those that launch to a port up to 0.3 ns late at the slow corner, which gives the ports their hold margin. The control port samples its inputs on the falling edge of ``clk_ctl``.
+   * - Clock
+     - func period (ns)
+     - shift period (ns)
+     - Insertion, slow (ns)
+     - Insertion, typical (ns)
+     - Insertion, fast (ns)
+   * - ``clk_pix``
+     - 8.695
+     - 40
+     - 3.274
+     - 2.101
+     - 1.452
+   * - ``clk_fab``
+     - 7.518
+     - 40
+     - 2.826
+     - 1.787
+     - 1.203
+   * - ``clk_ctl``
+     - 40
+     - 40
+     - 2.071
+     - 1.315
+     - 0.902
+
+Balance your clock tree so that the registers that talk to the block are clocked about as late as the block's own registers, that is, one insertion delay after the block's clock pin. The port budgets below then apply as they are written. The Liberty models carry the insertion delay in their arcs, so a chip-level timing run with them shows any imbalance directly.
+
+The resets are asserted asynchronously and released through synchronizers inside the block. Their minimum lengths are given in ``interface.rst``. The fabric channel has no reset and is flushed by the idle values at its ends.
+
+Port timing
+-----------
+
+The budgets in the block's SDC count from the mean clock arrival at the block's registers. The minimum delays are 0 on every port. The constraints assume an ``sg13g2_buf_4`` driver on every input and a load of 10 fF on every output, 20 fF on the fabric outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Direction
+     - Budget (ns)
+   * - ``pix_in_tdata``, ``pix_in_tvalid``
+     - ``clk_pix``
+     - in
+     - 3.5
+   * - ``pix_in_tready``
+     - ``clk_pix``
+     - out
+     - 3.5
+   * - ``pix_out_tdata``, ``pix_out_tvalid``
+     - ``clk_pix``
+     - out
+     - 4.35
+   * - ``pix_out_tready``
+     - ``clk_pix``
+     - in
+     - 4.35
+   * - ``fab_in_data``, ``fab_in_ctl``, ``fab_credit_in``
+     - ``clk_fab``
+     - in
+     - 3.75
+   * - ``fab_out_data``, ``fab_out_ctl``, ``fab_credit_out``
+     - ``clk_fab``
+     - out
+     - 3.75
+   * - ``ctl_req``, ``ctl_we``, ``ctl_addr``, ``ctl_wdata``
+     - ``clk_ctl``
+     - in
+     - 18.0
+   * - ``ctl_ack``, ``ctl_rdata``
+     - ``clk_ctl``
+     - out
+     - 18.0
+   * - ``scan_in[0:7]``, ``scan_out[0:7]``
+     - ``clk_pix``
+     - in, out
+     - 3.478
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_fab``
+     - in, out
+     - 3.007
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``clk_ctl``
+     - in, out
+     - 16.0
+
+Seen from the block's clock pin, each budget moves by the insertion delay L of its clock. An input with budget B may reach its pin up to L + B after the clock edge at the clock pin. An output with budget B is valid at its pin by L + T - B after the edge that launched it, where T is the period. In both directions the data must not change earlier than L after an edge, because the minimum delays are 0. The table gives these times for func mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input arrives by, or output valid by, slow (ns)
+     - Same at fast (ns)
+     - Held until, slow / fast (ns)
+   * - ``pix_in_tdata``, ``pix_in_tvalid``
+     - 6.774
+     - 4.952
+     - 3.274 / 1.452
+   * - ``pix_in_tready``
+     - 8.469
+     - 6.647
+     - 3.274 / 1.452
+   * - ``pix_out_tdata``, ``pix_out_tvalid``
+     - 7.619
+     - 5.797
+     - 3.274 / 1.452
+   * - ``pix_out_tready``
+     - 7.624
+     - 5.802
+     - 3.274 / 1.452
+   * - fabric inputs
+     - 6.576
+     - 4.953
+     - 2.826 / 1.203
+   * - fabric outputs
+     - 6.594
+     - 4.971
+     - 2.826 / 1.203
+   * - control inputs
+     - 20.071
+     - 18.902
+     - 2.071 / 0.902
+   * - control outputs
+     - 24.071
+     - 22.902
+     - may change a cycle early
+
+The control port samples its inputs on the falling edge of ``clk_ctl``, 20 ns after the rising edge, which leaves 0.8 ns of setup after its 18 ns budget. ``ctl_rdata`` is loaded a cycle before ``ctl_ack`` rises, so the control outputs carry a hold multicycle of 1 and may change a cycle early. Read ``ctl_rdata`` only after you have seen ``ctl_ack`` high, as the handshake in ``interface.rst`` requires.
+
+The block has no port buffers, so the Liberty pin capacitances include the block's own wires from the pin to the first cell. At the slow corner they reach 371 fF on ``fab_in_ctl`` and 340 fF on ``fab_in_data``, whose first stage stands in the west gap between the SRAM columns, and 315 fF on ``scan_in``. Size your drivers for these loads, and read the exact value of each pin from the Liberty model.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps. They come in 29 pairs, one ``VSS`` strap west of one ``VDD`` strap in each pair, and run from y = 11.12 um to y = 1825.96 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strap
+     - Value
+   * - Layer and direction
+     - TopMetal1, vertical
+   * - Width
+     - 2.2 um
+   * - Space between ``VSS`` and ``VDD`` of a pair
+     - 2.0 um
+   * - Pitch of the pairs
+     - 102.90 um
+   * - First ``VSS`` strap, left edge
+     - x = 16.72 um
+   * - First ``VDD`` strap, left edge
+     - x = 20.92 um
+
+The pitch is chosen so that one pair runs down the middle of each gap between the SRAM columns, because the gaps' Metal1 rails end at the macros. The block draws no TopMetal2 shape (``make final-checks`` on run 3). Run your TopMetal2 straps across the block and connect them to the TopMetal1 straps with TopVia2. Note that the LEF abstract blocks Metal1 to TopMetal1 over the whole outline, so TopMetal2 is the only layer on which you can route over the block.
+
+The block takes 3% of the supply on each rail as its share of the static IR drop (``ir_drop_pct`` in ``signoff/crg.limits.toml``). The share is measured from the TopMetal1 pins to the cells, with the supplies held ideal at the pins, so the drop of your own grid up to the pins comes on top of it. The sign-off run of run 3 measured the following at the typical corner (1.20 V) with the workload's 90.5 mW, which is about 75 mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop (mV)
+     - Of supply
+     - Limit
+   * - ``VDD``
+     - 3.53
+     - 0.29%
+     - 3%
+   * - ``VSS``
+     - 5.00
+     - 0.42%
+     - 3%
+
+``make handoff`` also writes an IR report (``reports/ir.rpt``), but with vectorless power at OpenSTA's default activity, because the hand-off has no workload activity. On run 3 this gives 683 mW, 7.5 times the workload, and a worst drop of 165 mV on ``VDD`` (13.8%) and 128 mV on ``VSS``. Use that report to find the weak points of the grid, not as the block's drop. Both analyses put the worst ``VDD`` node in the rows just north of the halo of the middle red bank, near (1332, 1414) um.
 
 Test
 ----
 
-Ten scan chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 on ``clk_pix`` (1,081 or 1,082 flops), chain 8 on ``clk_fab`` (328) and chain 9 on ``clk_ctl`` (131 flops, 130 shift cycles, because its falling-edge flops come first). Chain 9 also contains lockup flops, each clocked on the edge opposite to the flop ahead of it; they give its same-edge pairs half a period of hold margin and add no shift cycle. Hold ``test_mode`` and ``scan_en`` at 0 in functional operation. In shift, run all three clocks at 25 MHz. Change ``scan_en`` and ``test_mode`` only while the clocks are stopped, because their paths have no hold check.
+Ten scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 shift on ``clk_pix``, chain 8 on ``clk_fab`` and chain 9 on ``clk_ctl``. Chain 9 contains lockup flops, each clocked on the edge opposite to the flop ahead of it, which add no shift cycle. Hold ``test_mode`` and ``scan_en`` at 0 in functional operation. In shift, run all three clocks at 25 MHz. Change ``scan_en`` and ``test_mode`` only while the clocks are stopped, because their paths have no hold check. The shift mode's port budgets are 16 ns of the 40 ns period on every port.
 
-Hand-off views
+Kit-update ECO
 --------------
 
-``make finish`` writes the final database, DEF, netlist and GDS under ``build/crg/``. The block is not signed off yet, so no LEF, Liberty or SPEF view has been handed off; ``README.md`` says what is open.
+The late kit update bans the drive-1 AOI and OAI cells with four or more inputs, and every delay cell. The ECO replaces these cells in the routed database and writes ``build/crg_eco/``. It changes the block as follows.
+
+* Banned cells are replaced. ``sg13g2_a22oi_1`` and ``sg13g2_a221oi_1`` have been kept out since the first synthesis, so in run 3 the only banned cells are the 2,232 delay cells that hold repair inserted.
+* The extraction rules carry 12% more capacitance on Metal1 to Metal5 (``build/crg_eco/rcx_update.rules``). The ECO's SPEF and Liberty views are extracted with them.
+* Hold is repaired without delay cells.
+* At most 10% of the instances change. Counted over the 90,728 standard cells of run 3, fill left out, that is about 9,070 instances.
+
+Expect new Liberty, SPEF, netlists and GDS from the ECO. Check the outline, pins and straps of the ECO against run 3 before you take its LEF. For the pins, write the ECO's table with ``make pin-table HANDOFF_DB=build/crg_eco/final.odb PIN_TABLE=build/handoff/crg_eco/pins.rst RUN_LABEL='...'`` and compare it with ``pins.rst``.
+
+The figures of the ECO come from its release run. None has been measured yet, so the table is left for that run to fill in.
+
+.. list-table:: ECO figures, to be completed from the release run
+   :header-rows: 1
+
+   * - Figure
+     - Frozen block, run 3
+     - ECO release run
+   * - Instances changed
+     - (reference)
+     - to be completed, at most 10%
+   * - Delay cells
+     - 2,232
+     - to be completed
+   * - Other banned cells
+     - 0
+     - to be completed
+   * - Setup WNS, func, slow (ns)
+     - -0.402
+     - to be completed
+   * - Hold WNS, func, fast (ns)
+     - -0.042
+     - to be completed
+   * - IR drop at sign-off, ``VDD`` / ``VSS``
+     - 0.29% / 0.42%
+     - to be completed
+   * - Outline, pins and straps
+     - as in ``pins.rst``
+     - to be completed
+
+Rebuilding the views
+--------------------
+
+``make handoff`` writes every view of ``build/crg/final.odb`` into ``build/handoff/crg/``. Each Liberty model and each timing report comes from its own OpenROAD session with only its corner loaded, because with several corners loaded ``write_timing_model`` gave the fast view the slow corner's clock-to-output. Only the SDC sessions load all three corners. None of the views is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/handoff/crg/``
+     - Contents
+   * - ``crg.gds``
+     - copy of the final GDS
+   * - ``crg.lef``
+     - abstract from ``write_abstract_lef -bloat_occupied_layers``, with every pin and Metal1 to TopMetal1 blocked over the outline
+   * - ``crg.v``, ``crg_pg.v``
+     - gate-level netlist without fill cells, and the same with ``VDD`` and ``VSS`` pins
+   * - ``spef/crg_CORNER.spef``
+     - wires extracted with OpenRCX as sign-off does, with capacitance scaled by 1.12 at slow, 1.00 at typical and 0.88 at fast, the spread that sign-off applied in run 3
+   * - ``lib/crg_CORNER.lib``
+     - timing model of func mode from ``write_timing_model``, written from ``constraints/crg_func.sdc`` without its ``set_driving_cell`` line
+   * - ``sdc/crg_func.sdc``, ``sdc/crg_shift.sdc``
+     - the constraints of each mode as read on the layout at all three corners, written by ``write_sdc``
+   * - ``reports/timing_MODE_CORNER.rpt``
+     - setup and hold of every path group, and the insertion delay of each clock, with the SPEF read before the constraints
+   * - ``reports/ir.rpt``
+     - static drop on both rails at the typical corner, fed at the TopMetal1 pins, with the worst node of each
+
+The written SDC names register clock pins of the final netlist as reference pins, so use it only with ``crg.v`` of the same run. The Liberty models cover func mode only. For shift mode, time the netlist with the SPEF and ``sdc/crg_shift.sdc``.
+
+These targets build and record the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make -j3 handoff``
+     - all views of ``build/crg/final.odb`` into ``build/handoff/crg/``
+   * - ``make -j3 handoff-eco``
+     - all views of ``build/crg_eco/final.odb``, extracted with ``build/crg_eco/rcx_update.rules``, into ``build/handoff/crg_eco/``
+   * - ``make handoff-excerpt RUN_LABEL='run 3, flow 486f338'``
+     - ``runs/handoff_crg.rst``, a short excerpt of the timing and IR reports, labelled with the run that made the database
+   * - ``make pin-table RUN_LABEL='run 3, flow 486f338'``
+     - ``doc/pins.rst`` from the database
+   * - ``make handoff-bad``
+     - shows that the excerpt, view and pin-table scripts fail on bad inputs, from a copy of the reports of ``make handoff``
+
+``HANDOFF_DB``, ``HANDOFF_DIR`` and ``RCX_RULES`` select the database, the output folder and the extraction rules, so the same targets serve any database. For the ECO's excerpt, for example, run ``make handoff-excerpt HANDOFF_DB=build/crg_eco/final.odb HANDOFF_DIR=build/handoff/crg_eco RCX_RULES=build/crg_eco/rcx_update.rules RUN_LABEL='...'``, which writes ``runs/handoff_crg_eco.rst``. The Liberty files are those of ``$libs($corner)`` in ``flow/config.tcl``, and each timing report lists the files it read.
+
+When the top Makefile includes ``flow/handoff.mk``, the views depend on the final database, so the flow first brings that database up to date through its content stamps. To write the views of a database as it stands, for example a copied one, call the fragment alone with ``make -f flow/handoff.mk -j3 handoff``. Each session runs on ``HANDOFF_THREADS`` threads (1 by default), so ``-j3`` uses three. On run 3 the whole set took 5 min 43 s this way. The IR report is the longest step at about 3 minutes, and extraction takes about 25 s.

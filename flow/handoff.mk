@@ -8,6 +8,7 @@ HANDOFF_DIR ?= build/handoff/crg
 HANDOFF_GDS ?= $(patsubst %.odb,%.gds,$(HANDOFF_DB))
 HANDOFF_THREADS ?= 1
 RCX_RULES ?=
+PIN_TABLE ?= doc/pins.rst
 export FLOW_CONFIG
 
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -26,6 +27,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/crg.gds $(HANDOFF_DIR)/crg.lef $(HANDOFF_DIR)/cr
 HANDOFF_RUN = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) RCX_RULES=$(RCX_RULES) THREADS=$(HANDOFF_THREADS) \
 	$(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS)
 
+.DELETE_ON_ERROR:
 .PHONY: handoff handoff-eco handoff-excerpt handoff-bad pin-table
 
 handoff: $(HANDOFF_VIEWS)
@@ -82,7 +84,7 @@ handoff-excerpt: $(HANDOFF_TIMING) $(HANDOFF_DIR)/reports/ir.rpt
 # Write the pin table of the integration notes from the database
 pin-table: $(HANDOFF_DB)
 	@test -n "$(RUN_LABEL)" || { echo "pin-table: set RUN_LABEL, e.g. RUN_LABEL='run 3, flow 486f338'"; exit 1; }
-	PIN_DB=$(HANDOFF_DB) PIN_TABLE=doc/pins.rst RUN_LABEL="$(RUN_LABEL)" \
+	PIN_DB=$(HANDOFF_DB) PIN_TABLE=$(PIN_TABLE) RUN_LABEL="$(RUN_LABEL)" \
 	  $(OPENROAD) -exit -no_init -threads 1 flow/pin_table.tcl
 
 # Confirm that the excerpt and the view scripts reject bad inputs

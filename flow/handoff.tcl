@@ -175,17 +175,18 @@ switch $step {
     foreach group [lsort [sta::path_group_names]] {
       set row {}
       foreach side {max min} {
+        # Take the worst slack before the next search, which frees the paths of this one
         set worst_paths [find_timing_paths -path_delay $side -path_group [list $group]]
+        if {[llength $worst_paths]} {
+          lappend row [format %.3f [get_property [lindex $worst_paths 0] slack]]
+        } else {
+          lappend row -
+        }
         set failing [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 100000 \
           -endpoint_path_count 1 -slack_max 0]
         set total 0.0
         foreach path $failing {
           set total [expr {$total + [get_property $path slack]}]
-        }
-        if {[llength $worst_paths]} {
-          lappend row [format %.3f [get_property [lindex $worst_paths 0] slack]]
-        } else {
-          lappend row -
         }
         lappend row [format %.3f $total] [llength $failing]
       }

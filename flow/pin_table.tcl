@@ -107,7 +107,7 @@ foreach run $runs {
   puts $handle "     - $layer"
   puts $handle "     - [format %.2f $from]"
   puts $handle "     - [format %.2f $to]"
-  puts $handle "     - $pitch"
+  puts $handle [string trimright "     - $pitch"]
 }
 close $handle
 puts "pin_table: [llength $pins] signal pins in [llength $runs] runs, supplies [lsort $supplies], written to $table"
