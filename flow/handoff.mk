@@ -23,7 +23,7 @@ HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 HANDOFF_VIEWS := $(HANDOFF_DIR)/crg.gds $(HANDOFF_DIR)/crg.lef $(HANDOFF_DIR)/crg.v $(HANDOFF_DIR)/crg_pg.v \
 	$(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_TIMING) $(HANDOFF_DIR)/reports/ir.rpt
 
-# One openroad session per view; every step reads its database and folder from the environment
+# Run one openroad session per view, with the database and output folder in the environment
 HANDOFF_RUN = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) RCX_RULES=$(RCX_RULES) THREADS=$(HANDOFF_THREADS) \
 	$(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS)
 
