@@ -27,7 +27,7 @@ $(STAMPS)/%.sha256: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "make: inputs of $* changed"; fi
 
 # Synthesis
-STAMP_INPUTS_synth := design.json $(RTL_FILES) $(FLOW_CONFIG) flow/synth.tcl flow/count_cells.tcl \
+STAMP_INPUTS_synth := design.json $(RTL_FILES) $(FLOW_CONFIG) flow/synth.tcl flow/count_cells.tcl flow/banned_cells.tcl \
 	flow/synth_timing.tcl constraints/crg_func.sdc
 STAMP_SETTINGS_synth := PHASES=$(PHASES)
 

@@ -1,6 +1,7 @@
 # Cell counts of a netlist
 
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] banned_cells.tcl]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : $synth_netlist}]
 set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : [file join $build_dir synth_cells.txt]}]
 
@@ -11,8 +12,16 @@ foreach lib $libs($slow_corner) {
 read_verilog $netlist
 link_design $design_name
 
-# Classify every instance
+# Find the banned classes in the Liberty
 # The kit update bans every delay cell and every drive-1 AOI or OAI cell with four or more inputs.
+set banned [banned_lib_cells $libs($slow_corner)]
+if {[dict size $banned] == 0} {
+    puts "count_cells: FAIL no banned class found in $libs($slow_corner), so the netlist can't be judged"
+    exit 1
+}
+puts "count_cells: banned lib cells [lsort [dict keys $banned]]"
+
+# Classify every instance
 set counts [dict create all 0 macros 0 cells 0 buffers 0 ties 0 logic 0 banned 0]
 set cell_area 0.0
 set banned_cells [dict create]
@@ -26,13 +35,7 @@ foreach instance [get_cells *] {
     }
     dict incr counts cells
     set cell_area [expr {$cell_area + [get_property $lib_cell area]}]
-    set inputs 0
-    foreach pin [get_lib_pins -of_objects $lib_cell] {
-        if {[get_property $pin direction] eq "input"} {
-            incr inputs
-        }
-    }
-    if {[string match sg13g2_dly* $master] || ([regexp {^sg13g2_[ao][0-9]+oi_1$} $master] && $inputs >= 4)} {
+    if {[dict exists $banned $master]} {
         dict incr counts banned
         dict incr banned_cells $master
     }
@@ -74,3 +77,10 @@ foreach line $lines {
     puts $handle $line
 }
 close $handle
+
+# Fail on any banned cell
+if {[dict get $counts banned]} {
+    puts "count_cells: FAIL [dict get $counts banned] cells of banned classes in $netlist"
+    exit 1
+}
+puts "count_cells: PASS no cell of a banned class in $netlist"
