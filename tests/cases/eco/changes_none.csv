@@ -1,0 +1,1 @@
+instance,master before,master after,change
