@@ -136,8 +136,8 @@ Run 3's final database itself is a bad input for the banned-cell check, which re
      - ``banned`` with ``changes_none.csv``
      - ``PASS  changed cells`` and ``2 changes found but not listed``
    * - ``changes_not_made``
-     - the source against itself, with ``changes_disagree.csv``
-     - ``changes listed but not found``
+     - the source against itself, with ``changes_disagree.csv`` (a resize that was not made and a fill row)
+     - ``1 on fill left out`` and ``1 changes listed but not found``
    * - ``changes_wrong_master``
      - the buffers case with the master after of its first row changed to ``sg13g2_buf_2``
      - ``changes with other masters``

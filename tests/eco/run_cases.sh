@@ -80,7 +80,7 @@ run_case changes_buffers fail "FAIL  changed cells" "PASS  changes.csv" -- \
 run_case changes_unlisted fail "PASS  changed cells" "2 changes found but not listed" -- \
   env FROZEN_ODB="$source_db" ECO_ODB="$scratch/banned.odb" ECO_CHANGES=$cases/changes_none.csv \
   "${openroad[@]}" tests/eco/change_check.tcl
-run_case changes_not_made fail "changes listed but not found" -- \
+run_case changes_not_made fail "1 rows on cells, 1 on fill left out" "1 changes listed but not found" -- \
   env FROZEN_ODB="$source_db" ECO_ODB="$source_db" ECO_CHANGES=$cases/changes_disagree.csv \
   "${openroad[@]}" tests/eco/change_check.tcl
 run_case changes_wrong_master fail "changes with other masters" -- \
