@@ -40,7 +40,8 @@ if {$routed} {
   set spef $build_dir/clock_$stage.spef
   extract_routed $database $spef
   foreach corner $corners {
-    read_spef -corner $corner $spef
+    write_corner_spef $spef [file rootname $spef]_$corner.spef $capacitance_scale($corner)
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
   }
   set parasitics "extracted"
 } else {

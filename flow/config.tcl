@@ -56,6 +56,13 @@ foreach corner $corners {
     }
 }
 
+# Capacitance of each corner against the nominal extraction
+# OpenRCX has one model for the kit, and sign-off scales its capacitance by corner (C_UNIT 1.12 PF at slow and
+# 0.88 PF at fast in its SPEF headers). The flow reads the same scaled copies.
+set capacitance_scale($slow_corner) 1.12
+set capacitance_scale($typical_corner) 1.00
+set capacitance_scale($fast_corner) 0.88
+
 # Constraints
 set clock_period(clk_pix) 8.695
 set clock_period(clk_fab) 7.518

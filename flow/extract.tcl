@@ -24,3 +24,27 @@ proc extract_routed {database spef {rules ""}} {
   close $handle
   exec openroad -exit -no_init -threads $threads $script >@ stdout 2>@ stderr
 }
+
+# Write a corner's copy of a nominal SPEF with its capacitance unit scaled
+proc write_corner_spef {nominal target scale} {
+  set input [open $nominal]
+  set output [open $target.tmp w]
+  set scaled 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+      puts $output "*C_UNIT [expr {$value * $scale}] $unit"
+      set scaled 1
+      break
+    }
+    puts $output $line
+  }
+  if {!$scaled} {
+    close $input
+    close $output
+    error "write_corner_spef: $nominal has no *C_UNIT line"
+  }
+  fcopy $input $output
+  close $input
+  close $output
+  file rename -force $target.tmp $target
+}

@@ -31,13 +31,6 @@ foreach folder {lib spef sdc reports} {
   file mkdir $views/$folder
 }
 
-# Capacitance of each corner against the nominal extraction
-# OpenRCX has one model for the kit, so the slow and fast views scale its capacitance by the spread that sign-off
-# applied in run 3 (C_UNIT 1.12 and 0.88 PF in its SPEF headers). The views then time as sign-off does.
-set capacitance_scale($slow_corner) 1.12
-set capacitance_scale($typical_corner) 1.00
-set capacitance_scale($fast_corner) 0.88
-
 proc spef_path {corner} {
   return $::views/spef/${::design_name}_$corner.spef
 }
@@ -81,24 +74,9 @@ switch $step {
 
     # Write each corner's SPEF with its capacitance unit
     foreach corner $corners {
-      set input [open $nominal]
-      set output [open [spef_path $corner].tmp w]
-      set scaled 0
-      while {[gets $input line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
-          puts $output "*C_UNIT [expr {$value * $capacitance_scale($corner)}] $unit"
-          set scaled 1
-          break
-        }
-        puts $output $line
+      if {[catch {write_corner_spef $nominal [spef_path $corner] $capacitance_scale($corner)} message]} {
+        fail $message
       }
-      if {!$scaled} {
-        fail "$nominal has no *C_UNIT line"
-      }
-      fcopy $input $output
-      close $input
-      close $output
-      file rename -force [spef_path $corner].tmp [spef_path $corner]
       puts "handoff: wrote [spef_path $corner] at $capacitance_scale($corner) times nominal capacitance"
     }
   }

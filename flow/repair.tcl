@@ -25,7 +25,8 @@ source [file join $project_dir flow extract.tcl]
 set spef $build_dir/5_route.spef
 extract_routed $build_dir/5_route.odb $spef
 foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $spef
+  write_corner_spef $spef $build_dir/5_route_$corner.spef $capacitance_scale($corner)
+  read_spef -corner $corner $build_dir/5_route_$corner.spef
 }
 
 # Read the constraints again, so that the port budgets follow the extracted tree

@@ -29,11 +29,13 @@ set top_layer [lindex $signal_layers 1]
 set_routing_layers -signal $bottom_layer-$top_supply_layer -clock $bottom_layer-$top_supply_layer
 
 # Route globally
-# Crowding Metal2 slows detailed routing most, so it takes the largest reduction.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Crowding Metal2 slows detailed routing most, so it takes the largest reduction. With hold repaired by buffers
+# alone, the control port's 1.2 ns hold uncertainty strings about 15 buffers on each of its register paths, and
+# at the stock reductions (0.65, 0.5, 0.15, 0.15) those chains overflowed Metal4 at the north edge by 871.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.1
 set_global_routing_layer_adjustment $top_supply_layer 1.0
 # The router stops with an error while overflow remains, and the run stops with it. The summary below names
 # the nets that carry the overflow.
