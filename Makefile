@@ -57,6 +57,12 @@ floorplan place:
 	@exit 1
 endif
 
+# Hand-off views of the final database
+include flow/handoff.mk
+
+# Project checks of the kit-update ECO
+include tests/eco/eco_checks.mk
+
 # Early sign-off, on the placed database once there is one
 EARLY_DATABASE := $(if $(PLACED_ODB),$(PLACED_ODB),$(SYNTH_NETLIST))
 
