@@ -263,10 +263,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 if {[info exists ::env(CONGESTION)] && !$::env(CONGESTION)} {
   puts "place: congestion estimate skipped"
 } else {
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4 0.15
-  set_global_routing_layer_adjustment Metal5 0.15
+  # Route as the routing stage does, with TopMetal1 as a top layer of no capacity, or Metal5 over every bank
+  # counts as blocked and the estimate overflows where the real route does not.
+  set_routing_layers -signal [lindex $signal_layers 0]-$top_supply_layer -clock [lindex $signal_layers 0]-$top_supply_layer
+  foreach {layer reduction} [list Metal2 0.5 Metal3 0.4 Metal4 0.05 Metal5 0.1 $top_supply_layer 1.0] {
+    set_global_routing_layer_adjustment $layer $reduction
+  }
   set start [clock seconds]
   global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
   puts "place: global route estimate took [expr {[clock seconds] - $start}] s"
