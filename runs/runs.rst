@@ -105,3 +105,12 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - 0 (router), DRC pass
      - 1,647,541
      - ``routed.rst``
+   * - mutant survivors and field search
+     - ``e396942`` (RTL ``4d51fef``)
+     - RTL simulation (``signoff run --only lock,design,mutants`` and ``bench``)
+     -
+     -
+     -
+     -
+     -
+     - ``mutants.rst``

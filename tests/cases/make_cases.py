@@ -426,6 +426,20 @@ def make_bounds():
     return case, "inside"
 
 
+def make_crossing():
+    case = Case("crossing", seed=1010)
+    setup(case, origin=35, sharpen=(24, 6, 80))
+
+    # green only, crossing into the next line between pixels 1 and 2
+    grid = np.zeros((2, GRID_COLUMNS, 6), dtype=int)
+    grid[:, :, 3] = zigzag(-43, 89)
+    case.write_rows(grid)
+    case.frame(scene(case.rng))
+    case.drain()
+    case.expect(crg.ADDR_STATUS, 0)
+    return case, "inside"
+
+
 def make_tall():
     case = Case("tall", seed=808)
     setup(case, sharpen=(16, 4, 64))
@@ -583,7 +597,7 @@ def main():
     print(f"generating cases for PHASES={PHASES} in {CASES_DIR}")
     failures = 0
     for make in (make_workload, make_range, make_origin, make_errors, make_stall, make_bounds,
-                 make_tall, make_steep, make_regs):
+                 make_crossing, make_tall, make_steep, make_regs):
         case, bounds = make()
         model = case.save()
         verdict = ""

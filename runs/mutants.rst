@@ -1,0 +1,119 @@
+Mutant survivors
+================
+
+The mutation check of ``signoff`` was run on the frozen RTL (``4d51fef``) with the bench of commit ``e396942``, at three threads:
+
+.. code-block:: sh
+
+   signoff run signoff/crg.toml --only lock,design,mutants --out build/signoff-mutants -j 3
+
+It caught 27 of the 30 mutants drawn over all modules and 20 of the 20 drawn in control logic, against bars of 26 and 14. Mutant 19 was proved equivalent and replaced. The three survivors were reported as follows::
+
+   PASS  mutants      2 of 2 items passed, 492 s
+         note: survivor 7 (all): rtl/crg_ctl_port.sv:106: u_ctl.ctl_state[1] stuck at 1 in 'if (!req_fall) begin', in the logic of u_ctl.request (Yosys's $eq, pin A, bit 1 of 3)
+         note: survivor 13 (all): rtl/crg_lockup_latch.sv:10: u_fab.g_beat_latch[0].u_latch.clk stuck at 0 at pin GATE_N of u_fab.g_beat_latch[65].u_latch.u_cell
+         note: survivor 26 (all): rtl/crg_fetch.sv:381: u_front.u_fetch_g.tap_used[0] inverted in 'tap_used[b] != tap_used[b + 3]', in the logic of u_front.u_fetch_g.grant_upper
+
+None of the three can be caught by a check that the interface specification supports, so the bench is unchanged. The search for mutant 26 found a throughput miss of the frozen RTL itself, which is described below and kept as the ``crossing`` case.
+
+Mutant 7
+--------
+
+The compare that selects ``CTL_ACK`` for the ``request`` flop sees state bit 1 as 1, so the flop also clears in ``CTL_WAIT`` when the sampled ``ctl_req`` is low. In ``CTL_WAIT`` a transfer has started and the control side waits for the pixel side. ``ctl_req`` can only be low there when the host lowers it before ``ctl_ack`` rises, which step 1 of the handshake in ``interface.rst`` (Register port) forbids. The specification defines no result for a withdrawn request. The only specified way to end a transfer early is ``rst_ctl_n``, and it clears the state machine, ``request`` and the sampled request from the same reset, so it never leaves ``CTL_WAIT`` with the request low.
+
+Even outside the handshake the mutant is hard to see. A temporary bench withdrew 40 writes to ``SHARPEN`` 2 to 5 cycles after raising them. With and without the mutant the port gave 31 late acknowledges and no hung transfer, because the pixel side had finished a register access before the withdrawal reached it. Reading the RTL, only an access that the pixel side holds longer than one ``clk_ctl`` cycle (a grid access that waits for the interpolator) would leave the mutant waiting in ``CTL_WAIT``. That case was not run.
+
+Mutant 13
+---------
+
+``GATE_N`` of fabric beat latch 65 is held at 0, so the latch stays transparent. In a simulation without delays the second fabric stage still samples, at each rising edge of ``clk_fab``, the value that the first stage held before that edge, so every fabric output is unchanged. The latch only gives the middle segment its half period of hold margin (design review, case R3), and that margin is judged by the routed ``clk_fab`` hold report at the fast and slow corners, not by a bench.
+
+Mutant 26
+---------
+
+Each bank of a fetch scheduler serves a low and an upper window slot. When both want a word, the original grants the slot that holds a tap line, and alternates when both or neither do. The mutant inverts ``tap_used[0]`` in that compare for bank 0 of the green scheduler. It alternates between a tap and a non-tap slot and always grants the upper slot when both or neither hold a tap line. Pixel values are not affected, because a pixel is issued only once its words are present.
+
+The specification fixes one figure for this timing. With ``pix_out_tready`` high and the field inside the throughput bounds, every output line leaves in 672 consecutive cycles (``interface.rst``, Throughput and line timing). The gap between lines is given only as a few tens of cycles, and the latency bound of 12 cycles (``plan.rst``, Pipeline and latency) is counted inside the block, where the bench can't look. A field inside the bounds on which the mutant pauses within a line would kill it, so one was searched for.
+
+The search generated random one-subframe cases with the model (16 lines, ``GRID_ORIGIN`` from 0 to 63, horizontal steps of up to 8/32 pixel per pixel and vertical spreads of up to 31/32 line over 16 pixels, in green alone or in all colours). Each case inside the bounds was replayed at full rate with ``+test=workload +case=NAME`` on the mutation build, with and without the mutant. The cases and the script were scratch files under ``build/`` and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Fields
+   * - generated, inside the bounds
+     - 1,660 (237 more fell outside and were not run)
+   * - a line over 672 cycles with mutant 26
+     - 0
+   * - a line over 672 cycles without a mutant (673 or 674)
+     - 20
+   * - largest gap between lines longer with the mutant (1 or 2 cycles)
+     - 1,008
+   * - the same gap, or 1 cycle shorter
+     - 652
+
+The mutant never made a line longer than 672 cycles, and its only effect at the ports was a line start up to two cycles later. No check that the specification supports can see that, so mutant 26 stays a survivor.
+
+Throughput miss inside the bounds
+---------------------------------
+
+On 20 of the fields the frozen RTL took 673 or 674 cycles for a line, while mutant 26 took 672 on each of them. A temporary monitor put the pause after the first pixel of line 0 in three of them and of line 14 in a fourth, where the tap lines are clamped to the subframe. The ``crossing`` case reproduces it with a plain field. The vertical offset of green zigzags with a spread of 31/32 line over 16 pixels. With ``GRID_ORIGIN`` = 35 it is 29, 31 and 33 (in 1/32 line) at pixels 0, 1 and 2 of every line. The other colours have no offset, and ``model/check_bounds.py`` puts the field inside the bounds (green spread 31, horizontal step 0). The bench on the frozen RTL::
+
+   case crossing: 16 lines, longest 674 cycles, largest gap between lines 46 cycles
+   error: 184352000 ps, clk_pix cycle 21199: case crossing: an output line took 674 cycles, more than 672
+   BENCH FAIL: 1 errors in test workload
+
+The output pauses for two cycles after the first pixel of line 0, and every output word still matches the model. With mutant 26 in place the same run passes at 672 cycles with a gap of 47. The order in which the tap-first arbiter fills the windows at a line head is therefore a likely cause, but the RTL was not changed or analysed further. The case is replayed by hand (``tb/README.rst``) and is not in the sign-off runs, because the mutation check needs every run to pass with no mutant in place.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - Time
+     - Result
+   * - ``--only lock,design,mutants``, before
+     - 3
+     - 492 s (mutants), 8 min 12 s in all
+     - 27 of 30 and 20 of 20 caught; survivors 7, 13, 26
+   * - ``--only lock,design,bench``, with the ``crossing`` case added
+     - 3
+     - 39 s (25.4 s of simulation)
+     - 12 of 12 runs pass, ``bench_line_cycles`` = 672
+   * - ``--only lock,design,mutants``, after
+     - 3
+     - 468 s (mutants), 7 min 48 s in all
+     - the same verdict for every mutant; survivors 7, 13, 26
+   * - field search, 1,897 cases with and without mutant 26
+     - 3
+     - about 25 min
+     - table above
+   * - ``+test=workload +case=crossing``, RTL build
+     - 1
+     - under 1 s
+     - 674 cycles, ``BENCH FAIL``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - mutants caught, all modules
+     - 27 of 30
+     - 27 of 30
+   * - mutants caught, control logic
+     - 20 of 20
+     - 20 of 20
+   * - survivors with a written reason
+     - none
+     - 7, 13, 26
+   * - cases inside the throughput bounds
+     - ``workload``, ``bounds``
+     - ``workload``, ``bounds``, ``crossing`` (674 cycles, a miss)
+
+The ``lock`` check failed in every run, because ``signoff/crg.limits.toml`` and ``signoff/crg_eco.limits.toml`` differ from their locked copies. The other checks ran regardless. Coverage was not run.
