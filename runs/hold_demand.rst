@@ -1,7 +1,7 @@
 Hold cells of run 3 and the kit-update forecast
 ===============================================
 
-Run 3 (flow ``486f338``, RTL ``4d51fef``) ends with 2,232 delay cells in its final database. Every one is an ``sg13g2_dlygate4sd3_1`` named ``hold<N>``, and hold repair added no cell of any other master. The clock stage placed 1,868 of them and the ECO 364. The announced kit update bans every delay cell, and the ECO that applies it may change at most 10% of the frozen standard cells. This record breaks the delay cells down by the paths they delay and forecasts that ECO.
+Run 3 (flow ``486f338``, RTL ``4d51fef``) ends with 2,232 delay cells in its final database. Every one is an ``sg13g2_dlygate4sd3_1`` named ``hold<N>``, and hold repair added no cell of any other master. Counted in the stage databases, the clock stage placed 1,868 of them (``3_cts.odb``) and the ECO 364. The announced kit update bans every delay cell, and the ECO that applies it may change at most 10% of the frozen standard cells. This record breaks the delay cells down by the paths they delay and forecasts that ECO.
 
 Every figure comes from ``flow/hold_cells.tcl`` on run 3's ``final.odb``, read with the fast-corner SPEF of run 3's sign-off run, the OpenROAD platform's Liberty (standard cells 0.1.3, SRAM views at -55 C) and ``constraints/crg_func.sdc``, unless a table names another corner or mode.
 
@@ -215,7 +215,7 @@ The demand was also taken at the other corners and modes:
      - 703
      - -0.003
 
-In shift mode the two chains on the control reset's release have no hold check, which accounts for the 13 buffers less. The largest demand of each chain over the fast, typical and slow runs adds up to 3,791, taken from the chain tables with::
+In shift mode the two chains on the control reset's release have no hold check, which accounts for the 13 fewer buffers. The largest demand of each chain over the fast, typical and slow runs adds up to 3,791, taken from the chain tables with::
 
    awk -F'\t' 'FNR > 2 {if ($10 > m[$1]) m[$1] = $10} END {for (h in m) s += m[h]; print s}' <fast.tsv> <typ.tsv> <slow.tsv>
 
