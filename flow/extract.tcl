@@ -48,3 +48,15 @@ proc write_corner_spef {nominal target scale} {
   close $output
   file rename -force $target.tmp $target
 }
+
+# Set each corner's layer RC at its capacitance scale
+# The platform's setRC.tcl gives one nominal set; the global route's estimates then follow sign-off's corners.
+proc set_corner_layer_rc {corner scale} {
+  set handle [open [file join $::platform_dir setRC.tcl]]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+  close $handle
+}

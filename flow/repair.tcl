@@ -76,16 +76,7 @@ proc sram_lead {} {
   return [list $registers [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
-# Route incrementally with the routing stage's layers and no reductions
-# Without TopMetal1 as the router's top layer, Metal5 over the banks counts as blocked. The routing stage's
-# reductions only steer the first route; against the detailed wires, which use real tracks, they made the
-# incremental route stop on congestion before any change.
-set_routing_layers -signal [lindex $signal_layers 0]-$top_supply_layer -clock [lindex $signal_layers 0]-$top_supply_layer
-foreach {layer reduction} [list Metal2 0 Metal3 0 Metal4 0 Metal5 0 $top_supply_layer 1.0] {
-  set_global_routing_layer_adjustment $layer $reduction
-}
 set_dont_use $dont_use
-global_route -start_incremental
 set lead_target 1.2
 set lead_tolerance 0.1
 set root_box [[lindex [[$block findBTerm clk_pix] getBPins] 0] getBBox]
@@ -144,11 +135,12 @@ set_max_transition -clock_path 0.150 [all_clocks]
 # buffers on the same pins.
 puts "repair: [repair_clock_slew 0.140 repair 1] clock slew buffers"
 
-# Repair slew and capacitance, then setup, then hold, on the extracted parasitics
-# Hold takes buffers only, as in the clock stage, because the announced kit update bans the delay cells.
+# Repair slew and capacitance, then hold, on the extracted parasitics
+# Hold takes buffers only, as in the clock stage, because the announced kit update bans the delay cells. Setup
+# is repaired on the global route instead, because the nets that repair adds here have no parasitics until
+# they are routed, so repair_timing saw run 4's -1.28 ns as met after 61 resizes.
 set_dont_use [concat $dont_use $delay_cells]
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 
 # Legalize only the new and resized cells
@@ -176,23 +168,33 @@ if {[catch {check_placement -verbose} message]} {
 global_connect
 puts "repair: repaired after [expr {[clock seconds] - $start}] s"
 
-# Drop the wires of every net whose pins changed or moved
+# Count the nets whose pins changed or moved
 set pins_after [net_pins $block]
 set changed 0
 dict for {name items} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} {
-    continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $items} {
+    incr changed
   }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+}
+puts "repair: $changed nets changed"
+
+# Route every net again with the routing stage's layers and reductions
+# An incremental route of the changed nets against the detailed wires of run 4 stopped with GRT-0232 after ten
+# minutes, because hold repair had filled the control port's corner. A fresh route of the whole block takes
+# about 30 minutes and leaves the unchanged nets on much the same paths.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr changed
 }
-puts "repair: $changed nets to reroute"
-
-# Route the changed nets, then give the database its signal layers back
-global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt
+set_routing_layers -signal [lindex $signal_layers 0]-$top_supply_layer -clock [lindex $signal_layers 0]-$top_supply_layer
+foreach {layer reduction} [list Metal2 0.5 Metal3 0.4 Metal4 0.05 Metal5 0.1 $top_supply_layer 1.0] {
+  set_global_routing_layer_adjustment $layer $reduction
+}
+global_route -congestion_report_file $reports/repair_congestion.rpt -verbose
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement
+global_connect
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set drc_report $reports/repair_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1

@@ -60,13 +60,20 @@ if {[catch {global_route -congestion_report_file $congestion_report -verbose} me
 }
 puts "route: global route took [expr {[clock seconds] - $start}] s"
 
-# Repair slew and capacitance on the global route
-# Placement repair saw Steiner trees where the router detours round the banks, so SRAM inputs and long fanout
-# nets reached 1.6 ns and 368 fF extracted. Setup is left to the routed repair, because the global route's
-# estimate reads about 0.6 ns worse than the extracted wires.
+# Repair on the global route at each corner's capacitance scale
+# Placement repair saw Steiner trees where the router detours round the banks, so SRAM inputs, long fanout nets
+# and the blue fetch's paths into the field interpolator across the strip missed by up to 1.28 ns extracted.
+# The routed repair can't see its own new nets, which have no parasitics until they are routed, so setup and
+# hold are repaired here, where the incremental route estimates every changed net.
+source [file join $project_dir flow extract.tcl]
+foreach corner [list $slow_corner $fast_corner] {
+  set_corner_layer_rc $corner $capacitance_scale($corner)
+}
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 detailed_placement
 check_placement
 global_connect
