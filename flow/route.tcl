@@ -63,8 +63,9 @@ puts "route: global route took [expr {[clock seconds] - $start}] s"
 # Repair on the global route at each corner's capacitance scale
 # Placement repair saw Steiner trees where the router detours round the banks, so SRAM inputs, long fanout nets
 # and the blue fetch's paths into the field interpolator across the strip missed by up to 1.28 ns extracted.
-# The routed repair can't see its own new nets, which have no parasitics until they are routed, so setup and
-# hold are repaired here, where the incremental route estimates every changed net.
+# The routed repair can't see its own new nets, which have no parasitics until they are routed, so setup is
+# repaired here, where the incremental route estimates every changed net. Hold is left to the routed repair:
+# here its buffers filled the control port's corner, and the incremental route had not ended after 25 minutes.
 source [file join $project_dir flow extract.tcl]
 foreach corner [list $slow_corner $fast_corner] {
   set_corner_layer_rc $corner $capacitance_scale($corner)
@@ -73,7 +74,6 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 detailed_placement
 check_placement
 global_connect
