@@ -135,12 +135,16 @@ set_max_transition -clock_path 0.150 [all_clocks]
 # buffers on the same pins.
 puts "repair: [repair_clock_slew 0.140 repair 1] clock slew buffers"
 
-# Repair slew and capacitance, then hold, on the extracted parasitics
+# Repair slew and capacitance, then setup by sizing alone, then hold, on the extracted parasitics
 # Hold takes buffers only, as in the clock stage, because the announced kit update bans the delay cells. Setup
-# is repaired on the global route instead, because the nets that repair adds here have no parasitics until
-# they are routed, so repair_timing saw run 4's -1.28 ns as met after 61 resizes.
+# is repaired here only by resizing, which keeps every net and its extracted wire. Nets that buffering adds
+# have no parasitics until they are routed, so a full repair_timing saw run 4's -1.28 ns as met after 61
+# resizes; buffering for setup is done on the global route. The misses left after routing (-0.76 ns) were
+# drive-1 cells on long extracted wires, such as a flop output at 1.09 ns of slew.
 set_dont_use [concat $dont_use $delay_cells]
 repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 
 # Legalize only the new and resized cells
