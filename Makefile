@@ -90,10 +90,12 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench -j $(THREADS)
 
 # Full sign-off
-# The command's run, then the project's own checks; every one runs, and any miss fails the target
+# The command's run, recorded in runs/signoff.csv, then the project's own checks; every one runs, and any miss
+# fails the target
+SIGNOFF_FLAGS ?= --record
 signoff: $(SYNTH_NETLIST) $(BUILD)/final.odb $(BUILD)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) final-checks || status=1; \
 	CHECK_DB=$(BUILD)/final.odb $(MAKE) floorplan_check || status=1; \
