@@ -142,10 +142,16 @@ puts "repair: [repair_clock_slew 0.140 repair 1] clock slew buffers"
 # resizes; buffering for setup is done on the global route. The misses left after routing (-0.76 ns) were
 # drive-1 cells on long extracted wires, such as a flop output at 1.09 ns of slew.
 set_dont_use [concat $dont_use $delay_cells]
-repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+
+# Repair slew, capacitance and hold on placement estimates
+# Buffers added on the extraction drive nets that have no parasitics until they are routed: in run 5 a hold
+# buffer (sg13g2_buf_1) was left driving 0.4 pF of fabric wire at 2.5 ns of slew, and a fanout buffer 0.5 pF,
+# for -1.6 and -3.3 ns at sign-off. Estimated from placement, every net, new or not, has its wire.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 
 # Legalize only the new and resized cells
 # The others are locked for the placer, so their wires stay as routed.
