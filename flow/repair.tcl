@@ -128,6 +128,39 @@ lassign [sram_lead] registers earliest latest
 puts [format "repair: %d buffers at early SRAM pins, SRAMs lead by %.3f to %.3f ns" $leaf_delay_count \
   [expr {$registers - $latest}] [expr {$registers - $earliest}]]
 
+# Split the clock nets over the fanout limit
+# Without a buffer distance, the tree builder left 35 roots behind clock gates driving 16 leaves, against
+# Liberty's limit of 8. Each gets two buffers, one for each half of its loads, so the halves keep equal delay.
+set dbu [$block getDbUnitsPerMicron]
+set fanout_splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set middle [expr {[llength $loads] / 2}]
+  foreach half [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / double([llength $half]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 2}]] / double([llength $half]) / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+      -load_pins [lmap load $half {get_pins "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}] \
+      -location [list $x $y] -buffer_name clk_fanout_buf -net_name clk_fanout_net
+    [[lindex $half 0 0] getNet] setSigType CLOCK
+    incr fanout_splits
+  }
+}
+puts "repair: $fanout_splits clock fanout buffers"
+
 # Split clock wires that the extracted tree leaves over the slew limit
 source [file join $project_dir flow clock_repair.tcl]
 set_max_transition -clock_path 0.150 [all_clocks]
