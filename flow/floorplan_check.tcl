@@ -238,9 +238,18 @@ foreach {stage patterns gap} {west {fab_in_* fab_credit_out*} 0 east {fab_out_* 
     if {!$matched || [$bterm getNet] eq "NULL"} {
       continue
     }
+    # Look through the port buffer, which stands between the pin and its register
+    set nets [list [$bterm getNet]]
     foreach iterm [[$bterm getNet] getITerms] {
-      if {[string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
-        dict set registers [$iterm getInst] 1
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm [expr {[$iterm isInputSignal] ? "X" : "A"}]] getNet]
+      }
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+          dict set registers [$iterm getInst] 1
+        }
       }
     }
   }
