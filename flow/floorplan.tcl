@@ -293,9 +293,18 @@ proc fabric_stage {ports} {
     set bterm [sta::sta_to_db_port $port]
     set box [$bterm getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # Look through a buffer that synthesis put on the port, as on the one that u_fab.east_valid drives
+    set nets [list [$bterm getNet]]
     foreach iterm [[$bterm getNet] getITerms] {
-      if {[string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
-        dict set heights [$iterm getInst] $y
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm [expr {[$iterm isInputSignal] ? "X" : "A"}]] getNet]
+      }
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+          dict set heights [$iterm getInst] $y
+        }
       }
     }
   }
