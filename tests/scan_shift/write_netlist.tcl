@@ -15,6 +15,13 @@ proc next_on_chain {net} {
       return [next_on_chain [[$inst findITerm Q] getNet]]
     }
   }
+  # Pass the buffer between a scan_in port and its chain
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "A" && [string match scan_in*_buffer [$inst getName]]} {
+      return [next_on_chain [[$inst findITerm X] getNet]]
+    }
+  }
   return ""
 }
 
