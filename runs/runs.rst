@@ -114,3 +114,30 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      -
      -
      - ``mutants.rst``
+   * - run 4, closure flow
+     - ``c9e9a3b``
+     - routed; routed repair stopped (GRT-0232)
+     - -0.262 placed; -1.279 / -138.0 routed, extracted
+     - -0.094 / -0.078 routed
+     - 871 at the stock reductions, 0 at 0.5 / 0.4 / 0.05 / 0.1
+     - 0 router violations
+     - 1,596,567
+     - ``closure.rst``
+   * - run 5, run 4's tree routed again
+     - ``6de433e``
+     - final, sign-off (recorded)
+     - -3.306 / 40 endpoints (sign-off)
+     - -0.204 at fast (sign-off)
+     - 0
+     - DRC passes
+     - 1,609,034
+     - ``closure.rst``
+   * - run 6, run 5's routing, new routed repair
+     - ``465d17f``
+     - final, sign-off
+     - -1.505 / 14 endpoints (sign-off)
+     - -0.114 at fast (sign-off)
+     - 0
+     - DRC passes
+     - 1,615,654
+     - ``closure.rst``

@@ -1,0 +1,125 @@
+Closure runs 4 and 5
+====================
+
+Both runs use the frozen RTL (commit ``4d51fef``), PHASES = 8 and 8 threads. Run 4 is flow commit ``c9e9a3b`` through the clock stage; its routing stopped in the routed repair. Run 5 keeps run 4's synthesis, floorplan, placement and clock trees, and routes again with the flow of commit ``6de433e``. Figures are at the slow corner with 5% derates unless marked.
+
+Flow against sign-off
+---------------------
+
+Run 3's routed repair had seen -0.240 ns where sign-off saw -0.402 ns. Two causes were found on run 3's own layout, by timing its final database with sign-off's slow SPEF in one session of one corner:
+
+* The flow read the kit's ``libs.ref`` Liberty (standard cells revision 0.1.4), while sign-off reads the OpenROAD platform's copy (revision 0.1.3). With the kit's views the blue packer's clock-gate path read -0.566 ns; with the platform's views it read -0.402 ns, sign-off's figure to the picosecond. The SRAM views stay the kit's, because the platform's copies give the SRAM outputs a capacitance limit of 6.4e-14 pF, which stops ``repair_design`` (RSZ-0169).
+* Sign-off extracts once with the kit's OpenRCX rules and scales the capacitance by corner in the SPEF header (``*C_UNIT 1.12 PF`` at slow, ``0.88 PF`` at fast). The flow had read the nominal SPEF at every corner, so it saw 12% too little capacitance at slow and 12% too much at fast, where hold looked better than at sign-off.
+
+The flow now reads the platform's cell views and writes a scaled copy of its extraction for each corner (``write_corner_spef`` in ``flow/extract.tcl``). The global route estimates each corner at the same scale (``set_corner_layer_rc``).
+
+Run 4
+-----
+
+Placement with port buffers (476 at the floorplan), SRAM-input buffers at the pin edges (358) and the platform's views placed at -0.262 ns, against run 3's -0.509 ns. The clock stage used the extracted wire RC of run 3's clock nets (0.158 fF/um and 2.35 ohm/um against the platform's 0.145 and 2.49), the tree builder's own buffer spacing, and split the 18 clock gates whose registers spread over 600 um into copies by location. The registers' mean insertion fell from 3.0 to 2.63 ns at the tree (2.81 ns extracted), and the port registers of clk_pix stood within +0.19 ns of the mean.
+
+Hold repair without delay cells added 3,786 hold buffers at the clock stage (run 3: 710 and 1,868 delay cells). About 15 sit on each register path of the control port, whose clock carries 1.2 ns of hold uncertainty. The global route then overflowed by 871 at the north edge, mostly on Metal4 where those chains run::
+
+   Metal4          867862        152546           17.58%             0 / 20 / 597
+   Total          3101973        954547           30.77%            16 / 27 / 871
+
+With reductions of 0.5, 0.4, 0.05 and 0.1 on Metal2 to Metal5, the global route had no overflow (89 s) and detailed routing no violation (1,617 s). Extracted, the slow corner read -1.279 ns on 476 endpoints; the worst class was the blue fetch's ``cap_pos`` into the field interpolator and the offset registers north of the strip. The routed repair's ``repair_timing`` then reported +0.062 ns after 61 resizes, because every net that it added had no parasitics. Its incremental global route stopped with GRT-0232 after ten minutes, since 841 hold buffers were added in the control port's corner. Run 4 ended there.
+
+Run 5
+-----
+
+Setup is now repaired on the global route, between the start and the end of an incremental route, so every changed net is estimated. Hold is left to the routed repair, because with its buffers added on the global route the incremental route had not ended after 25 minutes. The routed repair sizes for setup without buffering, repairs hold with buffers, and routes the whole block again.
+
+::
+
+   stage                         clk_pix setup WNS      hold WNS (slow / fast)   note
+   placement                       -0.262 ns               -                      placement parasitics
+   clock tree                      +0.102 ns            +0.112 / +0.049           estimated wires
+   global route, before repair     -1.195 ns               -                      1.12 x capacitance at slow
+   global route, after repair      -0.199 ns            -0.149 / -0.174           92 buffers, 172 resized
+   routed, extracted               -0.760 ns            -0.097 / -0.081           28 endpoints, before the routed repair
+   sign-off                        -3.306 ns            -0.188 / -0.204           40 endpoints; hold 222 endpoints at fast
+
+The global route had no overflow (75 s) and detailed routing no violation (2,046 s). The routed repair held back 20 SRAM clock pins (lead 1.195 to 1.298 ns), split 53 clock nets for slew, sized 25 cells for setup on the extraction, added 827 hold buffers and routed the block again (3,125 s in all, two antenna rounds).
+
+``make signoff`` recorded the run (``runs/signoff.csv``); the sign-off command ran in full on the final views in 3,492 s and gave::
+
+   SIGNOFF OPEN crg (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+   fail setup/func/slow_1p08V_125C: -3.3059 ns (at least 0), u_front.out_done[0]$_DFFE_PN0P_/Q to u_front.mode[0]$_DFF_PN1_/D; 40 of 20169 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.20417 ns (at least 0), u_fab.g_beat_latch[25].u_latch.d$_DFF_P_/Q to u_fab.g_beat_latch[25].u_latch.u_cell/D; 222 of 20162 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 59 pins over; worst fanout40889/X 512.8 fF (at most 300), sharp_coring[1]$_DFF_PN0_/Q 454.4 fF (at most 300)
+   fail fanout/func/slow_1p08V_125C: 35 pins over; worst clkbuf_0_u_fab.east_gclk/X 16 (at most 8), clkbuf_0_u_fab.u_gate_west.gclk/X 16 (at most 8)
+   fail port_skew/func/slow_1p08V_125C/clk_fab: 0.54336 ns (at most 0.5), u_fab.east_valid$_DFF_P_/CLK at 3.049, mean 2.505; 4 of 328 port registers over
+   fail slew/func/typ_1p20V_25C: 409.08 ps (at most 150), sharp_coring[3]$_DFF_PN0_/CLK; 1 of 9807 pins over
+
+The port buffers (284 ports in run 3) and the SRAM input slew (37 pins in run 3) passed. DRC, LVS, antenna, IR drop, gate-level simulation, equivalence, the RTL comparison, crossings, bench, coverage and mutants passed. The project's own checks were not run on run 5, because the repair stage had changed before they started and ``make`` would have rebuilt the layout.
+
+The worst paths were made in the routed repair itself. Its buffers had been judged on the extraction, where their new nets have no wire: a hold buffer (``sg13g2_buf_1``) drove 0.4 pF of fabric input wire at 2.5 ns of slew, and a fanout buffer (``sg13g2_buf_1``) 0.5 pF into the clock-gate enables of the blue packer. The 35 fanout misses are the roots of the gated subtrees, which drive 16 leaves since the clock stage stopped giving the tree builder a buffer distance.
+
+Flow against sign-off, corner by corner
+---------------------------------------
+
+``make handoff`` times the final database as sign-off does, one corner in each OpenROAD session, the scaled SPEF read before the constraints. On run 5 it agrees with sign-off within 1 ps at every corner and in both modes:
+
+::
+
+   mode   corner             setup, flow   setup, sign-off   hold, flow   hold, sign-off
+   func   slow_1p08V_125C      -3.306         -3.3059          -0.188       -0.18789
+   func   typ_1p20V_25C        +0.393         +0.39317         -0.149       -0.14923
+   func   fast_1p32V_m40C      +0.521         +0.5208          -0.204       -0.20417
+   shift  slow_1p08V_125C      +2.011         +2.0115          -0.188       -0.18766
+   shift  typ_1p20V_25C        +2.323         +2.3227          -0.149       -0.14927
+   shift  fast_1p32V_m40C      +2.475         +2.4753          -0.204       -0.20417
+
+The repair stage's own figures do not agree, for the reason above: its final report read clk_pix +0.272 ns at slow where the layout has -3.306 ns. Margins are therefore set against the hand-off timing, not against the repair stage's view.
+
+Run 6
+-----
+
+Run 6 repeats run 5's routed repair on the same routed database with flow commit ``465d17f``: setup is still sized on the extraction, while slew, capacitance and hold are repaired on placement estimates, so that every new buffer is judged with its wire, and each clock net over the fanout limit gets two buffers, one for each half of its loads. The repair added 70 clock fanout buffers and 75 clock slew buffers, changed 2,964 nets and routed the block again. The repair ran with 6 threads, because run 5's sign-off was using 8.
+
+``make handoff``'s timing of the final database (one corner per session, as sign-off times):
+
+::
+
+   mode   corner             setup WNS   setup failing   hold WNS   hold failing
+   func   slow_1p08V_125C     -1.504         14            -0.016         3
+   func   typ_1p20V_25C       +0.399          0            -0.021         8
+   func   fast_1p32V_m40C     +0.525          0            -0.153       187
+   shift  fast_1p32V_m40C     +2.473          0            -0.153       187
+
+Setup improved from -3.306 to -1.504 ns and the fanout buffers are gone from the worst paths, but hold at fast is judged on placement estimates at nominal capacitance, while sign-off reads 0.88 times the extraction, so 155 fabric endpoints still miss by up to 0.114 ns.
+
+``signoff run signoff/crg.toml --record`` on run 6's final views took 3,267 s for DRC and gave::
+
+   SIGNOFF OPEN crg (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+   fail setup/func/slow_1p08V_125C: -1.5045 ns (at least 0), u_front.out_done[0]$_DFFE_PN0P_/Q to u_front.mode[0]$_DFF_PN1_/D; 14 of 20169 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.114 ns (at least 0), u_fab.g_beat_latch[25].u_latch.d$_DFF_P_/Q to u_fab.g_beat_latch[25].u_latch.u_cell/D; 186 of 20162 endpoints miss
+   fail output_hold/func/fast_1p32V_m40C: -0.15268 ns (at least 0), u_ctl.held_wdata[27]$_DFFE_PP_/Q to scan_out[9]; 1 of 240 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 56 pins over; worst _076733_/X 387.7 fF (at most 300), _076827_/X 379.9 fF (at most 300)
+   fail port_skew/func/slow_1p08V_125C/clk_fab: 0.55117 ns (at most 0.5), fab_credit_out[1]$_DFF_P_/CLK at 3.061, mean 2.509; 5 of 328 port registers over
+   fail slew/func/typ_1p20V_25C: 198.48 ps (at most 150), sharp_coring[3]$_DFF_PN0_/CLK; 1 of 9807 pins over
+
+Slew and fanout now pass, as do the port buffers and the SRAM inputs. IR drop is 0.27% on VDD and 0.34% on VSS, and the workload's power 86.1 mW.
+
+The project's checks ran on run 6's final layout through their make targets, with the layout's files marked old so that ``make`` rebuilt nothing: the hold-buffer share (2.31%), TopMetal2, scan shift on the final netlist, four-state reset and latency (12 cycles) passed. ``make clock_report`` failed: 50 clk_pix pins over 150 ps at slow after routing (worst 0.402 ns, at the inputs of the routed repair's clock slew buffers) and the late fabric registers up to 0.551 ns from the mean. ``make floorplan_check``, once it looked through the port buffers, found ``u_fab.east_valid`` outside gap E; the floorplan now places it with the stage (commit ``1d8f615``), which no routed run has used yet.
+
+What is left
+------------
+
+::
+
+   item                         run 3                 run 5                 run 6
+   setup, slow                  -0.402 ns (66)        -3.306 ns (40)        -1.505 ns (14)
+   hold, fast                   -0.042 ns (3)         -0.204 ns (222)       -0.114 ns (186)
+   slew pins over, slow         37                    33                    0
+   capacitance pins over, slow  74                    59                    56
+   fanout pins over             0                     35                    0
+   ports without a buffer       284                   0                     0
+   port skew                    0.666 ns (clk_pix)    0.543 ns (clk_fab)    0.551 ns (clk_fab)
+   clock pin slew, typical      203 ps                409 ps                198 ps
+   delay cells                  2,232                 0                     0
+
+Not run: a clean ``make signoff`` of one commit end to end; the kit-update ECO on runs 5 and 6; a routed run with the east stage fix. The routed repair's setup loss between the global route's estimate and the extraction (0.56 ns on the fetch tap selects) and the hold at fast judged on placement estimates are the next causes to remove.
