@@ -1,0 +1,74 @@
+# Kit-update ECO of crg
+
+FROZEN_ODB ?= build/crg/final.odb
+ECO_BUILD ?= build/crg_eco
+ECO_THREADS ?= 4
+ECO_CHANGE_FRACTION ?= 0.10
+FLOW_CONFIG ?= flow/config.tcl
+OPENROAD ?= openroad
+ECO_PYTHON ?= python3
+ECO_STAMPS := $(ECO_BUILD)/stamps
+
+# Kit files, named by the flow configuration
+ECO_KIT_PATHS := $(shell printf 'source $(FLOW_CONFIG); puts "$$tech_lef [file join $$kit_dir libs.tech librelane openrcx IHP_rcx_patterns.rules]"' | tclsh)
+ECO_TECH_LEF := $(word 1,$(ECO_KIT_PATHS))
+ECO_KIT_RULES := $(word 2,$(ECO_KIT_PATHS))
+ECO_RULES := $(ECO_BUILD)/rcx_update.rules
+
+.PHONY: eco eco-rules eco-rules-check eco-rules-bad eco-changes-check eco-changes-bad eco-banned-check eco-force
+
+eco: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/changes.csv
+	$(ECO_PYTHON) eco/check_changes.py $(ECO_BUILD)/changes.csv --fraction $(ECO_CHANGE_FRACTION)
+
+eco-rules: $(ECO_RULES)
+
+# Content stamps
+# As in the Makefile, a stamp is rewritten only when the hash of its inputs or settings changes. The frozen
+# database is hashed here rather than named as a prerequisite, so that make never rebuilds it.
+$(ECO_STAMPS)/%.sha256: eco-force
+	@mkdir -p $(@D)
+	@{ echo "# Content stamp written by eco/eco.mk"; echo "$(ECO_STAMP_SETTINGS_$*)"; sha256sum $(ECO_STAMP_INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "make: inputs of eco $* changed"; fi
+
+ECO_STAMP_INPUTS_rules := eco/scale_rules.py $(ECO_KIT_RULES) $(ECO_TECH_LEF)
+ECO_STAMP_INPUTS_run := $(FROZEN_ODB) $(ECO_STAMPS)/rules.sha256 eco/eco.tcl eco/banned_cells.tcl eco/corner_slack.tcl \
+	eco/stream_gds.py \
+	$(FLOW_CONFIG) flow/stage_report.tcl constraints/crg_func.sdc constraints/crg_flow.sdc
+ECO_STAMP_SETTINGS_run := ECO_THREADS=$(ECO_THREADS) ECO_CHANGE_FRACTION=$(ECO_CHANGE_FRACTION)
+$(ECO_STAMPS)/run.sha256: $(ECO_STAMPS)/rules.sha256
+
+# Scale the kit's extraction rules for Metal1 to Metal5
+$(ECO_RULES): $(ECO_STAMPS)/rules.sha256
+	$(ECO_PYTHON) eco/scale_rules.py $(ECO_KIT_RULES) $@ --tech-lef $(ECO_TECH_LEF)
+
+# Show that the rules scale Metal1 to Metal5 and nothing else, term by term and on extracted nets
+eco-rules-check: $(ECO_RULES)
+	$(ECO_PYTHON) eco/check_rules_terms.py $(ECO_KIT_RULES) $(ECO_RULES)
+	FLOW_CONFIG=$(FLOW_CONFIG) THREADS=$(ECO_THREADS) UPDATED_RULES=$(ECO_RULES) FROZEN_ODB=$(FROZEN_ODB) CHECK_DIR=$(ECO_BUILD)/rules_check \
+	  $(OPENROAD) -exit -no_init eco/check_rules_extract.tcl
+
+# Show that both checks reject bad rules
+eco-rules-bad:
+	THREADS=$(ECO_THREADS) FROZEN_ODB=$(FROZEN_ODB) CHECK_SCRATCH=$(ECO_BUILD)/rules_bad \
+	  KIT_RULES=$(ECO_KIT_RULES) TECH_LEF=$(ECO_TECH_LEF) bash tests/eco_rules/bad_input.sh
+
+# Run the ECO on the frozen database
+$(ECO_BUILD)/final.odb: $(ECO_STAMPS)/run.sha256 $(ECO_RULES)
+	mkdir -p $(ECO_BUILD)/logs
+	FLOW_CONFIG=$(FLOW_CONFIG) FROZEN_ODB=$(FROZEN_ODB) ECO_BUILD=$(ECO_BUILD) ECO_RULES=$(ECO_RULES) \
+	  ECO_CHANGE_FRACTION=$(ECO_CHANGE_FRACTION) THREADS=$(ECO_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(ECO_BUILD)/logs/eco.log eco/eco.tcl
+
+$(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/changes.csv: $(ECO_BUILD)/final.odb
+	test -s $@
+
+# Check the change list against the limit, and show that the check rejects bad lists
+eco-changes-check:
+	$(ECO_PYTHON) eco/check_changes.py $(ECO_BUILD)/changes.csv --fraction $(ECO_CHANGE_FRACTION)
+
+eco-changes-bad:
+	bash tests/eco_changes/bad_input.sh
+
+# Replace one cell of each banned class in a test netlist and compare the functions
+eco-banned-check:
+	FLOW_CONFIG=$(FLOW_CONFIG) CHECK_SCRATCH=$(ECO_BUILD)/banned_check bash tests/eco_banned/run.sh
