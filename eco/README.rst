@@ -62,13 +62,13 @@ Steps of the ECO
 1. The banned masters are found in the slow-corner Liberty of the configuration. A delay cell is a cell whose name contains ``dly`` and whose function is a plain copy of its single input. An AOI or OAI cell has an inverted two-level function (``!((A1*A2)+B1)`` or its dual), and it is banned when it has four or more inputs and drive 1, the number after the last underscore of its name. With the present kit this gives ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_a22oi_1`` and ``sg13g2_a221oi_1``.
 2. The layer RC of the platform's ``setRC.tcl`` is written to ``layer_rc_update.tcl`` with the capacitance of Metal1 to Metal5 and of the average signal and clock wires raised by 12%. It serves the estimates of the nets that repair changes.
 3. The frozen database is extracted with the updated rules in a session of its own. The SPEF is then written once for each corner with its capacitance unit scaled as sign-off scales it: 1.12 at the slow corner, 1.0 at the typical corner and 0.88 at the fast corner.
-4. The design is read at all three corners, the constraints of ``constraints/crg_flow.sdc`` are read before and again after the SPEF, and the fill is removed.
-5. Each delay cell becomes the smallest buffer that is not banned (``sg13g2_buf_1``) in its own place. An AOI or OAI cell takes its drive-2 twin where the kit has one. Otherwise two usable cells that give the same function take its place. The pair with the least area is found by comparing truth tables, and for the present kit it is ``sg13g2_and2_1`` into ``sg13g2_a21oi_1`` for ``sg13g2_a22oi_1`` and ``sg13g2_a21o_1`` into ``sg13g2_a21oi_1`` for ``sg13g2_a221oi_1``.
-6. Hold is repaired with the banned masters and the flow's own excluded cells set dont_use, and with a margin of 0.05 ns. The buffer count is capped so that the changes stay within the limit. Hold repair inserts each buffer at the first driver along the failing path whose loads miss hold, so one buffer serves every endpoint behind that point.
-7. Slew and capacitance are repaired with 10% margin, then setup, then hold once more within what is left of the limit.
+4. The design is read at all three corners, the constraints of ``constraints/crg_flow.sdc`` are read before and again after the SPEF, and the fill is removed. Where a Liberty file gives a capacitance limit in farads in a library whose unit is 1 pF, as the platform's SRAM views do (``"6.4e-14"``), a run-time copy in ``liberty/`` gives it in pF (0.064).
+5. The incremental global route starts with the routing stage's layers and TopMetal1 as a top layer of no capacity, as in ``flow/eco.tcl``. Repair estimates the nets it changes from their global routes, and every other net keeps its SPEF.
+6. Each delay cell becomes the smallest buffer that is not banned (``sg13g2_buf_1``) in its own place. An AOI or OAI cell takes its drive-2 twin where the kit has one. Otherwise two usable cells that give the same function take its place. The pair with the least area is found by comparing truth tables, and for the present kit it is ``sg13g2_and2_1`` into ``sg13g2_a21oi_1`` for ``sg13g2_a22oi_1`` and ``sg13g2_a21o_1`` into ``sg13g2_a21oi_1`` for ``sg13g2_a221oi_1``.
+7. Slew and capacitance are repaired with 10% margin, then setup, then hold, with the banned masters and the flow's own excluded cells set dont_use. Hold is repaired with a margin of 0.05 ns, and its buffer count is capped at the room left under the change limit. Hold repair inserts each buffer at the first driver along the failing path whose loads miss hold, so one buffer serves every endpoint behind that point.
 8. The fabric stage registers and latches (``u_fab.*``) and the SRAMs keep their masters and places. If repair resizes one of them, it gets its frozen master back after that step.
 9. Unchanged cells are locked while the new and resized cells are legalized. If a new cell still overlaps, the other cells are freed for a second pass, with the fabric registers, latches and SRAMs still locked.
-10. The wires of every net whose pins changed or moved are destroyed, and those nets are routed again: globally in incremental mode with the routing stage's layers and TopMetal1 as a top layer of no capacity, then in detail. Antennas are repaired and routed again up to three times.
+10. The wires of every net whose pins changed or moved are destroyed. The incremental global route then ends, which routes those nets again, and they are routed in detail with the database's signal layers. Antennas are repaired and routed again up to three times.
 11. The rows are filled again with the frozen design's fill masters, and the database, DEF, netlists and GDS are written. The GDS is streamed from the DEF with the kit's cell and SRAM layouts, as ``flow/finish.tcl`` does.
 12. The new database is extracted with the updated rules and timed at each corner in a session of its own.
 
@@ -146,5 +146,6 @@ Notes
 -----
 
 * The fabric registers are not marked dont_touch, because hold repair then stopped with RSZ-3009 on a net whose every load was kept.
-* The frozen database's global routes miss pins on many nets. Repair therefore estimates the nets it changes from their placement, and the incremental global route starts only after legalization. One pin of each changed net is disconnected and connected again, so that the router takes the net up.
+* Hold is repaired last, as in the flow. When hold buffers were inserted first, repair_design stopped with RSZ-0074 on a net whose global route then reached one of its three pins.
+* The frozen database's global routes miss pins on many nets (EST-0026 warnings), so the estimates of the nets that repair changes can be short of wire. The final timing is done on the new extraction.
 * The final timing uses ``constraints/crg_flow.sdc``, which leaves ``scan_en`` and ``test_mode`` free. Sign-off times the functional and shift modes separately and is the judge of timing.

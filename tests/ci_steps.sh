@@ -18,3 +18,7 @@ step floorplan_check_bad_input tests/floorplan/bad_input.sh
 step signoff_early signoff run signoff/crg.toml --early build/crg/2_place.odb -j 8
 step scan_shift make scan-sim
 step scan_shift_bad_input make scan-sim-broken
+
+# kit-update ECO: banned-cell replacement and the change-limit check with its bad inputs
+step eco_banned make -f eco/eco.mk eco-banned-check
+step eco_changes_bad make -f eco/eco.mk eco-changes-bad
