@@ -65,7 +65,7 @@ Steps of the ECO
 4. The design is read at all three corners, the constraints of ``constraints/crg_flow.sdc`` are read before and again after the SPEF, and the fill is removed. Where a Liberty file gives a capacitance limit in farads in a library whose unit is 1 pF, as the platform's SRAM views do (``"6.4e-14"``), a run-time copy in ``liberty/`` gives it in pF (0.064).
 5. The incremental global route starts with the routing stage's layers and TopMetal1 as a top layer of no capacity, as in ``flow/eco.tcl``. Repair estimates the nets it changes from their global routes, and every other net keeps its SPEF.
 6. Each delay cell becomes the smallest buffer that is not banned (``sg13g2_buf_1``) in its own place. An AOI or OAI cell takes its drive-2 twin where the kit has one. Otherwise two usable cells that give the same function take its place. The pair with the least area is found by comparing truth tables, and for the present kit it is ``sg13g2_and2_1`` into ``sg13g2_a21oi_1`` for ``sg13g2_a22oi_1`` and ``sg13g2_a21o_1`` into ``sg13g2_a21oi_1`` for ``sg13g2_a221oi_1``.
-7. Slew and capacitance are repaired with 10% margin, then setup, then hold, with the banned masters and the flow's own excluded cells set dont_use. Hold is repaired with a margin of 0.05 ns, and its buffer count is capped at the room left under the change limit. Hold repair inserts each buffer at the first driver along the failing path whose loads miss hold, so one buffer serves every endpoint behind that point.
+7. Slew and capacitance are repaired with 10% margin, then setup, then hold, with the banned masters and the flow's own excluded cells set dont_use. Hold is repaired with a margin of 0.05 ns, and its buffer count is capped at the room left under the change limit. Hold repair walks each failing path from its start and inserts a buffer at a driver whose failing loads have the setup slack for it, in front of all of those loads, so one buffer serves every failing endpoint behind that driver.
 8. The fabric stage registers and latches (``u_fab.*``) and the SRAMs keep their masters and places. If repair resizes one of them, it gets its frozen master back after that step.
 9. Unchanged cells are locked while the new and resized cells are legalized. If a new cell still overlaps, the other cells are freed for a second pass, with the fabric registers, latches and SRAMs still locked.
 10. The wires of every net whose pins changed or moved are destroyed. The incremental global route then ends, which routes those nets again, and they are routed in detail with the database's signal layers. Antennas are repaired and routed again up to three times.
