@@ -11,7 +11,7 @@ proc liberty_cells {path} {
     if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
       set cell $name
       set cell_depth $depth
-      dict set cells $cell [dict create area 0.0 inputs {} outputs {}]
+      dict set cells $cell [dict create area 0.0 inputs {} outputs {} sequential 0]
     } elseif {$cell ne "" && [regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
       set pin $name
       set pin_depth $depth
@@ -19,6 +19,8 @@ proc liberty_cells {path} {
       set function ""
     } elseif {$cell ne "" && $pin eq "" && [regexp {^\s*area\s*:\s*([0-9.eE+-]+)} $line -> area]} {
       dict set cells $cell area $area
+    } elseif {$cell ne "" && $pin eq "" && [regexp {^\s*(ff|latch|statetable)\s*\(} $line]} {
+      dict set cells $cell sequential 1
     } elseif {$pin ne "" && [regexp {^\s*direction\s*:\s*"?(\w+)"?} $line -> direction]} {
     } elseif {$pin ne "" && [regexp {^\s*function\s*:\s*"([^"]*)"} $line -> function]} {
     }

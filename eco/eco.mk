@@ -31,7 +31,7 @@ $(ECO_STAMPS)/%.sha256: eco-force
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "make: inputs of eco $* changed"; fi
 
 ECO_STAMP_INPUTS_rules := eco/scale_rules.py $(ECO_KIT_RULES) $(ECO_TECH_LEF)
-ECO_STAMP_INPUTS_run := $(FROZEN_ODB) $(ECO_STAMPS)/rules.sha256 eco/eco.tcl eco/banned_cells.tcl eco/corner_slack.tcl \
+ECO_STAMP_INPUTS_run := $(FROZEN_ODB) $(ECO_STAMPS)/rules.sha256 eco/eco.tcl eco/banned_cells.tcl eco/corner_slack.tcl eco/hold_sites.tcl \
 	eco/stream_gds.py \
 	$(FLOW_CONFIG) flow/stage_report.tcl constraints/crg_func.sdc constraints/crg_flow.sdc
 ECO_STAMP_SETTINGS_run := ECO_THREADS=$(ECO_THREADS) ECO_CHANGE_FRACTION=$(ECO_CHANGE_FRACTION)
