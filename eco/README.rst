@@ -3,7 +3,7 @@ Kit-update ECO
 
 The kit update announced in the requirements arrives after the freeze. It bans every delay cell and every drive-1 AOI or OAI cell with four or more inputs, and it raises the capacitance per unit length of Metal1 to Metal5 by 12%. The ECO in this folder takes the update on the frozen final database of ``crg`` without running the flow again. It replaces the banned cells, repairs timing on wires extracted with the updated rules, reroutes only the nets it changed and writes new final views. The RTL and the flow scripts stay as they were frozen.
 
-At most 10% of the frozen design's standard cells without fill may change. Added, removed and resized instances count against that limit. Cells that legalization moves are listed too, but they do not count.
+At most 10% of the frozen design's standard cells without fill may change. Added, removed and resized instances count against that limit. Cells that legalization moves are listed too, but they do not count, and neither do gates whose commutative inputs setup repair swapped, since their master and place stay the same.
 
 Running the ECO
 ---------------
@@ -65,7 +65,7 @@ Steps of the ECO
 4. The design is read at all three corners, the constraints of ``constraints/crg_flow.sdc`` are read before and again after the SPEF, and the fill is removed. Where a Liberty file gives a capacitance limit in farads in a library whose unit is 1 pF, as the platform's SRAM views do (``"6.4e-14"``), a run-time copy in ``liberty/`` gives it in pF (0.064).
 5. The incremental global route starts with the routing stage's layers and TopMetal1 as a top layer of no capacity, as in ``flow/eco.tcl``. Repair estimates the nets it changes from their global routes, and every other net keeps its SPEF.
 6. Each delay cell becomes the smallest buffer that is not banned (``sg13g2_buf_1``) in its own place. An AOI or OAI cell takes its drive-2 twin where the kit has one. Otherwise two usable cells that give the same function take its place. The pair with the least area is found by comparing truth tables, and for the present kit it is ``sg13g2_and2_1`` into ``sg13g2_a21oi_1`` for ``sg13g2_a22oi_1`` and ``sg13g2_a21o_1`` into ``sg13g2_a21oi_1`` for ``sg13g2_a221oi_1``.
-7. Slew and capacitance are repaired with 10% margin, then setup, then hold. The banned masters, the flow's own excluded cells and every register, latch and clock gate are set dont_use, so no register changes size and no clock net has to be routed again. Hold is first repaired at the former delay cells. Buffers are chained after each of them, one a round, while the worst hold slack through it misses the margin of 0.05 ns and its setup slack stays above 0.1 ns. One chain serves every endpoint behind the cell and adds load to no other net. Hold repair then takes the misses left, walking each failing path from its start and inserting a buffer in front of a driver's failing loads. A setup pass that only sizes cells up follows, and hold is checked once more. Every hold buffer counts against the room left under the change limit.
+7. Slew and capacitance are repaired with 10% margin, then setup, then hold. The banned masters, the flow's own excluded cells and every register, latch and clock gate are set dont_use, so no register changes size and no clock net has to be routed again. Hold is first repaired at the former delay cells. Buffers are chained after each of them, one a round, while the worst hold slack through it misses the margin of 0.05 ns and its setup slack stays above 0.1 ns. One chain serves every endpoint behind the cell and adds load to no other net. Hold repair then takes the misses left, walking each failing path from its start and inserting a buffer in front of a driver's failing loads. A setup pass that only sizes cells up and swaps the inputs of commutative gates follows, and hold is checked once more. Every hold buffer counts against the room left under the change limit.
 8. The fabric stage registers and latches (``u_fab.*``) and the SRAMs keep their masters and places. If repair resizes one of them, it gets its frozen master back after that step.
 9. Unchanged cells are locked while the new and resized cells are legalized. If a new cell still overlaps, the other cells are freed for a second pass, with the fabric registers, latches and SRAMs still locked.
 10. The wires of every net whose pins changed or moved are destroyed. The incremental global route then ends, which routes those nets again, and they are routed in detail with the database's signal layers. Antennas are repaired and routed again up to three times.
