@@ -1,16 +1,12 @@
 # GDS of the ECO database
-# Run as: klayout -zz -r eco/stream_gds.py -rd def_file=... -rd gds_file=... -rd top_name=...
-#   -rd map_file=... -rd lef_files="..." -rd gds_files="..."
-# The DEF is read with the kit's LEFs and layer map, which puts pins on datatype 2 and their labels on
-# datatype 25. Each placed cell's layout is then replaced by the kit's GDS, as flow/finish.tcl does. The SRAM
-# GDS holds a few empty placeholder cells of its own, which are left alone.
 
 import re
 import sys
 
 import pya
 
-# Read the DEF
+# Read the DEF with the kit's LEFs and layer map
+# The map puts pins on datatype 2 and their labels on datatype 25, as in flow/finish.tcl.
 options = pya.LoadLayoutOptions()
 options.lefdef_config.map_file = map_file
 options.lefdef_config.lef_files = lef_files.split()
@@ -37,6 +33,7 @@ if missing:
     sys.exit(1)
 
 # Swap the abstracts for the kit's layouts
+# The SRAM GDS holds a few empty placeholder cells of its own, which are left alone.
 for cell in placed:
     if cell.name in macros:
         cell.clear()
