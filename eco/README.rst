@@ -8,7 +8,7 @@ At most 10% of the frozen design's standard cells without fill may change. Added
 Running the ECO
 ---------------
 
-The make fragment ``eco/eco.mk`` holds the targets. Once the top Makefile includes it, run ``make eco`` from the project's root. Until then, run ``make -f eco/eco.mk eco``. The ECO takes about an hour on four threads, most of it in detailed routing, so start it in the background.
+The make fragment ``eco/eco.mk`` holds the targets. Once the top Makefile includes it, run ``make eco`` from the project's root. Until then, run ``make -f eco/eco.mk eco``. Note that ``flow/post.mk`` still names the flow's own timing ECO stage ``eco`` as well, and make would then run both, so include the fragment after that stage has its new name. The ECO takes about an hour on four threads, most of it in detailed routing, so start it in the background.
 
 .. list-table::
    :header-rows: 1
@@ -68,9 +68,10 @@ Steps of the ECO
 7. Slew and capacitance are repaired with 10% margin, then setup, then hold. The banned masters, the flow's own excluded cells and every register, latch and clock gate are set dont_use, so no register changes size and no clock net has to be routed again. Hold is first repaired at the former delay cells. Buffers are chained after each of them, one a round, while the worst hold slack through it misses the margin of 0.05 ns and its setup slack stays above 0.1 ns. One chain serves every endpoint behind the cell and adds load to no other net. Hold repair then takes the misses left, walking each failing path from its start and inserting a buffer in front of a driver's failing loads. A setup pass that only sizes cells up and swaps the inputs of commutative gates follows, and hold is checked once more. Every hold buffer counts against the room left under the change limit.
 8. The fabric stage registers and latches (``u_fab.*``) and the SRAMs keep their masters and places. If repair resizes one of them, it gets its frozen master back after that step.
 9. Unchanged cells are locked while the new and resized cells are legalized. If a new cell still overlaps, the other cells are freed for a second pass, with the fabric registers, latches and SRAMs still locked.
-10. The wires of every net whose pins changed or moved are destroyed. The incremental global route then ends, which routes those nets again, and they are routed in detail with the database's signal layers. Antennas are repaired and routed again up to three times.
-11. The rows are filled again with the frozen design's fill masters, and the database, DEF, netlists and GDS are written. The GDS is streamed from the DEF with the kit's cell and SRAM layouts, as ``flow/finish.tcl`` does.
-12. The new database is extracted with the updated rules and timed at each corner in a session of its own.
+10. The wires of every net whose pins changed or moved are destroyed. The incremental global route then ends, which routes those nets again, and they are routed in detail with the database's signal layers. Antennas are repaired and routed again up to three times, and the nets of any cell that a diode pushes aside are routed again with them.
+11. The routed result is written, extracted with the updated rules and read back at every corner. Setup is repaired once more on these wires, by sizing cells up and swapping gate inputs only, hold is checked, and the nets of the changed cells are routed again as in step 10.
+12. The rows are filled again with the frozen design's fill masters, and the database, DEF, netlists and GDS are written. The GDS is streamed from the DEF with the kit's cell and SRAM layouts, as ``flow/finish.tcl`` does.
+13. The new database is extracted with the updated rules and timed at each corner in a session of its own.
 
 Outputs
 -------
@@ -89,13 +90,13 @@ Outputs
    * - ``changes.csv``
      - one line for each changed instance: instance, master before, master after and one of ``added``, ``removed``, ``resized``, ``moved``
    * - ``eco.rpt``
-     - banned cells found and replaced, the change counts against the limit, router and antenna results, and the worst setup and hold slack at each corner after repair and after routing
+     - banned cells found and replaced, the change counts against the limit, router and antenna results, and the worst setup and hold slack at each corner in the repair view, after the first route and in the final database
    * - ``reports/``
-     - stage reports before the ECO, after repair and after routing (one for each corner), and the router's reports
+     - stage reports before the ECO, after repair, after the first route and of the final database (one for each corner), and the router's reports
    * - ``rcx_update.rules``, ``layer_rc_update.tcl``
      - updated extraction rules and layer RC
-   * - ``frozen_update*.spef``, ``final_update*.spef``
-     - extraction of the frozen and of the new database with the updated rules, and the copies for each corner
+   * - ``frozen_update*.spef``, ``routed_update*.spef``, ``final_update*.spef``
+     - extraction of the frozen database, of the first route (``routed.odb``) and of the new database with the updated rules, and the copies for each corner
 
 The first line of ``changes.csv`` is a comment that names the generator and gives the number of frozen standard cells without fill, from which the limit is computed.
 

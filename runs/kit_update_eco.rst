@@ -1,0 +1,34 @@
+Kit-update ECO on the run-3 database
+====================================
+
+The ECO of ``eco/`` was shaken out on a copy of the final database of run 3 (``final.odb``, 90,728 standard cells without fill), which stands in for the next frozen run. Each run was started with ``make -f eco/eco.mk eco`` on 4 threads, from a copy of the commit named below, with a local flow configuration that points ``$libs`` at the OpenROAD platform's Liberty, as ``flow/config.tcl`` will. Every run found 2,232 banned cells, all ``sg13g2_dlygate4sd3_1``, and no banned AOI or OAI cell, and replaced them all. The limit is 9,072 changed instances.
+
+Before the ECO, the frozen database extracted with the updated rules missed setup by 0.958 ns at the slow corner (519 clk_pix endpoints) with the flow's constraints, where sign-off of run 3 on the installed rules had read -0.402 ns.
+
+First run
+---------
+
+The first run (commit ``e227cdf``) swapped every delay cell for ``sg13g2_buf_1`` and left hold to ``repair_timing``, after slew, capacitance and setup. It met hold at every corner and the change limit, and routed without violation, but setup at the slow corner fell to -1.304 ns once the result was routed and extracted, where the repair view had shown -0.601 ns.
+
+The worst routed path runs from ``u_poly_r.g_line[3].hcoef_local[3]`` to ``u_poly_r.hcarry[77]`` with no inserted cell on it. Its nets carried 10 to 25% more capacitance than in the frozen extraction, and the output net of ``rebuffer35804``, which setup repair had upsized, was rerouted with 124 fF instead of 42 fF. Over the whole design, 2,589 nets came out of the router with 20% or more capacitance than before. Setup repair had also upsized 34 registers, so their clock nets went back to the router. The second run keeps every register, latch and clock gate on its master, chains the hold buffers at the former delay cells, and adds a setup pass that only sizes cells up after hold.
+
+Second run
+----------
+
+The second run (commit ``76210b1``) repaired to -0.313 ns in its own view, with 4,094 buffers chained after 1,158 of the former delay cells and 49 more from ``repair_timing``. Routed and extracted, it read -1.417 ns. Its worst path ends at ``u_poly_r.hsum[75]``. The net ``_045619_`` on it had carried 32 fF in the frozen database with 153 um of wire. Setup repair upsized its load ``_105045_``, legalization moved that cell 15 um north, and the router gave the net 480 um of wire on Metal4 and Metal5, for 109 fF. The loss is therefore in the routing of the changed nets rather than in the hold buffers. The third run sizes cells once more on the routed, extracted result and routes their nets again.
+
+Third run
+---------
+
+Results
+-------
+
+::
+
+Not run or not checked
+----------------------
+
+* ``signoff run`` was not run on any ECO result, since its configuration for the ECO is written elsewhere. DRC, LVS and the antenna deck of the kit were therefore not run on the new GDS, and the equivalence of the new netlist with the RTL was not checked.
+* The timing figures above come from the ECO's own sessions with ``constraints/crg_flow.sdc``, one corner a session, and not from the functional and shift modes of sign-off.
+* The replacement of banned AOI and OAI cells was checked only on the test netlist of ``tests/cases/eco_banned``, because the database has none.
+* The platform Liberty was read through a local configuration. Where the committed ``flow/config.tcl`` still names the kit's Liberty, the ECO reads that one.
