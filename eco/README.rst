@@ -8,7 +8,7 @@ At most 10% of the frozen design's standard cells without fill may change. Added
 Running the ECO
 ---------------
 
-The make fragment ``eco/eco.mk`` holds the targets. Once the top Makefile includes it, run ``make eco`` from the project's root. Until then, run ``make -f eco/eco.mk eco``. Note that ``flow/post.mk`` still names the flow's own timing ECO stage ``eco`` as well, and make would then run both, so include the fragment after that stage has its new name. The ECO takes about an hour on four threads, most of it in detailed routing, so start it in the background.
+The make fragment ``eco/eco.mk`` holds the targets. Once the top Makefile includes it, run ``make eco`` from the project's root. Until then, run ``make -f eco/eco.mk eco``. Note that ``flow/post.mk`` still names the flow's own timing ECO stage ``eco`` as well, and make would then run both, so include the fragment after that stage has its new name. The ECO takes about an hour and a half on four threads, most of it in detailed routing and antenna repair, so start it in the background.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +110,7 @@ Updated extraction rules
 * ``eco/check_rules_terms.py`` compares every data line of both files. The coupling and fringe of layers 1 to 5 must be 1.12 times the installed value and every other number must be equal, within a relative 1e-5.
 * ``eco/check_rules_extract.tcl`` picks from the frozen database the longest net routed on Metal2 and Metal3 only and the longest net that also uses Metal4 or Metal5, and it draws a 200 um TopMetal1 probe between two supply stripes near the core's centre. It drops every other signal wire in a scratch copy and extracts the copy once with each rules file. The total capacitance must rise by 1.12 on both nets and stay the same on the probe, each within 0.005.
 
-On the run-3 database the first check found 1,001 lines scaled and 1,261 unchanged. The second gave ratios of 1.1200 on ``net37928`` (1,547 um of Metal2 and Metal3), 1.1200 on ``net24593`` (2,649 um up to Metal5) and 1.0000 on the probe.
+On the run-3 database the first check found 1,001 lines scaled and 626 unchanged. The second gave ratios of 1.1200 on ``net37928`` (1,547 um of Metal2 and Metal3), 1.1200 on ``net24593`` (2,649 um up to Metal5) and 1.0000 on the probe.
 
 ``make eco-rules-bad`` writes three bad rules files with ``scale_rules.py`` from the arguments in ``tests/cases/eco_rules`` and runs both checks on each, and on a missing file. It passes only if every check fails with the expected lines.
 
@@ -149,6 +149,6 @@ Notes
 * The fabric registers are not marked dont_touch, because hold repair then stopped with RSZ-3009 on a net whose every load was kept.
 * Hold is repaired after setup, as in the flow. When hold buffers were inserted first, repair_design stopped with RSZ-0074 on a net whose global route then reached one of its three pins.
 * Hold buffers that repair_timing places on a shared driver load the setup paths through that driver too. The chains at the former delay cells come first to keep that load off other nets.
-* Setup at the slow corner reads worse after routing than in the repair view. In the first shake-out the nets of the worst routed path carried 10 to 25% more capacitance than in the frozen extraction, though none of them had gained a load, and the output net of an upsized buffer was rerouted with three times its capacitance.
+* Setup at the slow corner reads worse after routing than in the repair view, partly because some of the rerouted nets take long detours. On the run-3 database one net to an upsized cell went from 153 um to 480 um of wire. The sizing round on the routed result takes back most of the failing endpoints but not the worst path, and the misses are recorded in ``runs/kit_update_eco.rst``.
 * The frozen database's global routes miss pins on many nets (EST-0026 warnings), so the estimates of the nets that repair changes can be short of wire. The final timing is done on the new extraction.
 * The final timing uses ``constraints/crg_flow.sdc``, which leaves ``scan_en`` and ``test_mode`` free. Sign-off times the functional and shift modes separately and is the judge of timing.

@@ -20,10 +20,42 @@ The second run (commit ``76210b1``) repaired to -0.313 ns in its own view, with 
 Third run
 ---------
 
+The third run (commit ``d5575b9``) is the second with a round of setup repair on the routed, extracted result. That round sized 91 cells up, swapped the inputs of 104 gates, added 7 hold buffers and rerouted 354 nets. It brought the failing clk_pix endpoints at the slow corner from 265 to 35 and their total from -48.3 ns to -11.2 ns, but not the worst path, which still ends at ``u_poly_r.hsum[75]`` through ``_045619_``. There ``_105043_`` (``sg13g2_nor2_2``, the largest NOR2) drives 126 fF at a slew of 0.82 ns, and sizing alone cannot do more. The setup misses at the slow corner are the open item of the ECO: buffering on the routed result, or routing the changed nets without the detours, is the next step.
+
 Results
 -------
 
+Slack comes from the ECO's own sessions, in ns, with ``constraints/crg_flow.sdc`` and the updated extraction scaled as sign-off scales each corner. "Before" is the frozen database with the updated rules. The repair view estimates the changed nets, and the routed figures come from extracting the final database with one corner a session.
+
 ::
+
+                                           before     run 1     run 2     run 3
+   commit                                       -   e227cdf   76210b1   d5575b9
+   banned cells left                        2,232         0         0         0
+   instances added                              -     4,225     4,264     4,273
+   instances resized                            -     2,464     2,466     2,549
+   instances removed                            -         0         0         0
+   changed, of at most 9,072                    -     6,689     6,730     6,822
+   instances moved (not counted)                -        12         0         0
+   nets rerouted                                -     8,912     8,926     9,280
+   router violations, antenna nets              -      0, 0      0, 0      0, 0
+   slow clk_pix setup WNS, repair view     -0.958    -0.601    -0.313    -0.313
+   slow clk_pix setup WNS, routed               -    -1.304    -1.417    -1.452
+   slow clk_pix failing, routed               519       298       265        35
+   slow clk_pix setup TNS, routed          -124.7     -55.6     -48.3     -11.2
+   slow recovery WNS, routed               -1.159    +0.019    -0.060    +0.214
+   hold WNS, slow                          -0.051    +0.110    +0.099    +0.099
+   hold WNS, typ                           -0.063    +0.094    +0.086    +0.086
+   hold WNS, fast                          -0.062    +0.026    +0.025    +0.048
+   setup WNS, typ                          +0.383    +0.392    +0.387    +0.385
+   setup WNS, fast                         +0.514    +0.524    +0.522    +0.519
+   run time (min)                               -        94        73        92
+
+In run 3 the added instances are 4,202 ``sg13g2_buf_1``, 3 ``sg13g2_buf_2`` and 2 ``sg13g2_buf_4`` from repair and 66 antenna diodes. The resized ones are the 2,232 former delay cells and 317 cells sized for setup. ``eco/check_changes.py`` printed::
+
+   PASS  changed instances: 6822 of at most 9072 (7.52% of 90728 frozen standard cells)
+
+Detailed routing of the 9,000 changed nets took 30 to 40 minutes, and each round of antenna repair, like the second route of run 3, another 14. The final database has 95,001 standard cells, 1,659,853 um2 of cell area (58.9% of the core) and no delay cell.
 
 Not run or not checked
 ----------------------

@@ -105,3 +105,12 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - 0 (router), DRC pass
      - 1,647,541
      - ``routed.rst``
+   * - kit-update ECO on the run-3 database, third shake-out
+     - ``d5575b9``
+     - ECO database, netlists and GDS (no ``signoff run``)
+     - -1.452 / -11.24, the ECO's own extraction with the updated rules
+     - +0.048 (fast)
+     - -
+     - 0 (router)
+     - 1,659,853
+     - ``kit_update_eco.rst``
