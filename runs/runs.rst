@@ -1,6 +1,5 @@
 Run table
-=========
-
+==
 Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column says otherwise. Each row names its record.
 
 .. list-table::
@@ -141,3 +140,13 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - DRC passes
      - 1,615,654
      - ``closure.rst``
+=======
+   * - kit-update ECO on the run-3 database, third shake-out
+     - ``d5575b9``
+     - ECO database, netlists and GDS (no ``signoff run``)
+     - -1.452 / -11.24, the ECO's own extraction with the updated rules
+     - +0.048 (fast)
+     - -
+     - 0 (router)
+     - 1,659,853
+     - ``kit_update_eco.rst``
