@@ -60,7 +60,8 @@ endif
 # Hand-off views of the final database
 include flow/handoff.mk
 
-# Project checks of the kit-update ECO
+# Kit-update ECO on the frozen database, and its project checks
+include eco/eco.mk
 include tests/eco/eco_checks.mk
 
 # Early sign-off, on the placed database once there is one

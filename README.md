@@ -54,6 +54,7 @@ The project needs the tools of the `chip` machine: Yosys (with `read_slang`), Op
 | `make bench` | `signoff run signoff/crg.toml --only lock,design,bench` |
 | `make signoff` | rebuilds what changed, then the full sign-off run on the final database and GDS (recorded in `runs/signoff.csv`), the clock report, the final-layout checks (hold-buffer share, TopMetal2), the floorplan check, the scan shift simulation on the final netlist, the four-state simulation and the latency measurement |
 | `make handoff` | hand-off views of the final database in `build/handoff/crg` (`doc/integration.rst`) |
+| `make eco` | the kit-update ECO on `build/crg/final.odb` into `build/crg_eco` (`eco/README.rst`), with the updated extraction rules generated into the build folder |
 | `make eco-checks` | the kit-update ECO's own checks on `build/crg_eco` against the frozen database |
 | `make -f Makefile.cases cases` | regenerate the test cases and their expected output from the model |
 
@@ -70,6 +71,7 @@ Every stage from synthesis to finish depends on a content stamp of its inputs, s
 | `tests/` | the project's own checks |
 | `constraints/` | SDC for the func and shift modes, and the flow's SDC |
 | `flow/` | the Tcl flow, stage by stage, and the hand-off views |
+| `eco/` | the kit-update ECO on the frozen database, its rule scaling and its checks |
 | `signoff/` | sign-off configurations of the frozen block and of the kit-update ECO, locked limits and the pending list |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`, `pins.rst`) |
 | `runs/` | run table and records, the sign-off record `signoff.csv` and the layout picture |
@@ -81,6 +83,6 @@ Every stage from synthesis to finish depends on a content stamp of its inputs, s
 * 56 nets exceed 300 fF at slow; the clock tree leaves 50 clk_pix pins over 150 ps at slow after routing, and `sharp_coring[3]` at 198 ps at typical; the late fabric registers reach 0.551 ns from the mean.
 * `u_fab.east_valid` reaches its pin through a buffer from synthesis, so the floorplan did not place it in gap E with the rest of the east stage.
 * The frozen RTL takes 674 cycles for line 0 of `tests/cases/crossing`, a field inside the throughput bounds (`signoff/pending`, row `throughput_crossing`). An RTL change that waits at a line head for the window of every active line, not only the tap lines, brings it to 672 in a trial outside the main line, and lets mutant 22 survive; it is not in the frozen RTL.
-* The kit-update ECO (`eco/`, `signoff/crg_eco.toml`, `make eco-checks`) has not been run on run 5 or run 6; `runs/kit_update_eco.rst` records its trial on run 3's database. No hand-off views or release have been made from a signed-off database.
+* The kit-update ECO (`eco/`, `signoff/crg_eco.toml`, `make eco`, `make eco-checks`) has not been run on run 5 or run 6. Its trial on run 3's database (`runs/kit_update_eco.rst`) replaced all 2,232 delay cells within the limit (6,822 changed instances, 7.52% against 10%) and met hold at every corner, but missed setup at slow by 1.452 ns on 35 endpoints in its own timing, where rerouted nets came back with detours; `signoff run` was not run on it. No hand-off views or release have been made from a signed-off database.
 * `make signoff` has not run end to end from a clean checkout.
 * The cell count is about twice the estimate of 33,000 (`signoff/pending`, row `planned_cells`); the plan takes the measured count as its size.
