@@ -3,7 +3,7 @@ Ashburton-CRG integration
 
 Ashburton-CRG is delivered to the chip as a hard block, top cell ``crg``, with ten SRAM macros inside. The outline of run 3 (flow ``486f338``) is 2923.20 x 1837.08 um with a core of 2903.04 x 1814.40 um. Signals are routed on Metal1 to Metal5, the supply pins are vertical TopMetal1 straps, and TopMetal2 is left to you. The ports and registers are specified in ``interface.rst`` and the design in ``plan.rst``.
 
-The block is not signed off yet (see ``README.md``). Use the views of run 3 for floorplanning and early chip timing, and take the final views from the release run.
+The block is not signed off yet (see ``README.md``). The figures below are from run 3 unless marked. Runs 5 and 6 keep run 3's outline, pins and straps, add a buffer at every switching port and have no delay cell; ``runs/handoff_crg.rst`` holds the timing and IR excerpt of run 6. Use these views for floorplanning and early chip timing, and take the final views from the release run.
 
 Outline and pins
 ----------------
@@ -154,7 +154,7 @@ Seen from the block's clock pin, each budget moves by the insertion delay L of i
 
 The control port samples its inputs on the falling edge of ``clk_ctl``, 20 ns after the rising edge, which leaves 0.8 ns of setup after its 18 ns budget. ``ctl_rdata`` is loaded a cycle before ``ctl_ack`` rises, so the control outputs carry a hold multicycle of 1 and may change a cycle early. Read ``ctl_rdata`` only after you have seen ``ctl_ack`` high, as the handshake in ``interface.rst`` requires.
 
-The block has no port buffers, so the Liberty pin capacitances include the block's own wires from the pin to the first cell. At the slow corner they reach 371 fF on ``fab_in_ctl`` and 340 fF on ``fab_in_data``, whose first stage stands in the west gap between the SRAM columns, and 315 fF on ``scan_in``. Size your drivers for these loads, and read the exact value of each pin from the Liberty model.
+Run 3 had no port buffers, so its Liberty pin capacitances include the block's own wires from the pin to the first cell. At the slow corner they reach 371 fF on ``fab_in_ctl`` and 340 fF on ``fab_in_data``, whose first stage stands in the west gap between the SRAM columns, and 315 fF on ``scan_in``. From run 5 on, every switching port has a buffer (``sg13g2_buf_4``) inserted at the floorplan, so the pin load is that buffer's input and the wire to it. Size your drivers for the loads of the views that you take, and read the exact value of each pin from their Liberty model.
 
 Power
 -----
