@@ -93,7 +93,7 @@ Latency is counted from the clock edge at which a bank samples a read address to
 
 A pixel is issued at the edge that writes the last word it reads into its window, because the issue check counts a word from the cycle in which it returns from the bank. The select stage reads the windows only in the next cycle.
 
-The first pixel of a line waits until each of its tap windows holds all three words, which keeps the refills of the following pixels ahead of need and lets the line stream at one pixel per clock. These windows fill from the far word. The words that the first pixel reads are then the last ones read, and it is issued two edges after them like any other pixel.
+The first pixel of a line waits until the window of every active line holds all three words, which keeps the refills of the following pixels ahead of need and lets the line stream at one pixel per clock. The windows of lines that are not its tap lines count too, because a pixel a few places after the head can move onto one of them when its vertical offset crosses a whole line. The windows fill from the far word, so the words that the first pixel reads are the last ones read in their own windows. A bank shared with a window that is not a tap line can delay the first pixel by up to three more edges, which only lengthens the gap before the line.
 
 No cycle is spare. If you add a stage, you must take a cycle back elsewhere, because the panel formatter's line timing sets the bound. Long paths are shortened with carry-save and Booth forms rather than with extra stages. ``make latency`` measures the figure on the RTL in the workload case, over the pixels issued soonest after their reads, and fails above 12.
 

@@ -306,7 +306,8 @@ module crg_fetch #(
   assign word_usable = word_valid | (word_return & ~word_stale);
 
   // issue once every tap line holds the words that this pixel reads; the first pixel of a
-  // line waits for whole tap windows, so that the refills of the next pixels are not late
+  // line waits for whole windows on every active line, so that the refills of the next pixels
+  // are not late, even where one of them moves onto a line that the head does not read
   logic [2:0] window_full;
 
   always_comb begin
@@ -322,7 +323,7 @@ module crg_fetch #(
       slot_ok = !slot_change[s] && slot_active[s] && word_usable[s][pos_lo] &&
                 (!need_second || word_usable[s][pos_hi]) &&
                 (!line_head || &(word_usable[s] | window_full));
-      if (tap_used[s] && !slot_ok) begin
+      if ((tap_used[s] || (line_head && slot_active[s])) && !slot_ok) begin
         ready = 1'b0;
       end
     end
@@ -337,8 +338,8 @@ module crg_fetch #(
   logic [5:0][6:0] slot_word;
   logic            fill_far;
 
-  // Fill the windows of a line head from the far word. The head waits for whole tap windows
-  // anyway, and this order makes the words it reads the last to arrive.
+  // Fill the windows of a line head from the far word. The head waits for whole windows
+  // anyway, and this order makes the words it reads the last of each window to arrive.
   assign fill_far = head_valid && line_head;
 
   // pick the oldest missing word of each slot, the newest at a line head

@@ -927,6 +927,8 @@ module crg_tb;
   task automatic test_throughput();
     $display("phase throughput: field at the bounds, output always ready");
     timed_replay(case_option == "" ? "bounds" : case_option);
+    $display("phase throughput: field inside the bounds that crosses a line just after each line head");
+    next_case("crossing", 1'b1);
     $display("phase throughput: fields beyond the bounds, output ready in 600 of every 1000 cycles and %0d%% of the rest",
              SLOW_READY_PERCENT);
     slow_sink = 1'b1;
