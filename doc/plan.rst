@@ -190,7 +190,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 Size
 ----
 
-The first synthesis corrected the planned size. At PHASES = 8 the block has 65,998 logic cells (no buffers or ties), 9,517 flops and 1.16 mm2 of cells, against the estimate of about 33,000 cells. The planned size is now the measured count, 65,998 logic cells at PHASES = 8, and the estimate of 33,000 stands as missed. PHASES moves the count by only about 5,000 cells between 8 and 16, so it is set to 8, the value nearest the estimate. The kit has no full-adder cell, so each adder bit takes three or more cells, and the three fetch schedulers keep 3,240 window flops. The figures and the choice are recorded in ``runs/synthesis.rst``.
+The first synthesis corrected the planned size. At PHASES = 8 the block has 65,998 logic cells (no buffers or ties), 9,517 flops and 1.16 mm2 of cells, against the estimate of about 33,000 cells, and the RTL of the present freeze has 66,177. The planned size is now the measured count, about 66,000 logic cells at PHASES = 8, and the estimate of 33,000 stands as missed. PHASES moves the count by only about 5,000 cells between 8 and 16, so it is set to 8, the value nearest the estimate. The kit has no full-adder cell, so each adder bit takes three or more cells, and the three fetch schedulers keep 3,240 window flops. The figures and the choice are recorded in ``runs/synthesis.rst``.
 
 The sign-off configuration gives ``cells = 66000``. That figure is the sign-off's size reference, against which the synthesized netlist may hold at most 1.5 times as many logic cells, and it is not a planned count.
 

@@ -40,3 +40,5 @@ PHASES moves the count by only 5,000 cells, because the coefficient tables are a
 With the later RTL changes (output FIFO of 16 entries, vertical coefficients registered at each filter) the count is 63,580 logic cells.
 
 The frozen RTL (commit ``4d51fef``: per-line horizontal coefficient copies in the filters, the sharpener's extra stage, the staging register's reset) synthesizes to 65,998 logic cells, 3,906 buffers, 9,517 flops and 1,158,523 um2 of cells, with clk_pix at +1.49 ns before placement and no cell of the banned classes (``build/crg/synth_cells.txt`` and ``synth_timing.txt`` of that run).
+
+The RTL freeze moved to commit ``613a0d6``, whose only change is the line head of ``crg_fetch`` waiting for the window of every active line (``runs/crossing.rst``). It synthesizes to 66,177 logic cells, 3,907 buffers, 9,517 flops, 164 latches and 1,159,431 um2 of cells, with clk_pix at +1.49 ns before placement and no cell of the banned classes (run 7, ``build/crg/synth_cells.txt`` and ``synth_timing.txt``).
