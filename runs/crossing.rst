@@ -169,6 +169,6 @@ Runs
      - about 12 min
      - table above
 
-Mutant 22 now survives. It was caught on the frozen RTL by ``+test=reset_pix``. It holds one bit of ``tap_used`` in the blue fetch at 0, so the issue check can miss slot 2 as a tap line. On the frozen RTL a line head then issued before that window was full. The head now waits for every active window, which hides the mutant there, and no run sees it inside a line, where the refills of slot 2 stay ahead of need. The score fell from 27 to 26 of 30, which meets the bar of 26. A test that issues a pixel while a refill of its tap line is late, inside the bounds and away from a line head, would be needed to catch it again. That test has not been written.
+Mutant 22 now survives. It was caught on the frozen RTL by ``+test=reset_pix``. It holds one bit of ``tap_used`` in the blue fetch at 0, so the issue check can miss slot 2 as a tap line. On the frozen RTL a line head then issued before that window was full. The head now waits for every active window, which hides the mutant there, and no run sees it inside a line, where the refills of slot 2 stay ahead of need. The score fell from 27 to 26 of 30, which meets the bar of 26. A test that issues a pixel while a refill of its tap line is late, inside the bounds and away from a line head, would be needed to catch it again. That test has not been written. ``runs/mutants.rst`` (Mutant 22) explains why no run reaches the state that the mutant needs.
 
 The ``lock`` check passed, because the locked limits equal the copies in this tree. Synthesis, timing and the latency measurement (``make latency``) were not run on the change. The added issue term is a single AND-OR per slot on a path that already ends at ``ready``. The frozen RTL was not run with the new ``throughput`` sequence, but its hand run of the same timed replay fails at 674 cycles.

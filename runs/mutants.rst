@@ -16,6 +16,13 @@ It caught 27 of the 30 mutants drawn over all modules and 20 of the 20 drawn in 
 
 None of the three can be caught by a check that the interface specification supports, so the bench is unchanged. The search for mutant 26 found a throughput miss of the frozen RTL itself, which is described below and kept as the ``crossing`` case.
 
+The line-head wait of ``runs/crossing.rst`` (``effdfe6``, merged as ``613a0d6``) added a fourth survivor. The same command on that RTL and bench reports it next to the three above::
+
+   PASS  mutants      2 of 2 items passed, 446 s
+         note: survivor 22 (all): rtl/crg_fetch.sv:289: bit 2 of 'tap_used[head_tap_slot[k]] = 1'b1' stuck at 0, in the logic of u_front.u_fetch_b.tap_used (Yosys's $demux, pin Y, bit 2 of 8)
+
+It cannot be caught at the ports either, so the bench is still unchanged.
+
 Mutant 7
 --------
 
@@ -27,6 +34,109 @@ Mutant 13
 ---------
 
 ``GATE_N`` of fabric beat latch 65 is held at 0, so the latch stays transparent. In a simulation without delays the second fabric stage still samples, at each rising edge of ``clk_fab``, the value that the first stage held before that edge, so every fabric output is unchanged. The latch only gives the middle segment its half period of hold margin (design review, case R3), and that margin is judged by the routed ``clk_fab`` hold report at the fast and slow corners, not by a bench.
+
+Mutant 22
+---------
+
+Yosys builds ``tap_used`` from four ``$demux`` cells, one for each tap line, and ORs their outputs. The mutant holds output 2 of the cell for tap line 1 at 0 in the blue fetch. Tap line 1 is line ``iy``, the second of the four. Slot 2 thus drops out of ``tap_used`` only while it holds tap line 1 and no other tap line, which needs ``1 <= iy <= last - 1`` so that the clamp puts no second tap line there. In that state the issue check does not wait for the words of slot 2, and bank 2 no longer serves slot 2 ahead of slot 5. A line head still waits for slot 2, because it now waits for every active line. On the frozen RTL a head waited only for its tap lines, and ``+test=reset_pix`` caught the mutant there.
+
+Note that the mutant is narrower than a ``tap_used[2]`` held at 0. That wider fault was applied to a scratch copy of ``crg_fetch`` and fails ``+test=throughput`` in ``steep``, where slot 2 is late as tap line 0 or 3::
+
+   error: 856031000 ps, clk_pix cycle 98439: case steep: output word 957 (line 1 of its subframe run, x 285) is 29288632, expected 29188229
+
+Why no run sees it
+~~~~~~~~~~~~~~~~~~
+
+A blue pixel comes out wrong only if tap line 1 lacks a word that the pixel reads while tap lines 0, 2 and 3 hold theirs. When the vertical offset crosses a line, only the outermost window reloads (``plan.rst``, Line buffers and fetch). A line is loaded two crossings before it becomes tap line 1 when the offset falls, and three when it rises. On the way it is tap line 0, or tap lines 3 and 2, and the issue check waits there for the words that the pixel reads. Tap line 1 can therefore only lack the third word of its window, which the next slide makes the second word of a pixel's span.
+
+In a window that was in place before the last slide, that word is requested at the slide. It is read by the fifth pixel after the slide at the earliest, because the steepest horizontal offset that the grid can give (a 10-bit range over the 64-pixel pitch) moves the tap columns by at most three columns in two pixels. A read counts as present three cycles after its grant, one cycle later when the other window of the bank goes first, and one more for a packer write. The word thus arrives by the fifth cycle, in time for the fifth pixel. While the mutant acts, bank 1 serves tap lines 0 and 3, so the mutant's bank 2 is no slower than bank 1 apart from a packer write, and bank 1 is still checked. The margin is zero cycles in the worst case.
+
+In a window loaded at one of the last crossings of a falling offset, the third word is the last word of the load. It races the load of the window that has just become tap line 0, which started at least one crossing later in another bank. The margin of that race was not derived, and the search below measured it instead.
+
+Search
+~~~~~~
+
+Blue fields were generated with the model as one-subframe cases, with no offset in red and green, and replayed at full output rate (``+test=stall +case=NAME``) on a scratch build. The build carried the mutant in a copy of ``crg_fetch`` and a monitor that printed every cycle in which the mutated issue check let a pixel go that the original check would hold. Some runs added random input gaps (``+gap`` of 5 to 30) to move the packer writes. The generator, the cases and the copy were scratch files under ``build/`` and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Blue field
+     - Cases
+     - Runs
+   * - steepest horizontal zigzag (-512 and 511), constant vertical offset at eight levels, four origins
+     - 32
+     - 32
+   * - random horizontal and vertical zigzags, random origin and row step
+     - 60
+     - 60
+   * - vertical zigzags at full slope (the offset sweeps its clamp range in about 14 pixels), both directions, with flat, steep or random horizontal offsets
+     - 2,550
+     - 5,200
+   * - the same with ``FRAME_LINES`` = 64, so that packer writes run through more output lines
+     - 60
+     - 60
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Count
+   * - runs in which the mutant issued a pixel that the original check held
+     - 0
+   * - output errors with the mutant
+     - 0
+   * - pixels held inside a line at the steepest horizontal zigzag with a constant vertical offset
+     - 0
+   * - cycles in which tap line 1 held a pixel (1,650 runs that counted it)
+     - 532, none with tap line 1 late alone
+   * - cycles in which slot 2 as tap line 1 held a pixel
+     - 135, each with another tap line late as well
+
+In 130 of the 135 cycles the missing word of slot 2 had already been granted, so the bank order could not change it. In the other five, slot 5 wanted no word.
+
+The existing runs also pass on the scratch build (``+test=workload``, ``throughput``, ``reset_pix +seed=1``, ``steep``, ``stall``, ``bounds``, ``range`` and ``origin``), and so does ``+test=steep`` on the mutation check's own build with ``+signoff_mutant=22``.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - Time
+     - Result
+   * - ``signoff run signoff/crg.toml --only lock,design,bench --out build/signoff-bench -j 3``
+     - 3
+     - 36 s (35 s bench)
+     - 12 of 12 runs pass, ``bench_line_cycles`` = 672
+   * - ``signoff run signoff/crg.toml --only lock,design,mutants --out build/signoff-mutants -j 3``
+     - 3
+     - 446 s (mutants), 7 min 27 s in all
+     - 26 of 30 and 20 of 20 caught, survivors 7, 13, 22, 26
+   * - field search on the scratch build
+     - 3
+     - about 25 min
+     - tables above
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen RTL (``4d51fef``)
+     - Line-head wait (``613a0d6``)
+   * - mutants caught, all modules
+     - 27 of 30
+     - 26 of 30
+   * - mutants caught, control logic
+     - 20 of 20
+     - 20 of 20
+   * - survivors with a written reason
+     - 7, 13, 26
+     - 7, 13, 22, 26
+
+Both sign-off runs were made on this bench, which is the bench of ``613a0d6``, and the ``lock`` check passed in both. The margins above rest on the count of cycles and on the search, not on a proof, and the mutation check's own proof does not decide the mutant. A change to the fill order, the bank arbitration or the read latency can open the margin. A blue field with full-slope vertical sweeps and steep horizontal ramps, replayed at full output rate, is then the first test to try. Coverage and gate-level simulation were not run.
 
 Mutant 26
 ---------
