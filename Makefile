@@ -91,18 +91,38 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench -j $(THREADS)
 
 # Full sign-off
-# The command's run, recorded in runs/signoff.csv, then the project's own checks; every one runs, and any miss
-# fails the target
+# The frozen block and the kit-update ECO are signed off side by side once the frozen layout exists: the
+# command's run of each, recorded in runs/signoff.csv, then the project's own checks of each. Every check runs,
+# and any miss fails the target.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_THREADS ?= 7
+ECO_SIGNOFF_CONFIG := signoff/crg_eco.toml
+ECO_FINAL := build/crg_eco/final.odb
+.PHONY: signoff-frozen signoff-eco
 signoff: $(SYNTH_NETLIST) $(BUILD)/final.odb $(BUILD)/final.gds
+	$(MAKE) -k -j 2 signoff-frozen signoff-eco
+
+signoff-frozen:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) final-checks || status=1; \
 	CHECK_DB=$(BUILD)/final.odb $(MAKE) floorplan_check || status=1; \
 	SCAN_ODB=$(BUILD)/final.odb $(MAKE) scan-sim || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) latency || status=1; \
+	exit $$status
+
+# The four-state and latency checks run on the RTL, which the ECO leaves as it is, so they serve both levels.
+signoff-eco:
+	status=0; \
+	$(MAKE) eco || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-clock-report || status=1; \
+	$(MAKE) eco-final-checks || status=1; \
+	CHECK_DB=$(ECO_FINAL) $(MAKE) floorplan_check || status=1; \
+	SCAN_ODB=$(ECO_FINAL) SCAN_SIM_DIR=build/crg_eco/scan_shift $(MAKE) scan-sim || status=1; \
 	exit $$status
 
 # Continuous integration: the checks that .ci/run calls

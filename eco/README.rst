@@ -63,7 +63,7 @@ Steps of the ECO
 2. The layer RC of the platform's ``setRC.tcl`` is written to ``layer_rc_update.tcl`` with the capacitance of Metal1 to Metal5 and of the average signal and clock wires raised by 12%. It serves the estimates of the nets that repair changes.
 3. The frozen database is extracted with the updated rules in a session of its own. The SPEF is then written once for each corner with its capacitance unit scaled as sign-off scales it: 1.12 at the slow corner, 1.0 at the typical corner and 0.88 at the fast corner.
 4. The design is read at all three corners, the constraints of ``constraints/crg_flow.sdc`` are read before and again after the SPEF, and the fill is removed. Where a Liberty file gives a capacitance limit in farads in a library whose unit is 1 pF, as the platform's SRAM views do (``"6.4e-14"``), a run-time copy in ``liberty/`` gives it in pF (0.064).
-5. The incremental global route starts with the routing stage's layers and TopMetal1 as a top layer of no capacity, as in ``flow/eco.tcl``. Repair estimates the nets it changes from their global routes, and every other net keeps its SPEF.
+5. The incremental global route starts with the routing stage's layers and TopMetal1 as a top layer of no capacity, as in ``flow/closure.tcl``, with congestion allowed because the global router counts some places of a detailed-routed block as over capacity (GRT-0232). Repair estimates the nets it changes from their global routes, and every other net keeps its SPEF.
 6. Each delay cell becomes the smallest buffer that is not banned (``sg13g2_buf_1``) in its own place. An AOI or OAI cell takes its drive-2 twin where the kit has one. Otherwise two usable cells that give the same function take its place. The pair with the least area is found by comparing truth tables, and for the present kit it is ``sg13g2_and2_1`` into ``sg13g2_a21oi_1`` for ``sg13g2_a22oi_1`` and ``sg13g2_a21o_1`` into ``sg13g2_a21oi_1`` for ``sg13g2_a221oi_1``.
 7. Slew and capacitance are repaired with 10% margin, then setup, then hold. The banned masters, the flow's own excluded cells and every register, latch and clock gate are set dont_use, so no register changes size and no clock net has to be routed again. Hold is first repaired at the former delay cells. Buffers are chained after each of them, one a round, while the worst hold slack through it misses the margin of 0.05 ns and its setup slack stays above 0.1 ns. One chain serves every endpoint behind the cell and adds load to no other net. Hold repair then takes the misses left, walking each failing path from its start and inserting a buffer in front of a driver's failing loads. A setup pass that only sizes cells up and swaps the inputs of commutative gates follows, and hold is checked once more. Every hold buffer counts against the room left under the change limit.
 8. The fabric stage registers and latches (``u_fab.*``) and the SRAMs keep their masters and places. If repair resizes one of them, it gets its frozen master back after that step.

@@ -2,9 +2,13 @@
 
 # Extract a routed database into a SPEF as sign-off does
 # OpenRCX runs in a session of its own with the kit's rules and via resistances. Extracted in a session with
-# several corners loaded, it left the slow corner without wires. The kit's rules are used unless others are named.
+# several corners loaded, it left the slow corner without wires. The kit's rules are used unless others are named,
+# as an argument or in EXTRACTION_RULES.
 proc extract_routed {database spef {rules ""}} {
   global kit_dir threads
+  if {$rules eq "" && [info exists ::env(EXTRACTION_RULES)]} {
+    set rules [file normalize $::env(EXTRACTION_RULES)]
+  }
   if {$rules eq ""} {
     set rules [file join $kit_dir libs.tech librelane openrcx IHP_rcx_patterns.rules]
   }

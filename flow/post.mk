@@ -6,13 +6,15 @@ OPENROAD ?= openroad
 OPENROAD_THREADS ?= 8
 POST_SCRIPTS := $(FLOW_DIR)/config.tcl $(FLOW_DIR)/stage_report.tcl constraints/crg_func.sdc constraints/crg_flow.sdc
 
-.PHONY: cts route repair finish clock_report final_image
+.PHONY: cts route repair closure finish clock_report eco-clock-report final_image
 
 cts: $(CRG_BUILD)/3_cts.odb
 
 route: $(CRG_BUILD)/5_route.odb
 
 repair: $(CRG_BUILD)/5_repair.odb
+
+closure: $(CRG_BUILD)/5_closure.odb
 
 finish: $(CRG_BUILD)/final.odb $(CRG_BUILD)/final.gds
 
@@ -22,11 +24,13 @@ STAMP_INPUTS_cts := $(STAMPS)/place.sha256 $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock
 STAMP_INPUTS_route := $(STAMPS)/cts.sha256 $(FLOW_DIR)/route.tcl $(POST_SCRIPTS)
 STAMP_INPUTS_repair := $(STAMPS)/route.sha256 $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clock_repair.tcl \
 	$(POST_SCRIPTS)
-STAMP_INPUTS_finish := $(STAMPS)/repair.sha256 $(FLOW_DIR)/finish.tcl $(POST_SCRIPTS)
+STAMP_INPUTS_closure := $(STAMPS)/repair.sha256 $(FLOW_DIR)/closure.tcl $(FLOW_DIR)/extract.tcl $(POST_SCRIPTS)
+STAMP_INPUTS_finish := $(STAMPS)/closure.sha256 $(FLOW_DIR)/finish.tcl $(POST_SCRIPTS)
 $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256
 $(STAMPS)/route.sha256: $(STAMPS)/cts.sha256
 $(STAMPS)/repair.sha256: $(STAMPS)/route.sha256
-$(STAMPS)/finish.sha256: $(STAMPS)/repair.sha256
+$(STAMPS)/closure.sha256: $(STAMPS)/repair.sha256
+$(STAMPS)/finish.sha256: $(STAMPS)/closure.sha256
 
 # Build the trees and repair timing, then check the trees in both modes
 $(CRG_BUILD)/3_cts.odb: $(STAMPS)/cts.sha256 $(CRG_BUILD)/2_place.odb
@@ -50,8 +54,13 @@ $(CRG_BUILD)/5_repair.odb: $(STAMPS)/repair.sha256 $(CRG_BUILD)/5_route.odb
 	mkdir -p $(CRG_BUILD)/logs
 	$(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/5_repair.log $(FLOW_DIR)/repair.tcl
 
+# Fix what the extraction of the repaired layout still shows, and route the changed nets again
+$(CRG_BUILD)/5_closure.odb: $(STAMPS)/closure.sha256 $(CRG_BUILD)/5_repair.odb
+	mkdir -p $(CRG_BUILD)/logs
+	$(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/5_closure.log $(FLOW_DIR)/closure.tcl
+
 # Fill, check and write the final database, DEF, netlist and GDS
-$(CRG_BUILD)/final.odb: $(STAMPS)/finish.sha256 $(CRG_BUILD)/5_repair.odb
+$(CRG_BUILD)/final.odb: $(STAMPS)/finish.sha256 $(CRG_BUILD)/5_closure.odb
 	mkdir -p $(CRG_BUILD)/logs
 	$(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/6_finish.log $(FLOW_DIR)/finish.tcl
 
@@ -63,6 +72,14 @@ clock_report: $(CRG_BUILD)/final.odb
 	for mode in func shift; do \
 	  CLOCK_STAGE=final CLOCK_MODE=$$mode $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) \
 	    -log $(CRG_BUILD)/logs/final_clock_$$mode.log $(FLOW_DIR)/clock_report.tcl || exit 1; \
+	done
+
+# Check the ECO's trees in both modes on the updated extraction rules
+eco-clock-report: build/crg_eco/final.odb
+	for mode in func shift; do \
+	  EXTRACTION_RULES=build/crg_eco/rcx_update.rules CLOCK_DB=build/crg_eco/final.odb CLOCK_STAGE=eco_final \
+	  CLOCK_MODE=$$mode $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) \
+	    -log $(CRG_BUILD)/logs/eco_final_clock_$$mode.log $(FLOW_DIR)/clock_report.tcl || exit 1; \
 	done
 
 # Draw the routed layout headless

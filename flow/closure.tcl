@@ -1,0 +1,356 @@
+# Closure rounds on the routed crg
+
+source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : [file join [file dirname [info script]] config.tcl]}]
+source [file join $project_dir flow stage_report.tcl]
+source [file join $project_dir flow extract.tcl]
+set reports $build_dir/reports
+file mkdir $reports
+set_thread_count $threads
+set start [clock seconds]
+
+proc elapsed {} {
+  return "[expr {[clock seconds] - $::start}] s"
+}
+
+# Read the repaired design at every corner
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $build_dir/5_repair.odb
+set ::clock_tree_built 1
+read_sdc $sdc(flow)
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_dont_use [concat $dont_use $delay_cells]
+
+# Extract the routed wires as sign-off does and read them at every corner
+# The SDC is read again after the SPEF, so that the port budgets follow the extracted tree.
+proc read_extracted {name} {
+  global build_dir corners capacitance_scale block sdc
+  write_db $build_dir/$name.odb
+  extract_routed $build_dir/$name.odb $build_dir/$name.spef
+  foreach corner $corners {
+    write_corner_spef $build_dir/$name.spef $build_dir/${name}_$corner.spef $capacitance_scale($corner)
+    read_spef -corner $corner $build_dir/${name}_$corner.spef
+  }
+  read_sdc $sdc(flow)
+}
+
+# Record every net's pins and their places
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+        [[$inst getMaster] getName]]
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+
+proc masters {block} {
+  set result [dict create]
+  foreach inst [$block getInsts] {
+    dict set result [$inst getName] [[$inst getMaster] getName]
+  }
+  return $result
+}
+
+# Drive strengths of each cell function, weakest first
+set families [dict create]
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> family drive] && $name ni [concat $dont_use $delay_cells]} {
+      dict lappend families $family [list $drive $name]
+    }
+  }
+}
+dict for {family sizes} $families {
+  dict set families $family [lmap size [lsort -integer -index 0 $sizes] {lindex $size 1}]
+}
+
+# List the driver pins over their capacitance limit at any corner
+proc capacitance_violators {} {
+  with_output_to_variable report {report_check_types -max_capacitance -violators}
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> inst_name pin slack]} {
+      lappend pins [list $inst_name $pin $slack]
+    }
+  }
+  return $pins
+}
+
+# Give every driver over its capacitance limit the next stronger cell of its function
+# A stronger driver keeps the net and its routed wire, where a buffer would need a route that the extraction
+# can't see yet. Run 6 left 56 such pins, mostly on nets that detour round the SRAM strip at three times
+# their placement estimate.
+proc size_capacitance_drivers {} {
+  global block db families
+  set resized 0
+  set strongest {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set drivers [lmap pin [capacitance_violators] {lindex $pin 0}]
+    if {![llength $drivers]} {
+      break
+    }
+    set changed 0
+    foreach inst_name [lsort -unique $drivers] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        puts "closure: no instance $inst_name"
+        continue
+      }
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> family drive] || ![dict exists $families $family]} {
+        continue
+      }
+      set sizes [dict get $families $family]
+      set index [lsearch -exact $sizes $name]
+      if {$index < 0 || $index + 1 >= [llength $sizes]} {
+        lappend strongest $inst
+        continue
+      }
+      $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+      incr changed
+    }
+    puts "closure: capacitance pass $pass, [llength $drivers] drivers over, $changed resized"
+    incr resized $changed
+    if {!$changed} {
+      break
+    }
+  }
+
+  # Buffer the loads of a driver that has no stronger cell, next to the driver
+  foreach inst [lsort -unique $strongest] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+      }
+      if {![llength $loads] || [llength [$net getBTerms]]} {
+        puts "closure: [$inst getName] ([[$inst getMaster] getName]) has no stronger cell"
+        continue
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name capacitance_buf -net_name capacitance_net
+      incr resized
+    }
+  }
+  return $resized
+}
+
+# Give the drivers of clock nets over the slew limit the next stronger cell
+# A buffer added to a routed clock net has no wire until it is routed again, so the clock arrivals that hold
+# repair then sees are early: on run 6, 39 such buffers turned into -0.25 ns of hold at slow and -1.96 ns of
+# clk_fab setup once routed. A stronger driver keeps the net and its extracted wire.
+proc size_clock_drivers {limit} {
+  global block db families slow_corner
+  set scene [list [sta::find_scene $slow_corner]]
+  set resized 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    sta::worst_slack_cmd max
+    set drivers {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set slew 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        foreach rf {rise fall} {
+          set slew [expr {max($slew, [[lindex [$pin vertices] 0] slew_scenes_string $rf $scene max 0 6])}]
+        }
+      }
+      if {$slew > $limit} {
+        lappend drivers [[$net getFirstOutput] getInst]
+      }
+    }
+    set changed 0
+    foreach inst $drivers {
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> family drive] || ![dict exists $families $family]} {
+        puts "closure: clock driver [$inst getName] ($name) has no stronger cell"
+        continue
+      }
+      set sizes [dict get $families $family]
+      set index [lsearch -exact $sizes $name]
+      if {$index < 0 || $index + 1 >= [llength $sizes]} {
+        puts "closure: clock driver [$inst getName] ($name) has no stronger cell"
+        continue
+      }
+      $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+      incr changed
+    }
+    puts "closure: clock slew pass $pass, [llength $drivers] clock nets over $limit ns, $changed drivers resized"
+    incr resized $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return $resized
+}
+
+# Legalize the new and resized cells only
+# Cells that kept their master are locked for the placer, so their wires stay as routed.
+proc legalize_changed {reference} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $reference $name] && [dict get $reference $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {[catch {check_placement -verbose} message]} {
+    puts "closure: legalizing again with every cell free ($message)"
+    detailed_placement
+    check_placement -verbose
+  }
+  global_connect
+}
+
+# Repair antennas and route the diodes in, up to three times
+proc route_antennas {drc_report} {
+  global block reports
+  set antenna_nets [check_antennas -report_file $reports/closure_antenna.rpt]
+  for {set round 0} {$antenna_nets > 0 && $round < 3} {incr round} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+      dict set places [$inst getName] [$inst getLocation]
+    }
+    # Route the diodes' nets inside an incremental route that allows congestion, because the guides that
+    # repair_antennas wrote on its own were marked congested and the detailed router refused them (DRT-0352)
+    global_route -start_incremental -allow_congestion
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    global_connect
+
+    # Drop the wires of cells that the diodes pushed aside
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $places $name] || [dict get $places $name] eq [$inst getLocation]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    global_route -end_incremental -allow_congestion -congestion_iterations 10
+    detailed_route -output_drc $drc_report -verbose 1
+    set antenna_nets [check_antennas -report_file $reports/closure_antenna.rpt]
+    puts "closure: antenna round [expr {$round + 1}], $antenna_nets nets left"
+  }
+  return $antenna_nets
+}
+
+# Run closure rounds on the extracted wires
+# Each round fixes what the extraction shows, routes the changed nets again and extracts once more. Sizing and
+# hold buffers are judged on the extraction; a hold buffer's new net has no wire there, so its delay is
+# underestimated, which errs on the safe side for hold.
+set rounds [expr {[info exists ::env(CLOSURE_ROUNDS)] ? $::env(CLOSURE_ROUNDS) : 2}]
+set drc_report $reports/closure_drc.rpt
+set antenna_nets 0
+set rerouted_total 0
+read_extracted 5_closure_0
+write_stage_report closure_before $reports/closure_before.rpt [list "capacitance over   [llength [capacitance_violators]]"]
+puts "closure: extracted after [elapsed]"
+for {set round 1} {$round <= $rounds} {incr round} {
+  set pins_before [net_pins $block]
+  set masters_before [masters $block]
+  set_routing_layers -signal [lindex $signal_layers 0]-$top_supply_layer -clock [lindex $signal_layers 0]-$top_supply_layer
+  foreach {layer reduction} [list Metal2 0 Metal3 0 Metal4 0 Metal5 0 $top_supply_layer 1.0] {
+    set_global_routing_layer_adjustment $layer $reduction
+  }
+  # Allow congestion, because the global router counts some places of the detailed-routed block as over
+  # capacity and stopped on them with GRT-0232, although the detailed router had routed them clean
+  global_route -start_incremental -allow_congestion
+
+  # Size clock drivers over the slew limit
+  set clock_resized [size_clock_drivers 0.140]
+
+  # Size drivers over the capacitance limit
+  set capacitance_resized [size_capacitance_drivers]
+
+  # Repair setup by sizing, then hold with buffers
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+  puts "closure: round $round, $clock_resized clock drivers and $capacitance_resized others sized, after [elapsed]"
+
+  # Route the nets whose pins changed or moved
+  legalize_changed $masters_before
+  set rerouted 0
+  dict for {name items} [net_pins $block] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  puts "closure: round $round, $rerouted nets to route"
+  incr rerouted_total $rerouted
+  global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+    -congestion_report_file $reports/closure_congestion.rpt
+  puts "closure: round $round, global route after [elapsed]"
+  set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+  detailed_route -output_drc $drc_report -verbose 1
+  write_db $build_dir/5_closure_${round}_routed.odb
+  set antenna_nets [route_antennas $drc_report]
+  puts "closure: round $round routed after [elapsed]"
+
+  # Extract the result
+  read_extracted 5_closure_$round
+  write_stage_report closure_round$round $reports/closure_round$round.rpt \
+    [list "capacitance over   [llength [capacitance_violators]]"]
+}
+write_db $build_dir/5_closure.odb
+puts "closure: written after [elapsed]"
+
+# Report the closed design with extracted parasitics
+set violations 0
+if {[file exists $drc_report]} {
+  set violations [regexp -all {violation type} [read [open $drc_report]]]
+}
+write_stage_report closure $reports/closure.rpt [list \
+  "capacitance over   [llength [capacitance_violators]]" \
+  "rerouted nets      $rerouted_total" \
+  "router violations  $violations" \
+  "antenna nets       $antenna_nets"]
