@@ -117,6 +117,7 @@ proc size_capacitance_drivers {} {
       }
       set name [[$inst getMaster] getName]
       if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> family drive] || ![dict exists $families $family]} {
+        lappend strongest $inst
         continue
       }
       set sizes [dict get $families $family]
@@ -135,11 +136,19 @@ proc size_capacitance_drivers {} {
     }
   }
 
-  # Buffer the loads of a driver that has no stronger cell, next to the driver
+  # Buffer the loads of a driver that has no stronger cell, next to the driving pin
+  # The SRAM outputs are among them, with a limit of 64 fF. Only output pins over their limit are buffered.
+  set over [dict create]
+  foreach pin [capacitance_violators] {
+    dict set over [string map {\\ {}} [lindex $pin 0]]/[lindex $pin 1] 1
+  }
   foreach inst [lsort -unique $strongest] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      if {![dict exists $over [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]} {
         continue
       }
       set loads {}
@@ -153,7 +162,10 @@ proc size_capacitance_drivers {} {
         continue
       }
       set dbu [$block getDbUnitsPerMicron]
-      lassign [$inst getLocation] x y
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [$inst getLocation] x y
+      }
       insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name capacitance_buf -net_name capacitance_net
@@ -282,14 +294,18 @@ proc route_antennas {drc_report} {
 # Each round fixes what the extraction shows, routes the changed nets again and extracts once more. Sizing and
 # hold buffers are judged on the extraction; a hold buffer's new net has no wire there, so its delay is
 # underestimated, which errs on the safe side for hold.
-set rounds [expr {[info exists ::env(CLOSURE_ROUNDS)] ? $::env(CLOSURE_ROUNDS) : 2}]
+set rounds [expr {[info exists ::env(CLOSURE_ROUNDS)] ? $::env(CLOSURE_ROUNDS) : 3}]
 set drc_report $reports/closure_drc.rpt
 set antenna_nets 0
 set rerouted_total 0
 read_extracted 5_closure_0
 write_stage_report closure_before $reports/closure_before.rpt [list "capacitance over   [llength [capacitance_violators]]"]
 puts "closure: extracted after [elapsed]"
-for {set round 1} {$round <= $rounds} {incr round} {
+proc closed {} {
+  return [expr {[sta::worst_slack_cmd max] >= 0.0 && [sta::worst_slack_cmd min] >= 0.0
+    && ![llength [capacitance_violators]]}]
+}
+for {set round 1} {$round <= $rounds && ![closed]} {incr round} {
   set pins_before [net_pins $block]
   set masters_before [masters $block]
   set_routing_layers -signal [lindex $signal_layers 0]-$top_supply_layer -clock [lindex $signal_layers 0]-$top_supply_layer
