@@ -19,7 +19,8 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db $build_dir/5_repair.odb
+# A later start serves to repeat only the last steps on a database that earlier rounds wrote
+read_db [expr {[info exists ::env(CLOSURE_START)] ? [file normalize $::env(CLOSURE_START)] : "$build_dir/5_repair.odb"}]
 set ::clock_tree_built 1
 read_sdc $sdc(flow)
 source $platform_dir/setRC.tcl
@@ -99,7 +100,6 @@ proc capacitance_violators {} {
 proc size_capacitance_drivers {} {
   global block db families
   set resized 0
-  set strongest {}
   for {set pass 0} {$pass < 4} {incr pass} {
     set drivers [lmap pin [capacitance_violators] {lindex $pin 0}]
     if {![llength $drivers]} {
@@ -117,13 +117,11 @@ proc size_capacitance_drivers {} {
       }
       set name [[$inst getMaster] getName]
       if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> family drive] || ![dict exists $families $family]} {
-        lappend strongest $inst
         continue
       }
       set sizes [dict get $families $family]
       set index [lsearch -exact $sizes $name]
       if {$index < 0 || $index + 1 >= [llength $sizes]} {
-        lappend strongest $inst
         continue
       }
       $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
@@ -136,43 +134,43 @@ proc size_capacitance_drivers {} {
     }
   }
 
-  # Buffer the loads of a driver that has no stronger cell, next to the driving pin
-  # The SRAM outputs are among them, with a limit of 64 fF. Only output pins over their limit are buffered.
-  set over [dict create]
-  foreach pin [capacitance_violators] {
-    dict set over [string map {\\ {}} [lindex $pin 0]]/[lindex $pin 1] 1
-  }
-  foreach inst [lsort -unique $strongest] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isOutputSignal] || $net eq "NULL"} {
-        continue
-      }
-      if {![dict exists $over [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]} {
-        continue
-      }
-      set loads {}
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-        }
-      }
-      if {![llength $loads] || [llength [$net getBTerms]]} {
-        puts "closure: [$inst getName] ([[$inst getMaster] getName]) has no stronger cell"
-        continue
-      }
-      set dbu [$block getDbUnitsPerMicron]
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        lassign [$inst getLocation] x y
-      }
-      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $loads \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name capacitance_buf -net_name capacitance_net
-      incr resized
-    }
-  }
   return $resized
+}
+
+# Buffer the loads of each pin over its capacitance limit that sizing can't help, next to the pin
+# These are the SRAM outputs, with a limit of 64 fF, and cells that have no stronger twin.
+proc buffer_capacitance_drivers {} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach violator [capacitance_violators] {
+    lassign $violator inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
+      puts "closure: no pin $inst_name/$pin_name"
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      puts "closure: $inst_name/$pin_name drives a port, left as it is"
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name capacitance_buf -net_name capacitance_net
+    incr added
+  }
+  return $added
 }
 
 # Give the drivers of clock nets over the slew limit the next stronger cell
@@ -290,31 +288,57 @@ proc route_antennas {drc_report} {
   return $antenna_nets
 }
 
+# Route the nets whose pins changed or moved, with the diodes that they need
+proc route_changed {pins_before masters_before label} {
+  global block reports signal_layers drc_report
+  legalize_changed $masters_before
+  set rerouted 0
+  dict for {name items} [net_pins $block] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  puts "closure: $label, $rerouted nets to route"
+  global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+    -congestion_report_file $reports/closure_congestion.rpt
+  puts "closure: $label, global route after [elapsed]"
+  set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+  detailed_route -output_drc $drc_report -verbose 1
+  return $rerouted
+}
+
+# Start an incremental route of the detailed-routed block
+# Congestion is allowed, because the global router counts some places of the block as over capacity and
+# stopped on them with GRT-0232, although the detailed router had routed them clean.
+proc start_incremental_route {} {
+  global signal_layers top_supply_layer
+  set_routing_layers -signal [lindex $signal_layers 0]-$top_supply_layer -clock [lindex $signal_layers 0]-$top_supply_layer
+  foreach {layer reduction} [list Metal2 0 Metal3 0 Metal4 0 Metal5 0 $top_supply_layer 1.0] {
+    set_global_routing_layer_adjustment $layer $reduction
+  }
+  global_route -start_incremental -allow_congestion
+}
+
 # Run closure rounds on the extracted wires
 # Each round fixes what the extraction shows, routes the changed nets again and extracts once more. Sizing and
 # hold buffers are judged on the extraction; a hold buffer's new net has no wire there, so its delay is
 # underestimated, which errs on the safe side for hold.
-set rounds [expr {[info exists ::env(CLOSURE_ROUNDS)] ? $::env(CLOSURE_ROUNDS) : 3}]
+set rounds [expr {[info exists ::env(CLOSURE_ROUNDS)] ? $::env(CLOSURE_ROUNDS) : 2}]
 set drc_report $reports/closure_drc.rpt
 set antenna_nets 0
 set rerouted_total 0
 read_extracted 5_closure_0
 write_stage_report closure_before $reports/closure_before.rpt [list "capacitance over   [llength [capacitance_violators]]"]
 puts "closure: extracted after [elapsed]"
-proc closed {} {
-  return [expr {[sta::worst_slack_cmd max] >= 0.0 && [sta::worst_slack_cmd min] >= 0.0
-    && ![llength [capacitance_violators]]}]
-}
-for {set round 1} {$round <= $rounds && ![closed]} {incr round} {
+for {set round 1} {$round <= $rounds} {incr round} {
   set pins_before [net_pins $block]
   set masters_before [masters $block]
-  set_routing_layers -signal [lindex $signal_layers 0]-$top_supply_layer -clock [lindex $signal_layers 0]-$top_supply_layer
-  foreach {layer reduction} [list Metal2 0 Metal3 0 Metal4 0 Metal5 0 $top_supply_layer 1.0] {
-    set_global_routing_layer_adjustment $layer $reduction
-  }
-  # Allow congestion, because the global router counts some places of the detailed-routed block as over
-  # capacity and stopped on them with GRT-0232, although the detailed router had routed them clean
-  global_route -start_incremental -allow_congestion
+  start_incremental_route
 
   # Size clock drivers over the slew limit
   set clock_resized [size_clock_drivers 0.140]
@@ -328,34 +352,30 @@ for {set round 1} {$round <= $rounds && ![closed]} {incr round} {
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
   puts "closure: round $round, $clock_resized clock drivers and $capacitance_resized others sized, after [elapsed]"
 
-  # Route the nets whose pins changed or moved
-  legalize_changed $masters_before
-  set rerouted 0
-  dict for {name items} [net_pins $block] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} {
-      continue
-    }
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-  puts "closure: round $round, $rerouted nets to route"
-  incr rerouted_total $rerouted
-  global_route -end_incremental -allow_congestion -congestion_iterations 10 \
-    -congestion_report_file $reports/closure_congestion.rpt
-  puts "closure: round $round, global route after [elapsed]"
-  set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-  detailed_route -output_drc $drc_report -verbose 1
+  # Route the changes and extract the result
+  incr rerouted_total [route_changed $pins_before $masters_before "round $round"]
   write_db $build_dir/5_closure_${round}_routed.odb
   set antenna_nets [route_antennas $drc_report]
   puts "closure: round $round routed after [elapsed]"
-
-  # Extract the result
   read_extracted 5_closure_$round
   write_stage_report closure_round$round $reports/closure_round$round.rpt \
     [list "capacitance over   [llength [capacitance_violators]]"]
+}
+
+# Buffer what sizing left over its capacitance limit
+# This comes last and without timing repair: after insert_buffer the resizer times new nets by wire load
+# models (EST-0027), and a hold repair there added 341 buffers where 80 had served, and strung them along the
+# fabric inputs at 2 ns each once routed.
+if {[llength [capacitance_violators]]} {
+  set pins_before [net_pins $block]
+  set masters_before [masters $block]
+  start_incremental_route
+  set buffered [buffer_capacitance_drivers]
+  puts "closure: $buffered capacitance buffers, after [elapsed]"
+  incr rerouted_total [route_changed $pins_before $masters_before "capacitance buffers"]
+  set antenna_nets [route_antennas $drc_report]
+  read_extracted 5_closure_buffered
+  puts "closure: capacitance buffers routed after [elapsed]"
 }
 write_db $build_dir/5_closure.odb
 puts "closure: written after [elapsed]"
