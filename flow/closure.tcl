@@ -137,6 +137,56 @@ proc size_capacitance_drivers {} {
   return $resized
 }
 
+# Give the drivers of nets over the slew limit the next stronger cell
+# Nets that cross the SRAM strip route at up to three times their placement estimate, so the routed repair
+# left a few weak drivers at 3.2 ns of slew against Liberty's 2.5 ns.
+proc size_slew_drivers {} {
+  global block db families
+  set resized 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    with_output_to_variable report {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach line [split $report \n] {
+      if {![regexp {^\s*(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
+      if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend drivers [$driver getInst]
+      }
+    }
+    if {![llength $drivers]} {
+      break
+    }
+    set changed 0
+    foreach inst [lsort -unique $drivers] {
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> family drive] || ![dict exists $families $family]} {
+        continue
+      }
+      set sizes [dict get $families $family]
+      set index [lsearch -exact $sizes $name]
+      if {$index >= 0 && $index + 1 < [llength $sizes]} {
+        $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+        incr changed
+      }
+    }
+    puts "closure: slew pass $pass, [llength [lsort -unique $drivers]] drivers over, $changed resized"
+    incr resized $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return $resized
+}
+
 # Buffer the loads of each pin over its capacitance limit that sizing can't help, next to the pin
 # These are the SRAM outputs, with a limit of 64 fF, and cells that have no stronger twin.
 proc buffer_capacitance_drivers {} {
@@ -362,20 +412,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
     [list "capacitance over   [llength [capacitance_violators]]"]
 }
 
-# Buffer what sizing left over its capacitance limit
+# Size for slew and buffer what sizing left over its capacitance limit
 # This comes last and without timing repair: after insert_buffer the resizer times new nets by wire load
 # models (EST-0027), and a hold repair there added 341 buffers where 80 had served, and strung them along the
 # fabric inputs at 2 ns each once routed.
-if {[llength [capacitance_violators]]} {
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+if {[llength [capacitance_violators]] || [regexp {VIOLATED} $slew_report]} {
   set pins_before [net_pins $block]
   set masters_before [masters $block]
   start_incremental_route
+  set slew_resized [size_slew_drivers]
   set buffered [buffer_capacitance_drivers]
-  puts "closure: $buffered capacitance buffers, after [elapsed]"
-  incr rerouted_total [route_changed $pins_before $masters_before "capacitance buffers"]
+  puts "closure: $slew_resized drivers sized for slew, $buffered capacitance buffers, after [elapsed]"
+  incr rerouted_total [route_changed $pins_before $masters_before "electrical step"]
   set antenna_nets [route_antennas $drc_report]
-  read_extracted 5_closure_buffered
-  puts "closure: capacitance buffers routed after [elapsed]"
+  read_extracted 5_closure_electrical
+  puts "closure: electrical step routed after [elapsed]"
 }
 write_db $build_dir/5_closure.odb
 puts "closure: written after [elapsed]"
@@ -385,8 +437,10 @@ set violations 0
 if {[file exists $drc_report]} {
   set violations [regexp -all {violation type} [read [open $drc_report]]]
 }
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
 write_stage_report closure $reports/closure.rpt [list \
   "capacitance over   [llength [capacitance_violators]]" \
+  "slew over          [regexp -all {VIOLATED} $slew_report]" \
   "rerouted nets      $rerouted_total" \
   "router violations  $violations" \
   "antenna nets       $antenna_nets"]
