@@ -1,5 +1,5 @@
-Closure runs 4 and 5
-====================
+Closure runs 4 to 7
+===================
 
 Both runs use the frozen RTL (commit ``4d51fef``), PHASES = 8 and 8 threads. Run 4 is flow commit ``c9e9a3b`` through the clock stage; its routing stopped in the routed repair. Run 5 keeps run 4's synthesis, floorplan, placement and clock trees, and routes again with the flow of commit ``6de433e``. Figures are at the slow corner with 5% derates unless marked.
 
@@ -105,6 +105,64 @@ Setup improved from -3.306 to -1.504 ns and the fanout buffers are gone from the
 Slew and fanout now pass, as do the port buffers and the SRAM inputs. IR drop is 0.27% on VDD and 0.34% on VSS, and the workload's power 86.1 mW.
 
 The project's checks ran on run 6's final layout through their make targets, with the layout's files marked old so that ``make`` rebuilt nothing: the hold-buffer share (2.31%), TopMetal2, scan shift on the final netlist, four-state reset and latency (12 cycles) passed. ``make clock_report`` failed: 50 clk_pix pins over 150 ps at slow after routing (worst 0.402 ns, at the inputs of the routed repair's clock slew buffers) and the late fabric registers up to 0.551 ns from the mean. ``make floorplan_check``, once it looked through the port buffers, found ``u_fab.east_valid`` outside gap E; the floorplan now places it with the stage (commit ``1d8f615``), which no routed run has used yet.
+
+Placement estimates against the extraction
+------------------------------------------
+
+Run 6's final layout was timed twice at the typical corner, once with ``estimate_parasitics -placement`` and once with its extracted SPEF, and the wire capacitance of its 89,506 signal nets with two or more pins was compared:
+
+::
+
+   extracted wire    nets     extracted / estimate (sum)
+   under 10 fF       66,540   0.985
+   10 to 30 fF       15,363   1.026
+   30 to 100 fF       5,888   1.011
+   100 to 200 fF      1,159   1.013
+   over 200 fF          556   1.455
+
+The estimate is good to a few percent except on the longest nets, and the worst of those read 2.9 to 3.6 times their estimate (``u_coef.vcoef[16]``: 89.7 fF estimated, 283.7 fF extracted). Each of them runs from one side of the SRAM strip to the other (about 460 um apart in y), and the router takes it round the banks. The routed repair sizes and buffers on those estimates, so its buffers on such nets come out weak once routed: run 6's worst path had an ``sg13g2_buf_1`` driving 292 fF at 1.84 ns of slew.
+
+Closure rounds
+--------------
+
+A closure stage now follows the routed repair (``flow/closure.tcl``, ``make closure``). Each round extracts as sign-off does, reads the scaled SPEF at all three corners and the SDC after it, and then works on the extraction only:
+
+* the drivers of clock nets over 140 ps and of nets over their capacitance limit take the next stronger cell,
+* setup is repaired by sizing alone, and hold with buffers at a margin of 0.05 ns,
+* the changed cells are legalized with the others locked, and the nets whose pins changed or moved are routed again inside an incremental route.
+
+A last step sizes the drivers of nets over the slew limit and buffers each pin that sizing can't bring under its capacitance limit (the SRAM outputs, with a limit of 64 fF), then routes and extracts once more. The incremental route needs ``-allow_congestion`` at its start and its end: without it the global router stopped on the detailed-routed block with GRT-0232 after ten minutes, and diodes added by ``repair_antennas`` were refused by the detailed router (DRT-0352).
+
+A first trial on run 6's repaired database split long clock wires with buffers, as the routed repair does. Those buffers have no wire until they are routed, so the clock arrivals that hold repair saw were early, and once routed the round had turned run 6's hold at slow from -0.016 ns into -0.250 ns and clk_fab setup from -0.068 ns into -1.961 ns. The rounds now only size clock drivers, which keeps every clock net and its extracted wire.
+
+A second trial buffered the SRAM outputs inside the rounds. After ``insert_buffer`` the resizer timed new nets by wire load models (EST-0027), and the hold repair that followed added 341 buffers where the same 178 endpoints had needed 80. They were strung along the fabric inputs and legalized up to 240 um apart, and clk_fab setup read -6.369 ns once routed. The buffering therefore comes last, with no timing repair after it.
+
+Run 7
+-----
+
+Run 7 is the first layout of the RTL freeze at commit ``613a0d6`` (the line head waits for the window of every active line) and of the east fabric stage placed in gap E. Synthesis to the routed repair ran with the flow of commit ``2273181`` (the stages before the closure are unchanged since), 8 threads. Global routing had no overflow and setup at -0.204 ns, detailed routing no violation (1,601 s), and the routed repair changed 3,317 nets (2,319 s).
+
+The closure rounds of commit ``2273181`` (two rounds, 2,838 s) took the extracted layout from::
+
+   group        corner              setup WNS  failing   hold WNS  failing
+   clk_pix      slow_1p08V_125C        -0.608       15      0.023        0
+   asynchronous slow_1p08V_125C        -0.198        8      1.112        0
+   clk_fab      fast_1p32V_m40C         2.543        0     -0.075       55
+   clk_ctl      fast_1p32V_m40C         0.537        0     -0.271        1
+   capacitance over   55
+
+to::
+
+   group        corner              setup WNS  failing   hold WNS  failing
+   clk_pix      slow_1p08V_125C         0.064        0      0.189        0
+   asynchronous slow_1p08V_125C         0.124        0      1.112        0
+   clk_fab      fast_1p32V_m40C         2.518        0      0.052        0
+   clk_ctl      fast_1p32V_m40C         0.540        0      0.189        0
+   capacitance over   6
+
+Round 1 sized 11 clock drivers, 50 drivers over their capacitance limit and 8 cells for setup, and added 80 hold buffers (700 nets routed again). Round 2 sized 3 cells and added 26 hold buffers (320 nets). That database (run 7a) was signed off as it stood: ``slack`` and ``clocks`` passed at every corner and in both modes, and ``electrical`` failed on six SRAM outputs over 64 fF (worst ``u_bank_g0`` ``A_DOUT[50]`` at 77.2 fF) and nine pins over the slew limit at slow (worst ``ev_early_frame`` D at 3.226 ns against 2.507 ns, on strip-crossing nets behind weak drivers).
+
+The last step of commit ``ce7b915`` then ran on run 7a's closure database, with ``CLOSURE_START`` naming it and ``CLOSURE_ROUNDS=0``, because its rounds are those of commit ``2273181`` unchanged. It sized 3 drivers for slew, buffered the 6 SRAM outputs and routed 20 nets again. This is run 7's final layout. ``make`` from a clean build folder reruns both rounds and the last step in one stage; that has not been run.
 
 What is left
 ------------
