@@ -416,18 +416,24 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # This comes last and without timing repair: after insert_buffer the resizer times new nets by wire load
 # models (EST-0027), and a hold repair there added 341 buffers where 80 had served, and strung them along the
 # fabric inputs at 2 ns each once routed.
-with_output_to_variable slew_report {report_check_types -max_slew -violators}
-if {[llength [capacitance_violators]] || [regexp {VIOLATED} $slew_report]} {
+# Repeat the step once if the rerouted neighbours push another pin over, as they did to an SRAM output
+# that had stood at 63 fF
+set electrical_steps [expr {[info exists ::env(CLOSURE_ELECTRICAL_STEPS)] ? $::env(CLOSURE_ELECTRICAL_STEPS) : 2}]
+for {set step 1} {$step <= $electrical_steps} {incr step} {
+  with_output_to_variable slew_report {report_check_types -max_slew -violators}
+  if {![llength [capacitance_violators]] && ![regexp {VIOLATED} $slew_report]} {
+    break
+  }
   set pins_before [net_pins $block]
   set masters_before [masters $block]
   start_incremental_route
   set slew_resized [size_slew_drivers]
   set buffered [buffer_capacitance_drivers]
-  puts "closure: $slew_resized drivers sized for slew, $buffered capacitance buffers, after [elapsed]"
-  incr rerouted_total [route_changed $pins_before $masters_before "electrical step"]
+  puts "closure: step $step, $slew_resized drivers sized for slew, $buffered capacitance buffers, after [elapsed]"
+  incr rerouted_total [route_changed $pins_before $masters_before "electrical step $step"]
   set antenna_nets [route_antennas $drc_report]
-  read_extracted 5_closure_electrical
-  puts "closure: electrical step routed after [elapsed]"
+  read_extracted 5_closure_electrical$step
+  puts "closure: electrical step $step routed after [elapsed]"
 }
 write_db $build_dir/5_closure.odb
 puts "closure: written after [elapsed]"
