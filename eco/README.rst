@@ -23,7 +23,7 @@ The make fragment ``eco/eco.mk`` holds the targets. Once the top Makefile includ
      - ``build/crg_eco``
      - folder for every file the ECO writes
    * - ``ECO_THREADS``
-     - 4
+     - 8
      - threads of each OpenROAD session
    * - ``ECO_CHANGE_FRACTION``
      - 0.10

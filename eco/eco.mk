@@ -2,7 +2,7 @@
 
 FROZEN_ODB ?= build/crg/final.odb
 ECO_BUILD ?= build/crg_eco
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 ECO_CHANGE_FRACTION ?= 0.10
 FLOW_CONFIG ?= flow/config.tcl
 OPENROAD ?= openroad
