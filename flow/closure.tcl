@@ -187,14 +187,40 @@ proc size_slew_drivers {} {
   return $resized
 }
 
+# List the SRAM outputs that drive over 60 fF at slow
+# Sign-off read one at 64.51 fF that the flow's own extraction had under the limit of 64 fF, so these are
+# buffered with a margin.
+proc loaded_sram_outputs {} {
+  global block slow_corner
+  set scene [sta::find_scene $slow_corner]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [sta::find_net [[$iterm getNet] getName]]
+      if {[sta::Net_capacitance $net $scene max] > 60e-15} {
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
 # Buffer the loads of each pin over its capacitance limit that sizing can't help, next to the pin
 # These are the SRAM outputs, with a limit of 64 fF, and cells that have no stronger twin.
 proc buffer_capacitance_drivers {} {
   global block
   set dbu [$block getDbUnitsPerMicron]
   set added 0
-  foreach violator [capacitance_violators] {
-    lassign $violator inst_name pin_name
+
+  set pins [concat [lmap violator [capacitance_violators] {lrange $violator 0 1}] [loaded_sram_outputs]]
+  foreach pin [lsort -unique $pins] {
+    lassign $pin inst_name pin_name
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
@@ -412,7 +438,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     [list "capacitance over   [llength [capacitance_violators]]"]
 }
 
-# Size for slew and buffer what sizing left over its capacitance limit
+# Size for slew and buffer what sizing left over its capacitance limit, and the loaded SRAM outputs
 # This comes last and without timing repair: after insert_buffer the resizer times new nets by wire load
 # models (EST-0027), and a hold repair there added 341 buffers where 80 had served, and strung them along the
 # fabric inputs at 2 ns each once routed.
@@ -421,7 +447,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 set electrical_steps [expr {[info exists ::env(CLOSURE_ELECTRICAL_STEPS)] ? $::env(CLOSURE_ELECTRICAL_STEPS) : 2}]
 for {set step 1} {$step <= $electrical_steps} {incr step} {
   with_output_to_variable slew_report {report_check_types -max_slew -violators}
-  if {![llength [capacitance_violators]] && ![regexp {VIOLATED} $slew_report]} {
+  if {![llength [capacitance_violators]] && ![regexp {VIOLATED} $slew_report] && ![llength [loaded_sram_outputs]]} {
     break
   }
   set pins_before [net_pins $block]
