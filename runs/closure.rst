@@ -162,7 +162,19 @@ to::
 
 Round 1 sized 11 clock drivers, 50 drivers over their capacitance limit and 8 cells for setup, and added 80 hold buffers (700 nets routed again). Round 2 sized 3 cells and added 26 hold buffers (320 nets). That database (run 7a) was signed off as it stood: ``slack`` and ``clocks`` passed at every corner and in both modes, and ``electrical`` failed on six SRAM outputs over 64 fF (worst ``u_bank_g0`` ``A_DOUT[50]`` at 77.2 fF) and nine pins over the slew limit at slow (worst ``ev_early_frame`` D at 3.226 ns against 2.507 ns, on strip-crossing nets behind weak drivers).
 
-The last step of commit ``ce7b915`` then ran on run 7a's closure database, with ``CLOSURE_START`` naming it and ``CLOSURE_ROUNDS=0``, because its rounds are those of commit ``2273181`` unchanged. It sized 3 drivers for slew, buffered the 6 SRAM outputs and routed 20 nets again. This is run 7's final layout. ``make`` from a clean build folder reruns both rounds and the last step in one stage; that has not been run.
+The last step then ran on run 7a's closure database, with ``CLOSURE_START`` naming it and ``CLOSURE_ROUNDS=0``, because the rounds of the later commits are those of commit ``2273181`` unchanged. Commit ``ce7b915`` sized 3 drivers for slew, buffered the 6 SRAM outputs and routed 20 nets again, which left one SRAM output at the limit, so commit ``ee7d298`` repeated the step on that database (1 buffer, 2 nets). That layout is run 7b, on which the kit-update ECO ran. Its sign-off, stopped before DRC had ended, passed every check it finished, ``slack``, ``clocks``, LVS, ``rtl``, ``gatesim``, ``ir`` and ``mutants`` among them, except ``electrical``: ``u_bank_r0`` ``A_DOUT[14]`` read 64.51 fF against 64 fF, where the flow's own extraction had it under the limit.
+
+Commit ``034f2b0`` therefore buffers every SRAM output that drives over 60 fF at slow, and that step, run once more on run 7b's database, buffered 9 outputs and routed 18 nets. This is run 7's final layout. Its extracted timing in the closure report and in sign-off agree to the picosecond::
+
+   mode  corner             setup WNS   hold WNS    (sign-off, ns)
+   func  slow_1p08V_125C      +0.073     +0.189
+   func  typ_1p20V_25C        +0.425     +0.081
+   func  fast_1p32V_m40C      +0.540     +0.024
+   shift fast_1p32V_m40C      +2.509     +0.024
+
+The worst capacitance is 297.3 fF against 300 fF (``u_coef.vcoef[24]``) and the worst slew an SRAM input at 0.579 ns against 0.595 ns. ``make`` from a clean build folder would run the two rounds and the last step twice in one stage, with the 60 fF margin from the start, so its layout would differ from run 7's in the SRAM outputs that it buffers; that rebuild has not been run.
+
+``signoff run signoff/crg.toml --record`` on run 7's final views passed every check but DRC by the time this record was written, with DRC still running. The project's checks on run 7: the hold-buffer share (2.65%), TopMetal2, the floorplan and pin check (both fabric stages in their gaps), scan shift on the final netlist, four-state reset and latency (12 cycles) pass. ``make clock_report`` fails on 17 clk_pix pins over 150 ps at slow (worst 0.274 ns at ``clk_slew_buf36000/A``), 13 at typical and 11 at fast, all inputs of the routed repair's clock slew buffers, whose drivers are the strongest buffer already; the fabric registers lie within 0.357 ns of the mean and the SRAMs lead the registers by 1.252 to 1.320 ns at slow.
 
 What is left
 ------------

@@ -1,5 +1,5 @@
-Kit-update ECO on the run-3 database
-====================================
+Kit-update ECO runs
+===================
 
 The ECO of ``eco/`` was shaken out on a copy of the final database of run 3 (``final.odb``, 90,728 standard cells without fill), which stands in for the next frozen run. Each run was started with ``make -f eco/eco.mk eco`` on 4 threads, from a copy of the commit named below, with a local flow configuration that points ``$libs`` at the OpenROAD platform's Liberty, as ``flow/config.tcl`` will. Every run found 2,232 banned cells, all ``sg13g2_dlygate4sd3_1``, and no banned AOI or OAI cell, and replaced them all. The limit is 9,072 changed instances.
 
@@ -57,10 +57,35 @@ In run 3 the added instances are 4,202 ``sg13g2_buf_1``, 3 ``sg13g2_buf_2`` and 
 
 Detailed routing of the 9,000 changed nets took 30 to 40 minutes, and each round of antenna repair, like the second route of run 3, another 14. The final database has 95,001 standard cells, 1,659,853 um2 of cell area (58.9% of the core) and no delay cell.
 
+ECO on run 7
+------------
+
+Run 7 has no delay cell, so its ECO answers only the 12% of added capacitance on Metal1 to Metal5. It ran first on run 7a's final database with 4 threads, and then on run 7b's (one closure step before run 7's final layout) with 8 threads, both with ``eco/eco.tcl`` as of commit ``e6d59df``. Both are ``make eco`` with the committed configuration; the ECO's incremental route now allows congestion, as the closure rounds do, and the ECO's own capacitance factor is named apart from the flow's per-corner table, which had stopped the first start.
+
+::
+
+                                           run 7a    run 7b
+   frozen standard cells                   94,152    94,159
+   banned cells found, left                  0, 0      0, 0
+   instances added                            121       117
+   instances resized                           46        44
+   changed, of at most 9,415                  167       161
+   nets rerouted                              300       292
+   router violations, antenna nets           0, 0      0, 0
+   slow setup WNS, repair view             +0.006    +0.003
+   slow setup WNS, first route             -2.281    -2.281
+   slow setup WNS, final                   -0.136    -0.163
+   hold WNS, slow / typ / fast             +0.179 / +0.096 / +0.054 (both)
+   run time (min)                              87        53
+
+As on run 3, the first route of the changed nets loses setup (to -2.281 ns), and sizing on the extraction wins most of it back. ``signoff run signoff/crg_eco.toml --record`` on run 7b's ECO, which times every corner with both the kit's and the updated rules, passed every check it had finished when this record was written (``slack``, ``clocks``, ``frozen``, ``routing``, ``ir`` and ``gatesim`` among them) except ``electrical``: 4 pins over the slew limit at slow (worst ``place23802/A`` at 3.019 ns against 2.507 ns) and 3 over 300 fF (worst ``wire42491/X`` at 463.4 fF), all on buffers that the ECO's repair had placed on the global route's estimate. DRC, LVS, the RTL comparison and mutants were still running. The ECO's project checks on that database: no banned cell, 161 changed instances, SRAMs, fabric registers and pins in place, hold-buffer share 2.68%, no TopMetal2, floorplan and pins, and scan shift pass; the clock report fails with 24 clk_pix pins over 150 ps at slow (worst 0.305 ns); and ``tests/eco/change_check.tcl``, once it skipped the generator's title line of ``changes.csv`` (it had failed on it), found 24 cells that the ECO moved and its list does not name.
+
+The ECO now also sizes the drivers of pins over their slew or capacitance limit on the extraction of its first route (commit ``5d8ccb5``), which answers that class. It has not yet run on run 7's final database.
+
 Not run or not checked
 ----------------------
 
-* ``signoff run`` was not run on any ECO result, since its configuration for the ECO is written elsewhere. DRC, LVS and the antenna deck of the kit were therefore not run on the new GDS, and the equivalence of the new netlist with the RTL was not checked.
+* ``signoff run`` was not run on the ECO results of run 3. On run 7b's ECO it ran as recorded above.
 * The timing figures above come from the ECO's own sessions with ``constraints/crg_flow.sdc``, one corner a session, and not from the functional and shift modes of sign-off.
 * The replacement of banned AOI and OAI cells was checked only on the test netlist of ``tests/cases/eco_banned``, because the database has none.
-* The platform Liberty was read through a local configuration. Where the committed ``flow/config.tcl`` still names the kit's Liberty, the ECO reads that one.
+* The run-3 shake-outs read the platform Liberty through a local configuration; the committed ``flow/config.tcl`` names it since, and the run-7 ECOs read it from there.

@@ -1,5 +1,6 @@
 Run table
-==
+=========
+
 Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column says otherwise. Each row names its record.
 
 .. list-table::
@@ -140,7 +141,6 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - DRC passes
      - 1,615,654
      - ``closure.rst``
-=======
    * - kit-update ECO on the run-3 database, third shake-out
      - ``d5575b9``
      - ECO database, netlists and GDS (no ``signoff run``)
@@ -149,4 +149,40 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - -
      - 0 (router)
      - 1,659,853
+     - ``kit_update_eco.rst``
+   * - run 7a, RTL freeze ``613a0d6``, east stage in gap E, closure rounds
+     - ``2273181``
+     - final, sign-off stopped before DRC (``slack`` and ``clocks`` pass, ``electrical`` fails)
+     - +0.064 (closure report)
+     - +0.024 at fast (closure report)
+     - 0
+     - 0 (router)
+     - 1,613,916
+     - ``closure.rst``
+   * - run 7b, run 7a with the last electrical steps
+     - ``ee7d298``
+     - final, sign-off stopped before DRC (all finished checks pass but ``electrical``, one SRAM output at 64.51 fF)
+     - +0.073 (closure report)
+     - +0.024 at fast (closure report)
+     - 0
+     - 0 (router)
+     - 1,614,090
+     - ``closure.rst``
+   * - run 7, run 7b with SRAM outputs buffered above 60 fF
+     - ``034f2b0``
+     - final, sign-off (recorded)
+     - +0.073 (sign-off)
+     - +0.024 at fast (sign-off)
+     - 0
+     - DRC running
+     - 1,614,303
+     - ``closure.rst``
+   * - kit-update ECO on runs 7a and 7b
+     - ``e6d59df``
+     - ECO database, netlists and GDS; sign-off of run 7b's ECO
+     - -0.163 (the ECO's own timing); met at sign-off
+     - +0.054 (fast)
+     - -
+     - 0 (router)
+     - -
      - ``kit_update_eco.rst``

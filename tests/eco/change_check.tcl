@@ -118,6 +118,14 @@ puts "$check: reading $changes_path"
 set handle [open $changes_path r]
 set lines [split [string trimright [read $handle] \n] \n]
 close $handle
+
+# Skip the generator's title lines
+# eco/eco.tcl starts the file with a comment that names it and the frozen database.
+set comment_lines 0
+while {[llength $lines] && [string match "#*" [lindex $lines 0]]} {
+  set lines [lrange $lines 1 end]
+  incr comment_lines
+}
 set header [lmap field [csv_fields [string trimright [lindex $lines 0] \r]] {
   string map {_ " "} [string tolower [string trim $field]]
 }]
@@ -132,7 +140,7 @@ foreach column {instance {master before} {master after} change} {
 }
 set listed [dict create]
 set fill_rows 0
-set line_number 1
+set line_number [expr {$comment_lines + 1}]
 foreach line [lrange $lines 1 end] {
   incr line_number
   set line [string trimright $line \r]

@@ -4,40 +4,39 @@ Ashburton-CRG is the chroma-registration corrector of a three-panel LCoS e-shift
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final layout of run 6 (RTL freeze `4d51fef`, flow `465d17f`): the red and green banks form the strip across the middle, the blue banks stand along the south edge and the grid memory at the top left; the rows are shown filled.
+The picture is the final layout of run 7 (RTL freeze `613a0d6`, flow `034f2b0`): the red and green banks form the strip across the middle, the blue banks stand along the south edge and the grid memory at the top left; the rows are shown filled.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. RTL freeze is declared at commit `4d51fef`; later RTL changes need a reason from a report, a review or a failing test. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
+The frozen block is **not signed off** at this commit on `signoff/crg.toml` in run 7, the first layout of the RTL freeze at commit `613a0d6`, and release 1.0 has not been made. Setup, hold, capacitance, slew, fanout, clock-pin slew at typical and port skew pass at every corner and in both modes, as do LVS, antenna, IR drop, equivalence, the RTL comparison, gate-level simulation, bench, coverage and mutants. DRC was still running when this commit was made, so the run has no verdict yet and `runs/signoff.csv` still holds run 6's figures. The layout was built stage by stage through the make targets, and its last closure steps were run by hand on the database of the step before (`runs/closure.rst`, Run 7); one `make signoff` from a clean checkout has not run. Of the project's own checks, the clock-pin slew of `make clock_report` fails (17 clk_pix pins over 150 ps at slow, all inside the tree, `signoff/pending`), and the hold-buffer share, TopMetal2, floorplan and pins, scan shift, four-state and latency checks pass on run 7.
 
-The block has been taken to a routed, filled GDS in runs 5 and 6 on the frozen RTL, and `signoff run signoff/crg.toml` has run in full on both. Run 6 (flow `465d17f`) is the best layout so far: sign-off found it **OPEN** on `slack`, `electrical` and `clocks`, every miss listed in `signoff/pending`, and the other 26 checks passed, DRC, LVS, antenna, IR drop and the netlist-to-RTL comparison among them. Run 5 (flow `6de433e`) was signed through `make signoff`; `runs/signoff.csv` now holds run 6's figures, recorded by `signoff run --record` outside `make`. The project's own checks ran on run 6's final layout through their make targets, not as one `make signoff`, because the flow had changed after run 5 and `make` would have rebuilt the layout. The kit-update ECO has not been run on either database.
+The kit-update ECO ran on run 7b, the database one closure step before run 7 (`runs/kit_update_eco.rst`). It changed 161 instances (0.17% against 10%), left no banned cell, and in its own timing met hold at every corner and missed setup at slow by 0.163 ns. Its sign-off on both the kit's and the updated extraction rules (`signoff/crg_eco.toml`) had passed every finished check but `electrical` at this commit (`slack`, `clocks`, `frozen` for logic, pins, pin order, outline and clock tree, `routing`, `ir` and `gatesim` among them), with DRC, LVS, the RTL comparison and mutants still running. It failed `electrical` on 4 slew and 3 capacitance misses, all on buffers that the ECO's repair placed on the global route's estimate. The ECO therefore is not signed off either. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
 
-| Target | Limit | Measured, run 6 (flow `465d17f`) | Source |
-|---|---|---|---|
-| Pixel clock, setup, slow corner | 8.695 ns | WNS -1.505 ns, 14 endpoints (fetch tap selects into `tap_pix`, and `out_done` into `u_front.mode`); run 5 -3.306 ns | sign-off `slack`, `runs/closure.rst` |
-| Fabric and control clocks, setup | 7.518 ns, 40 ns | clk_fab -0.068 ns (1 endpoint), clk_ctl +0.143 ns | `make handoff` timing, `runs/closure.rst` |
-| Hold, every corner and mode | >= 0 | -0.114 ns at fast (186 endpoints, fabric stages), -0.153 ns on `scan_out[9]`, -0.021 ns at typical | sign-off `slack` |
-| Slew, fanout, port buffers | kit limits | pass | sign-off `electrical` |
-| Capacitance | 300 fF | 56 pins over at slow, worst 387.7 fF | sign-off `electrical` |
-| Clock slew, sign-off (typical) | 150 ps | 1 pin at 198.5 ps (`sharp_coring[3]`) | sign-off `clocks` |
-| Clock slew, project (every corner) | 150 ps | 50 clk_pix pins over at slow (worst 0.402 ns), 2 clk_fab | `make clock_report` |
-| Port register skew | 0.5 ns | 0.551 ns on clk_fab (`fab_credit_out[1]`, 5 of 328 registers) | sign-off `clocks` |
-| SRAM clock lead, slow corner | 1.0 to 1.4 ns | 1.271 to 1.393 ns | `make clock_report` |
-| DRC, LVS, antenna | clean | DRC, LVS and antenna pass | sign-off `drc`, `lvs`, `antenna` |
-| Static IR drop | 3% per rail | 0.27% on VDD, 0.34% on VSS (static, supplies ideal at the TopMetal1 pins) | sign-off `ir` |
-| Throughput, cycles per output line | <= 672 | 672 on the bench's cases; 674 on `tests/cases/crossing`, replayed by hand | sign-off `bench`, `runs/mutants.rst` |
-| Latency, line-buffer read to output | <= 12 cycles | 12 | `make latency` |
-| Mutants caught, coverage | 85%, 90% | 27 of 30 (90%); coverage passes | sign-off `mutants`, `coverage` |
-| Outline and utilization | 1.6:1, 52%, die at most 5,370,200 um2 | 2923.20 x 1837.08 um (5,370,150 um2), 52.0% at the floorplan, 58.1% final | `make floorplan_check`, sign-off `goals` |
-| Pin sides, fabric pin order, fabric stages | as planned | all pins on their edges, 164 of 164 fabric pairs level; `u_fab.east_valid` stands outside gap E | `make floorplan_check` |
-| Cells | about 33,000 (estimate) | 65,998 logic cells at PHASES = 8, the planned size since the first synthesis | `runs/synthesis.rst`, `doc/plan.rst` |
-| Hold buffers | under 8% of cell area | 2.31% | `make final-checks` |
-| TopMetal2 | no shape | none | `make final-checks` |
-| Scan shift and four-state reset | pass | both pass on run 6 | `make scan-sim`, `make four-state` |
-| Kit update: banned cells in the frozen layout | - | none: hold is repaired with buffers only, so the update's ECO has no delay cell to replace (run 3 had 2,232) | `runs/hold_demand.rst` |
-| Power, workload | - | 86.1 mW | sign-off `power` |
+| Target | Limit | Frozen block, run 7 | Kit-update ECO on run 7b | Source |
+|---|---|---|---|---|
+| Pixel clock, setup, slow corner | 8.695 ns | +0.073 ns | met at every corner with both the kit's and the updated rules (sign-off); -0.163 ns in the ECO's own final timing | sign-off `slack` |
+| Fabric and control clocks, setup | 7.518 ns, 40 ns | met (clk_fab +0.736 ns, clk_ctl +0.178 ns in the closure report) | met (sign-off) | sign-off `slack`, `runs/closure.rst` |
+| Hold, every corner and mode | >= 0 | +0.024 ns at fast, +0.081 ns at typical, +0.189 ns at slow | met (sign-off) | sign-off `slack` |
+| Slew, capacitance, fanout, port buffers | Liberty's limits, 300 fF | pass (worst 297.3 fF; SRAM outputs buffered above 60 fF of 64 fF) | fails: 4 pins over the slew limit (worst 3.019 ns against 2.507 ns) and 3 over 300 fF (worst 463.4 fF), all on repair buffers placed on the global route's estimate | sign-off `electrical` |
+| Clock slew, sign-off (typical, register pins) | 150 ps | pass | pass | sign-off `clocks` |
+| Clock slew, project (every corner, every tree pin) | 150 ps | 17 clk_pix pins over at slow (worst 0.274 ns), 13 at typical, 11 at fast | 24 clk_pix pins over at slow (worst 0.305 ns), 13 at typical and at fast, 1 clk_fab and 2 clk_ctl pins at slow | `make clock_report` |
+| Port register skew | 0.5 ns | pass (clk_fab registers within 0.357 ns of the mean at slow) | pass | sign-off `clocks`, `make clock_report` |
+| SRAM clock lead, slow corner | 1.0 to 1.4 ns | 1.252 to 1.320 ns | - | `make clock_report` |
+| DRC, LVS, antenna | clean | LVS and antenna pass; DRC still running at this commit | antenna passes; DRC and LVS still running at this commit | sign-off `drc`, `lvs`, `antenna` |
+| Static IR drop | 3% per rail | pass (0.26% on VDD, 0.29% on VSS, static, supplies ideal at the TopMetal1 pins) | pass | sign-off `ir` |
+| Throughput, cycles per output line | <= 672 | 672 on every bench case, `tests/cases/crossing` included | - | sign-off `bench` |
+| Latency, line-buffer read to output | <= 12 cycles | 12 | - | `make latency` |
+| Mutants caught, coverage | 85%, 90% | 26 of 30 (86.7%) and 20 of 20 control mutants; coverage passes | - | sign-off `mutants`, `coverage` |
+| Outline and utilization | 1.6:1, 52%, die at most 5,370,200 um2 | 2923.20 x 1837.08 um (5,370,150 um2), 52.0% at the floorplan, 58.1% final | - | `make floorplan_check`, sign-off `goals` |
+| Pin sides, fabric pin order, fabric stages | as planned | all pins on their edges, 164 of 164 fabric pairs level, both fabric stages in their gaps | pass, and the SRAMs, 329 fabric registers and latches and 504 pins keep their places | `make floorplan_check` |
+| Cells | about 33,000 (estimate) | 66,177 logic cells at PHASES = 8, the planned size since the first synthesis | - | `runs/synthesis.rst`, `doc/plan.rst` |
+| Hold buffers | under 8% of cell area | 2.65% | 2.68% | `make final-checks` |
+| TopMetal2 | no shape | none | none | `make final-checks` |
+| Scan shift and four-state reset | pass | both pass | scan shift passes on the ECO's netlist; the four-state check runs on the RTL, which the ECO keeps | `make scan-sim`, `make four-state` |
+| Kit update: banned cells, changed instances | none, at most 10% | none in the frozen layout (hold is repaired with buffers only) | none left; 161 changed (0.17%) | `make eco`, `make eco-checks` |
+| Power, workload | - | in the sign-off report, not yet read at this commit | - | sign-off `power` |
 
-Figures come from run 6 (commit `465d17f`, RTL `4d51fef`) unless the table names another run; `runs/runs.rst` lists every run, and `runs/closure.rst` records runs 4 to 6.
+Figures of the frozen block come from run 7 (flow `034f2b0`, RTL `613a0d6`) and those of the ECO from its run on run 7b's database (flow `ee7d298`), unless the table names another run. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 7 and `runs/kit_update_eco.rst` the ECO runs.
 
 ## Tools
 
@@ -50,9 +49,9 @@ The project needs the tools of the `chip` machine: Yosys (with `read_slang`), Op
 | `make ci` | the CI checks (what `.ci/run` calls): model tests, case regeneration, bench, coverage and mutants under `signoff`, the four-state reset simulation and its bad input, the flow through placement, the floorplan check and its bad input, `signoff --early` on the placed design, the scan shift simulation and its bad input |
 | `make synth` | synthesis to `build/crg/synth.v` and its cell count |
 | `make place` | floorplan with port buffers, power grid, scan replacement and stitching, placement |
-| `make finish` | clock trees, global routing with setup repair, detailed routing, the routed repair (sizing, hold, clock fanout and slew) with a second full route, fill and the final database, netlist and GDS |
+| `make finish` | clock trees, global routing with setup repair, detailed routing, the routed repair (sizing, hold, clock fanout and slew) with a second full route, the closure rounds on the extraction (`make closure`), fill and the final database, netlist and GDS |
 | `make bench` | `signoff run signoff/crg.toml --only lock,design,bench` |
-| `make signoff` | rebuilds what changed, then the full sign-off run on the final database and GDS (recorded in `runs/signoff.csv`), the clock report, the final-layout checks (hold-buffer share, TopMetal2), the floorplan check, the scan shift simulation on the final netlist, the four-state simulation and the latency measurement |
+| `make signoff` | rebuilds what changed, then signs off the frozen block and the kit-update ECO side by side: for each, the full `signoff run` (recorded in `runs/signoff.csv`), the clock report, the final-layout checks (hold-buffer share, TopMetal2), the floorplan check and the scan shift simulation on the final netlist; the ECO's own checks; the four-state simulation and the latency measurement on the RTL, which the ECO leaves as it is |
 | `make handoff` | hand-off views of the final database in `build/handoff/crg` (`doc/integration.rst`) |
 | `make eco` | the kit-update ECO on `build/crg/final.odb` into `build/crg_eco` (`eco/README.rst`), with the updated extraction rules generated into the build folder |
 | `make eco-checks` | the kit-update ECO's own checks on `build/crg_eco` against the frozen database |
@@ -78,11 +77,8 @@ Every stage from synthesis to finish depends on a content stamp of its inputs, s
 
 ## Open items
 
-* Setup misses by 1.50 ns on 14 clk_pix endpoints (run 6). The routed repair can only size cells on the extraction; the buffers that it adds are judged on placement estimates, and the global route's estimate was 0.56 ns more optimistic than the extraction on the fetch tap-select paths.
-* Hold misses at fast on 186 endpoints, most on the fabric stages, by up to 0.114 ns. The routed repair judges hold on placement estimates at nominal capacitance, where sign-off reads 0.88 times the extraction.
-* 56 nets exceed 300 fF at slow; the clock tree leaves 50 clk_pix pins over 150 ps at slow after routing, and `sharp_coring[3]` at 198 ps at typical; the late fabric registers reach 0.551 ns from the mean.
-* `u_fab.east_valid` reaches its pin through a buffer from synthesis, so the floorplan did not place it in gap E with the rest of the east stage.
-* The frozen RTL takes 674 cycles for line 0 of `tests/cases/crossing`, a field inside the throughput bounds (`signoff/pending`, row `throughput_crossing`). An RTL change that waits at a line head for the window of every active line, not only the tap lines, brings it to 672 in a trial outside the main line, and lets mutant 22 survive; it is not in the frozen RTL.
-* The kit-update ECO (`eco/`, `signoff/crg_eco.toml`, `make eco`, `make eco-checks`) has not been run on run 5 or run 6. Its trial on run 3's database (`runs/kit_update_eco.rst`) replaced all 2,232 delay cells within the limit (6,822 changed instances, 7.52% against 10%) and met hold at every corner, but missed setup at slow by 1.452 ns on 35 endpoints in its own timing, where rerouted nets came back with detours; `signoff run` was not run on it. No hand-off views or release have been made from a signed-off database.
-* `make signoff` has not run end to end from a clean checkout.
+* The project's clock-pin slew check (`make clock_report`), which takes every pin of the trees at every corner, fails on 17 clk_pix pins at slow (worst 0.274 ns), 13 at typical and 11 at fast. All are inputs of the routed repair's clock slew buffers, whose drivers are already `sg13g2_buf_16`, so the wire is what is slow. A fix needs the tree built to 150 ps on the routed wires in the clock stage; splitting those wires after routing moved the clock arrivals that hold repair had seen (`runs/closure.rst`).
+* The last closure steps of run 7 were run by hand on the database of the step before; `make` from a clean build folder runs them in one stage with the final margins from the start, and that rebuild, like one `make signoff` from a clean checkout, has not run.
+* The kit-update ECO is not signed off. On run 7b's database its sign-off fails `electrical` on repair buffers that the ECO placed on the global route's estimate (4 pins over the slew limit, 3 over 300 fF); the ECO now sizes such drivers on the extraction (commit `5d8ccb5`), which has not yet run. Its clock report fails as the frozen block's does, with 24 clk_pix pins over 150 ps at slow. The project's change check found 24 cells moved by the ECO that its change list does not name (`tests/eco/change_check.tcl`), so the list of moved cells is incomplete. The ECO has not run on run 7's final database, `signoff run --release` has not run, and no hand-off views or release have been built from a signed-off database.
 * The cell count is about twice the estimate of 33,000 (`signoff/pending`, row `planned_cells`); the plan takes the measured count as its size.
+* Mutants 7, 22 and 26 survive with their reasons in `runs/mutants.rst`, and mutant 13 is seen only in timing.
