@@ -174,22 +174,28 @@ Commit ``034f2b0`` therefore buffers every SRAM output that drives over 60 fF at
 
 The worst capacitance is 297.3 fF against 300 fF (``u_coef.vcoef[24]``) and the worst slew an SRAM input at 0.579 ns against 0.595 ns. ``make`` from a clean build folder would run the two rounds and the last step twice in one stage, with the 60 fF margin from the start, so its layout would differ from run 7's in the SRAM outputs that it buffers; that rebuild has not been run.
 
-``signoff run signoff/crg.toml --record`` on run 7's final views passed every check but DRC by the time this record was written, with DRC still running. The project's checks on run 7: the hold-buffer share (2.65%), TopMetal2, the floorplan and pin check (both fabric stages in their gaps), scan shift on the final netlist, four-state reset and latency (12 cycles) pass. ``make clock_report`` fails on 17 clk_pix pins over 150 ps at slow (worst 0.274 ns at ``clk_slew_buf36000/A``), 13 at typical and 11 at fast, all inputs of the routed repair's clock slew buffers, whose drivers are the strongest buffer already; the fabric registers lie within 0.357 ns of the mean and the SRAMs lead the registers by 1.252 to 1.320 ns at slow.
+``signoff run signoff/crg.toml --record -j 7`` on run 7's final views (4,638 s, most of it DRC) gave::
+
+   SIGNOFF PASS crg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with 0 DRC violations, IR drop 0.29% at worst and 86.6 mW on the workload. The project's checks on run 7: the hold-buffer share (2.65%), TopMetal2, the floorplan and pin check (both fabric stages in their gaps), scan shift on the final netlist, four-state reset and latency (12 cycles) pass. ``make clock_report`` fails on 17 clk_pix pins over 150 ps at slow (worst 0.274 ns at ``clk_slew_buf36000/A``), 13 at typical and 11 at fast, all inputs of the routed repair's clock slew buffers, whose drivers are the strongest buffer already; the fabric registers lie within 0.357 ns of the mean and the SRAMs lead the registers by 1.252 to 1.320 ns at slow.
 
 What is left
 ------------
 
+The table below keeps the sign-off figures of runs 3 to 6 and adds run 7's.
+
 ::
 
-   item                         run 3                 run 5                 run 6
-   setup, slow                  -0.402 ns (66)        -3.306 ns (40)        -1.505 ns (14)
-   hold, fast                   -0.042 ns (3)         -0.204 ns (222)       -0.114 ns (186)
-   slew pins over, slow         37                    33                    0
-   capacitance pins over, slow  74                    59                    56
-   fanout pins over             0                     35                    0
-   ports without a buffer       284                   0                     0
-   port skew                    0.666 ns (clk_pix)    0.543 ns (clk_fab)    0.551 ns (clk_fab)
-   clock pin slew, typical      203 ps                409 ps                198 ps
-   delay cells                  2,232                 0                     0
+   item                         run 3                 run 5                 run 6                 run 7
+   setup, slow                  -0.402 ns (66)        -3.306 ns (40)        -1.505 ns (14)        +0.073 ns
+   hold, fast                   -0.042 ns (3)         -0.204 ns (222)       -0.114 ns (186)       +0.024 ns
+   slew pins over, slow         37                    33                    0                     0
+   capacitance pins over, slow  74                    59                    56                    0
+   fanout pins over             0                     35                    0                     0
+   ports without a buffer       284                   0                     0                     0
+   port skew                    0.666 ns (clk_pix)    0.543 ns (clk_fab)    0.551 ns (clk_fab)    pass
+   clock pin slew, typical      203 ps                409 ps                198 ps                pass
+   delay cells                  2,232                 0                     0                     0
 
-Not run: a clean ``make signoff`` of one commit end to end; the kit-update ECO on runs 5 and 6; a routed run with the east stage fix. The routed repair's setup loss between the global route's estimate and the extraction (0.56 ns on the fetch tap selects) and the hold at fast judged on placement estimates are the next causes to remove.
+Open after run 7: the project's clock-pin slew over every tree pin (17 clk_pix pins at slow, wire-limited behind ``sg13g2_buf_16`` drivers), which needs a tree built to 150 ps on routed wires in the clock stage; and a clean ``make signoff`` of one commit end to end, which would also run the closure's last steps with the final margins from the start. The routed repair still sizes and buffers on placement estimates; the closure rounds answer what it leaves.

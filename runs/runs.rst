@@ -170,11 +170,11 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - ``closure.rst``
    * - run 7, run 7b with SRAM outputs buffered above 60 fF
      - ``034f2b0``
-     - final, sign-off (recorded)
+     - final, sign-off (recorded): SIGNOFF PASS
      - +0.073 (sign-off)
      - +0.024 at fast (sign-off)
      - 0
-     - DRC running
+     - 0 (sign-off DRC)
      - 1,614,303
      - ``closure.rst``
    * - kit-update ECO on runs 7a and 7b

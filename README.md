@@ -8,7 +8,7 @@ The picture is the final layout of run 7 (RTL freeze `613a0d6`, flow `034f2b0`):
 
 ## Status
 
-The frozen block is **not signed off** at this commit on `signoff/crg.toml` in run 7, the first layout of the RTL freeze at commit `613a0d6`, and release 1.0 has not been made. Setup, hold, capacitance, slew, fanout, clock-pin slew at typical and port skew pass at every corner and in both modes, as do LVS, antenna, IR drop, equivalence, the RTL comparison, gate-level simulation, bench, coverage and mutants. DRC was still running when this commit was made, so the run has no verdict yet and `runs/signoff.csv` still holds run 6's figures. The layout was built stage by stage through the make targets, and its last closure steps were run by hand on the database of the step before (`runs/closure.rst`, Run 7); one `make signoff` from a clean checkout has not run. Of the project's own checks, the clock-pin slew of `make clock_report` fails (17 clk_pix pins over 150 ps at slow, all inside the tree, `signoff/pending`), and the hold-buffer share, TopMetal2, floorplan and pins, scan shift, four-state and latency checks pass on run 7.
+`signoff run signoff/crg.toml --record` gives **SIGNOFF PASS** on run 7, the frozen block built from the RTL freeze at commit `613a0d6` (29 checks passed, `runs/signoff.csv`). Setup, hold, slew, capacitance, fanout, port buffers, clock-pin slew at typical and port skew pass at every corner and in both modes, as do DRC, LVS, antenna, IR drop, equivalence, the RTL comparison, gate-level simulation, bench, coverage and mutants. The design is **not signed off** as a whole, and release 1.0 has not been made: the project's own clock-pin slew check fails (17 clk_pix pins inside the tree over 150 ps at slow, `signoff/pending`), the kit-update ECO fails sign-off (below), and the pass comes from the stage targets and a hand-run of the last closure steps (`runs/closure.rst`, Run 7), not from one `make signoff` on a clean checkout. The hold-buffer share, TopMetal2, floorplan and pins, scan shift, four-state and latency checks pass on run 7.
 
 The kit-update ECO ran on run 7b, the database one closure step before run 7 (`runs/kit_update_eco.rst`). It changed 161 instances (0.17% against 10%), left no banned cell, and in its own timing met hold at every corner and missed setup at slow by 0.163 ns. Its sign-off on both the kit's and the updated extraction rules (`signoff/crg_eco.toml`) had passed every finished check but `electrical` at this commit (`slack`, `clocks`, `frozen` for logic, pins, pin order, outline and clock tree, `routing`, `ir` and `gatesim` among them), with DRC, LVS, the RTL comparison and mutants still running. It failed `electrical` on 4 slew and 3 capacitance misses, all on buffers that the ECO's repair placed on the global route's estimate. The ECO therefore is not signed off either. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
 
@@ -22,7 +22,7 @@ The kit-update ECO ran on run 7b, the database one closure step before run 7 (`r
 | Clock slew, project (every corner, every tree pin) | 150 ps | 17 clk_pix pins over at slow (worst 0.274 ns), 13 at typical, 11 at fast | 24 clk_pix pins over at slow (worst 0.305 ns), 13 at typical and at fast, 1 clk_fab and 2 clk_ctl pins at slow | `make clock_report` |
 | Port register skew | 0.5 ns | pass (clk_fab registers within 0.357 ns of the mean at slow) | pass | sign-off `clocks`, `make clock_report` |
 | SRAM clock lead, slow corner | 1.0 to 1.4 ns | 1.252 to 1.320 ns | - | `make clock_report` |
-| DRC, LVS, antenna | clean | LVS and antenna pass; DRC still running at this commit | antenna passes; DRC and LVS still running at this commit | sign-off `drc`, `lvs`, `antenna` |
+| DRC, LVS, antenna | clean | pass (0 DRC violations) | antenna passes; DRC and LVS still running at this commit | sign-off `drc`, `lvs`, `antenna` |
 | Static IR drop | 3% per rail | pass (0.26% on VDD, 0.29% on VSS, static, supplies ideal at the TopMetal1 pins) | pass | sign-off `ir` |
 | Throughput, cycles per output line | <= 672 | 672 on every bench case, `tests/cases/crossing` included | - | sign-off `bench` |
 | Latency, line-buffer read to output | <= 12 cycles | 12 | - | `make latency` |
@@ -34,7 +34,7 @@ The kit-update ECO ran on run 7b, the database one closure step before run 7 (`r
 | TopMetal2 | no shape | none | none | `make final-checks` |
 | Scan shift and four-state reset | pass | both pass | scan shift passes on the ECO's netlist; the four-state check runs on the RTL, which the ECO keeps | `make scan-sim`, `make four-state` |
 | Kit update: banned cells, changed instances | none, at most 10% | none in the frozen layout (hold is repaired with buffers only) | none left; 161 changed (0.17%) | `make eco`, `make eco-checks` |
-| Power, workload | - | in the sign-off report, not yet read at this commit | - | sign-off `power` |
+| Power, workload | - | 86.6 mW | - | sign-off `power` |
 
 Figures of the frozen block come from run 7 (flow `034f2b0`, RTL `613a0d6`) and those of the ECO from its run on run 7b's database (flow `ee7d298`), unless the table names another run. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 7 and `runs/kit_update_eco.rst` the ECO runs.
 
