@@ -3,7 +3,7 @@ Ashburton-CRG integration
 
 Ashburton-CRG is delivered to the chip as a hard block, top cell ``crg``, with ten SRAM macros inside. The outline of run 3 (flow ``486f338``) is 2923.20 x 1837.08 um with a core of 2903.04 x 1814.40 um. Signals are routed on Metal1 to Metal5, the supply pins are vertical TopMetal1 straps, and TopMetal2 is left to you. The ports and registers are specified in ``interface.rst`` and the design in ``plan.rst``.
 
-The block is not signed off yet (see ``README.md``). The figures below are from run 3 unless marked. Runs 5 and 6 keep run 3's outline, pins and straps, add a buffer at every switching port and have no delay cell; ``runs/handoff_crg.rst`` holds the timing and IR excerpt of run 6. Use these views for floorplanning and early chip timing, and take the final views from the release run.
+The frozen block of run 7 (RTL ``613a0d6``, flow ``034f2b0``) passes ``signoff run signoff/crg.toml``, but the design is not signed off as a whole and no release has been made (see ``README.md``). Run 7 keeps run 3's outline, pins and straps, has a buffer at every switching port and no delay cell. The pin table and the port budgets below date from run 3 and hold for run 7, whose pins did not move; the insertion delays and the IR drop are run 7's, and ``runs/handoff_crg.rst`` holds its timing and IR excerpt. Take the final views from the release run.
 
 Outline and pins
 ----------------
@@ -19,7 +19,7 @@ The fabric pins have one order on both edges, so ``fab_in_data[i]`` and ``fab_ou
 Clocks and resets
 -----------------
 
-The three clocks are asynchronous to one another, and every crossing inside the block is synchronized. The insertion delay below is the mean clock arrival at the block's registers, measured from the clock pin in func mode on the extracted layout of run 3. The SRAM clock pins are left out of the mean, because they hang on their own branch 1.0 to 1.4 ns ahead at the slow corner.
+The three clocks are asynchronous to one another, and every crossing inside the block is synchronized. The insertion delay below is the mean clock arrival at the block's registers, measured from the clock pin in func mode on the extracted layout of run 7. The SRAM clock pins are left out of the mean, because they hang on their own branch 1.0 to 1.4 ns ahead at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -33,21 +33,21 @@ The three clocks are asynchronous to one another, and every crossing inside the 
    * - ``clk_pix``
      - 8.695
      - 40
-     - 3.274
-     - 2.101
-     - 1.452
+     - 2.720
+     - 1.742
+     - 1.196
    * - ``clk_fab``
      - 7.518
      - 40
-     - 2.826
-     - 1.787
-     - 1.203
+     - 2.467
+     - 1.556
+     - 1.046
    * - ``clk_ctl``
      - 40
      - 40
-     - 2.071
-     - 1.315
-     - 0.902
+     - 1.263
+     - 0.796
+     - 0.536
 
 Balance your clock tree so that the registers that talk to the block are clocked about as late as the block's own registers, that is, one insertion delay after the block's clock pin. The port budgets below then apply as they are written. The Liberty models carry the insertion delay in their arcs, so a chip-level timing run with them shows any imbalance directly.
 
@@ -181,7 +181,7 @@ The block's supply pins are its TopMetal1 straps. They come in 29 pairs, one ``V
 
 The pitch is chosen so that one pair runs down the middle of each gap between the SRAM columns, because the gaps' Metal1 rails end at the macros. The block draws no TopMetal2 shape (``make final-checks`` on run 3). Run your TopMetal2 straps across the block and connect them to the TopMetal1 straps with TopVia2. Note that the LEF abstract blocks Metal1 to TopMetal1 over the whole outline, so TopMetal2 is the only layer on which you can route over the block.
 
-The block takes 3% of the supply on each rail as its share of the static IR drop (``ir_drop_pct`` in ``signoff/crg.limits.toml``). The share is measured from the TopMetal1 pins to the cells, with the supplies held ideal at the pins, so the drop of your own grid up to the pins comes on top of it. The sign-off run of run 3 measured the following at the typical corner (1.20 V) with the workload's 90.5 mW, which is about 75 mA.
+The block takes 3% of the supply on each rail as its share of the static IR drop (``ir_drop_pct`` in ``signoff/crg.limits.toml``). The share is measured from the TopMetal1 pins to the cells, with the supplies held ideal at the pins, so the drop of your own grid up to the pins comes on top of it. The sign-off run of run 7 measured the following at the typical corner (1.20 V) with the workload's 86.6 mW, which is about 72 mA.
 
 .. list-table::
    :header-rows: 1
@@ -191,15 +191,15 @@ The block takes 3% of the supply on each rail as its share of the static IR drop
      - Of supply
      - Limit
    * - ``VDD``
-     - 3.53
-     - 0.29%
+     - 3.13
+     - 0.26%
      - 3%
    * - ``VSS``
-     - 5.00
-     - 0.42%
+     - 3.42
+     - 0.29%
      - 3%
 
-``make handoff`` also writes an IR report (``reports/ir.rpt``), but with vectorless power at OpenSTA's default activity, because the hand-off has no workload activity. On run 3 this gives 683 mW, 7.5 times the workload, and a worst drop of 165 mV on ``VDD`` (13.8%) and 128 mV on ``VSS``. Use that report to find the weak points of the grid, not as the block's drop. Both analyses put the worst ``VDD`` node in the rows just north of the halo of the middle red bank, near (1332, 1414) um.
+``make handoff`` also writes an IR report (``reports/ir.rpt``), but with vectorless power at OpenSTA's default activity, because the hand-off has no workload activity. On run 7 this gives a worst drop of 92.0 mV on ``VDD`` (7.67%) and 68.9 mV on ``VSS`` (5.74%), against 683 mW and 165 mV on run 3. Use that report to find the weak points of the grid, not as the block's drop.
 
 Test
 ----
@@ -209,44 +209,41 @@ Ten scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 shift 
 Kit-update ECO
 --------------
 
-The late kit update bans the drive-1 AOI and OAI cells with four or more inputs, and every delay cell. The ECO replaces these cells in the routed database and writes ``build/crg_eco/``. It changes the block as follows.
+The late kit update bans the drive-1 AOI and OAI cells with four or more inputs, and every delay cell, and raises the capacitance of Metal1 to Metal5 by 12%. The ECO works on the routed database and writes ``build/crg_eco/``. It changes the block as follows.
 
-* Banned cells are replaced. ``sg13g2_a22oi_1`` and ``sg13g2_a221oi_1`` have been kept out since the first synthesis, so in run 3 the only banned cells are the 2,232 delay cells that hold repair inserted.
+* Banned cells are replaced. ``sg13g2_a22oi_1`` and ``sg13g2_a221oi_1`` have been kept out since the first synthesis, and run 7's hold repair uses buffers only, so run 7 has no banned cell.
 * The extraction rules carry 12% more capacitance on Metal1 to Metal5 (``build/crg_eco/rcx_update.rules``). The ECO's SPEF and Liberty views are extracted with them.
-* Hold is repaired without delay cells.
-* At most 10% of the instances change. Counted over the 90,728 standard cells of run 3, fill left out, that is about 9,070 instances.
+* Hold is repaired without delay cells, and slew, capacitance and setup are repaired for the added capacitance.
+* At most 10% of the standard cells change. The SRAMs, the fabric stage registers and latches, the pins, the outline and the clock tree keep their places.
 
-Expect new Liberty, SPEF, netlists and GDS from the ECO. Check the outline, pins and straps of the ECO against run 3 before you take its LEF. For the pins, write the ECO's table with ``make pin-table HANDOFF_DB=build/crg_eco/final.odb PIN_TABLE=build/handoff/crg_eco/pins.rst RUN_LABEL='...'`` and compare it with ``pins.rst``.
+Expect new Liberty, SPEF, netlists and GDS from the ECO. For the pins, write the ECO's table with ``make pin-table HANDOFF_DB=build/crg_eco/final.odb PIN_TABLE=build/handoff/crg_eco/pins.rst RUN_LABEL='...'`` and compare it with ``pins.rst``.
 
-The figures of the ECO come from its release run. None has been measured yet, so the table is left for that run to fill in.
+The ECO has run on run 7's final database, but it is not signed off: its sign-off fails ``electrical`` (``runs/kit_update_eco.rst``). The figures below are therefore not release figures.
 
-.. list-table:: ECO figures, to be completed from the release run
+.. list-table:: ECO on run 7, not signed off
    :header-rows: 1
 
    * - Figure
-     - Frozen block, run 3
-     - ECO release run
-   * - Instances changed
+     - Frozen block, run 7
+     - ECO on run 7
+   * - Instances changed, of at most 9,416
      - (reference)
-     - to be completed, at most 10%
-   * - Delay cells
-     - 2,232
-     - to be completed
-   * - Other banned cells
+     - 151 (109 added, 42 resized)
+   * - Banned cells
      - 0
-     - to be completed
+     - 0
    * - Setup WNS, func, slow (ns)
-     - -0.402
-     - to be completed
-   * - Hold WNS, func, fast (ns)
-     - -0.042
-     - to be completed
-   * - IR drop at sign-off, ``VDD`` / ``VSS``
-     - 0.29% / 0.42%
-     - to be completed
-   * - Outline, pins and straps
+     - +0.073 (sign-off)
+     - +0.178 (sign-off, updated rules)
+   * - Hold WNS, fast (ns)
+     - +0.024 (sign-off)
+     - +0.037 (sign-off, updated rules)
+   * - Slew and capacitance
+     - pass
+     - 4 pins over the slew limit and 2 over 300 fF at slow (sign-off)
+   * - SRAMs, fabric stages, pins
      - as in ``pins.rst``
-     - to be completed
+     - same places and orientations (``make eco-checks``)
 
 Rebuilding the views
 --------------------

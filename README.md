@@ -10,33 +10,33 @@ The picture is the final layout of run 7 (RTL freeze `613a0d6`, flow `034f2b0`):
 
 `signoff run signoff/crg.toml --record` gives **SIGNOFF PASS** on run 7, the frozen block built from the RTL freeze at commit `613a0d6` (29 checks passed, `runs/signoff.csv`). Setup, hold, slew, capacitance, fanout, port buffers, clock-pin slew at typical and port skew pass at every corner and in both modes, as do DRC, LVS, antenna, IR drop, equivalence, the RTL comparison, gate-level simulation, bench, coverage and mutants. The design is **not signed off** as a whole, and release 1.0 has not been made: the project's own clock-pin slew check fails (17 clk_pix pins inside the tree over 150 ps at slow, `signoff/pending`), the kit-update ECO fails sign-off (below), and the pass comes from the stage targets and a hand-run of the last closure steps (`runs/closure.rst`, Run 7), not from one `make signoff` on a clean checkout. The hold-buffer share, TopMetal2, floorplan and pins, scan shift, four-state and latency checks pass on run 7.
 
-The kit-update ECO ran on run 7b, the database one closure step before run 7 (`runs/kit_update_eco.rst`). It changed 161 instances (0.17% against 10%), left no banned cell, and in its own timing met hold at every corner and missed setup at slow by 0.163 ns. Its sign-off on both the kit's and the updated extraction rules (`signoff/crg_eco.toml`) had passed every finished check but `electrical` at this commit (`slack`, `clocks`, `frozen` for logic, pins, pin order, outline and clock tree, `routing`, `ir` and `gatesim` among them), with DRC, LVS, the RTL comparison and mutants still running. It failed `electrical` on 4 slew and 3 capacitance misses, all on buffers that the ECO's repair placed on the global route's estimate. The ECO therefore is not signed off either. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
+The kit-update ECO ran on run 7's final database (`make eco`, `runs/kit_update_eco.rst`). It changed 151 instances (0.16% against 10%), left no banned cell and kept the SRAMs, fabric stages, pins and clock tree in place. `signoff run signoff/crg_eco.toml --record`, which times the ECO with the updated extraction rules, passed `slack` (+0.178 ns setup at slow, +0.037 ns hold at fast), `clocks` and `frozen` among the checks it had finished when this commit was made, and failed `electrical`: 4 pins over the slew limit (worst 3.031 ns against 2.507 ns) and 2 over 300 fF at slow (worst 464.6 fF), on buffers that the ECO's own repair placed on the global route's estimate. The ECO is therefore not signed off either. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
 
-| Target | Limit | Frozen block, run 7 | Kit-update ECO on run 7b | Source |
+| Target | Limit | Frozen block, run 7 | Kit-update ECO on run 7 | Source |
 |---|---|---|---|---|
-| Pixel clock, setup, slow corner | 8.695 ns | +0.073 ns | met at every corner with both the kit's and the updated rules (sign-off); -0.163 ns in the ECO's own final timing | sign-off `slack` |
+| Pixel clock, setup, slow corner | 8.695 ns | +0.073 ns | +0.178 ns with the updated rules (sign-off) | sign-off `slack` |
 | Fabric and control clocks, setup | 7.518 ns, 40 ns | met (clk_fab +0.736 ns, clk_ctl +0.178 ns in the closure report) | met (sign-off) | sign-off `slack`, `runs/closure.rst` |
-| Hold, every corner and mode | >= 0 | +0.024 ns at fast, +0.081 ns at typical, +0.189 ns at slow | met (sign-off) | sign-off `slack` |
-| Slew, capacitance, fanout, port buffers | Liberty's limits, 300 fF | pass (worst 297.3 fF; SRAM outputs buffered above 60 fF of 64 fF) | fails: 4 pins over the slew limit (worst 3.019 ns against 2.507 ns) and 3 over 300 fF (worst 463.4 fF), all on repair buffers placed on the global route's estimate | sign-off `electrical` |
+| Hold, every corner and mode | >= 0 | +0.024 ns at fast, +0.081 ns at typical, +0.189 ns at slow | +0.037 ns at fast (sign-off) | sign-off `slack` |
+| Slew, capacitance, fanout, port buffers | Liberty's limits, 300 fF | pass (worst 297.3 fF; SRAM outputs buffered above 60 fF of 64 fF) | fails: 4 pins over the slew limit (worst 3.031 ns against 2.507 ns) and 2 over 300 fF at slow (worst 464.6 fF), on repair buffers placed on the global route's estimate | sign-off `electrical` |
 | Clock slew, sign-off (typical, register pins) | 150 ps | pass | pass | sign-off `clocks` |
 | Clock slew, project (every corner, every tree pin) | 150 ps | 17 clk_pix pins over at slow (worst 0.274 ns), 13 at typical, 11 at fast | 24 clk_pix pins over at slow (worst 0.305 ns), 13 at typical and at fast, 1 clk_fab and 2 clk_ctl pins at slow | `make clock_report` |
 | Port register skew | 0.5 ns | pass (clk_fab registers within 0.357 ns of the mean at slow) | pass | sign-off `clocks`, `make clock_report` |
 | SRAM clock lead, slow corner | 1.0 to 1.4 ns | 1.252 to 1.320 ns | - | `make clock_report` |
-| DRC, LVS, antenna | clean | pass (0 DRC violations) | antenna passes; DRC and LVS still running at this commit | sign-off `drc`, `lvs`, `antenna` |
-| Static IR drop | 3% per rail | pass (0.26% on VDD, 0.29% on VSS, static, supplies ideal at the TopMetal1 pins) | pass | sign-off `ir` |
+| DRC, LVS, antenna | clean | pass (0 DRC violations) | antenna passes; DRC and LVS were still running at this commit | sign-off `drc`, `lvs`, `antenna` |
+| Static IR drop | 3% per rail | pass (0.26% on VDD, 0.29% on VSS, static, supplies ideal at the TopMetal1 pins) | not finished at this commit | sign-off `ir` |
 | Throughput, cycles per output line | <= 672 | 672 on every bench case, `tests/cases/crossing` included | - | sign-off `bench` |
 | Latency, line-buffer read to output | <= 12 cycles | 12 | - | `make latency` |
 | Mutants caught, coverage | 85%, 90% | 26 of 30 (86.7%) and 20 of 20 control mutants; coverage passes | - | sign-off `mutants`, `coverage` |
 | Outline and utilization | 1.6:1, 52%, die at most 5,370,200 um2 | 2923.20 x 1837.08 um (5,370,150 um2), 52.0% at the floorplan, 58.1% final | - | `make floorplan_check`, sign-off `goals` |
 | Pin sides, fabric pin order, fabric stages | as planned | all pins on their edges, 164 of 164 fabric pairs level, both fabric stages in their gaps | pass, and the SRAMs, 329 fabric registers and latches and 504 pins keep their places | `make floorplan_check` |
 | Cells | about 33,000 (estimate) | 66,177 logic cells at PHASES = 8, the planned size since the first synthesis | - | `runs/synthesis.rst`, `doc/plan.rst` |
-| Hold buffers | under 8% of cell area | 2.65% | 2.68% | `make final-checks` |
+| Hold buffers | under 8% of cell area | 2.65% | 2.68% | `make final-checks`, `make eco-final-checks` |
 | TopMetal2 | no shape | none | none | `make final-checks` |
 | Scan shift and four-state reset | pass | both pass | scan shift passes on the ECO's netlist; the four-state check runs on the RTL, which the ECO keeps | `make scan-sim`, `make four-state` |
-| Kit update: banned cells, changed instances | none, at most 10% | none in the frozen layout (hold is repaired with buffers only) | none left; 161 changed (0.17%) | `make eco`, `make eco-checks` |
+| Kit update: banned cells, changed instances | none, at most 10% | none in the frozen layout (hold is repaired with buffers only) | none left; 151 changed (0.16%); the change list leaves out 22 cells that the ECO moved | `make eco`, `make eco-checks` |
 | Power, workload | - | 86.6 mW | - | sign-off `power` |
 
-Figures of the frozen block come from run 7 (flow `034f2b0`, RTL `613a0d6`) and those of the ECO from its run on run 7b's database (flow `ee7d298`), unless the table names another run. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 7 and `runs/kit_update_eco.rst` the ECO runs.
+Figures of the frozen block come from run 7 (flow `034f2b0`, RTL `613a0d6`) and those of the ECO from its run on run 7's final database (ECO commit `5d8ccb5`), unless the table names another run. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 7 and `runs/kit_update_eco.rst` the ECO runs.
 
 ## Tools
 
@@ -79,6 +79,6 @@ Every stage from synthesis to finish depends on a content stamp of its inputs, s
 
 * The project's clock-pin slew check (`make clock_report`), which takes every pin of the trees at every corner, fails on 17 clk_pix pins at slow (worst 0.274 ns), 13 at typical and 11 at fast. All are inputs of the routed repair's clock slew buffers, whose drivers are already `sg13g2_buf_16`, so the wire is what is slow. A fix needs the tree built to 150 ps on the routed wires in the clock stage; splitting those wires after routing moved the clock arrivals that hold repair had seen (`runs/closure.rst`).
 * The last closure steps of run 7 were run by hand on the database of the step before; `make` from a clean build folder runs them in one stage with the final margins from the start, and that rebuild, like one `make signoff` from a clean checkout, has not run.
-* The kit-update ECO is not signed off. On run 7b's database its sign-off fails `electrical` on repair buffers that the ECO placed on the global route's estimate (4 pins over the slew limit, 3 over 300 fF); the ECO now sizes such drivers on the extraction (commit `5d8ccb5`), which has not yet run. Its clock report fails as the frozen block's does, with 24 clk_pix pins over 150 ps at slow. The project's change check found 24 cells moved by the ECO that its change list does not name (`tests/eco/change_check.tcl`), so the list of moved cells is incomplete. The ECO has not run on run 7's final database, `signoff run --release` has not run, and no hand-off views or release have been built from a signed-off database.
+* The kit-update ECO is not signed off. On run 7's database its sign-off fails `electrical` on repair buffers that the ECO placed on the global route's estimate (4 pins over the slew limit, 2 over 300 fF at slow). The ECO's pass that sizes such drivers on the extraction of its first route found none there; the misses appear after its second route, in which 22 cells were moved. The ECO's change list does not name those moved cells, which the project's change check reports (`tests/eco/change_check.tcl`). Its clock report fails as the frozen block's does, with 24 clk_pix pins over 150 ps at slow. `signoff run --release` has not run, and no release has been made; the hand-off views of the frozen block and the ECO were built from run 7 (`runs/handoff_crg.rst`).
 * The cell count is about twice the estimate of 33,000 (`signoff/pending`, row `planned_cells`); the plan takes the measured count as its size.
 * Mutants 7, 22 and 26 survive with their reasons in `runs/mutants.rst`, and mutant 13 is seen only in timing.
