@@ -234,10 +234,10 @@ The ECO has run on run 7's final database, but it is not signed off: its sign-of
      - 0
    * - Setup WNS, func, slow (ns)
      - +0.073 (sign-off)
-     - +0.178 (sign-off, updated rules)
+     - -0.158 with the updated rules and the corner spread (hand-off timing); +0.178 at sign-off, whose configuration leaves the spread out
    * - Hold WNS, fast (ns)
      - +0.024 (sign-off)
-     - +0.037 (sign-off, updated rules)
+     - +0.050 with the spread (hand-off timing); +0.037 at sign-off
    * - Slew and capacitance
      - pass
      - 4 pins over the slew limit and 2 over 300 fF at slow (sign-off)
