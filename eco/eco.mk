@@ -14,10 +14,12 @@ ECO_KIT_PATHS := $(shell printf 'source $(FLOW_CONFIG); puts "$$tech_lef [file j
 ECO_TECH_LEF := $(word 1,$(ECO_KIT_PATHS))
 ECO_KIT_RULES := $(word 2,$(ECO_KIT_PATHS))
 ECO_RULES := $(ECO_BUILD)/rcx_update.rules
+ECO_CORNER_RULES := $(ECO_BUILD)/rcx_update_slow.rules $(ECO_BUILD)/rcx_update_fast.rules
+ECO_ALL_LAYERS := Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
 
 .PHONY: eco eco-rules eco-rules-check eco-rules-bad eco-changes-check eco-changes-bad eco-banned-check eco-force
 
-eco: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/changes.csv
+eco: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/changes.csv $(ECO_CORNER_RULES)
 	$(ECO_PYTHON) eco/check_changes.py $(ECO_BUILD)/changes.csv --fraction $(ECO_CHANGE_FRACTION)
 
 eco-rules: $(ECO_RULES)
@@ -40,6 +42,15 @@ $(ECO_STAMPS)/run.sha256: $(ECO_STAMPS)/rules.sha256
 # Scale the kit's extraction rules for Metal1 to Metal5
 $(ECO_RULES): $(ECO_STAMPS)/rules.sha256
 	$(ECO_PYTHON) eco/scale_rules.py $(ECO_KIT_RULES) $@ --tech-lef $(ECO_TECH_LEF)
+
+# Spread the updated rules to the slow and fast corners
+# Sign-off takes a project's own rules as given, without the 1.12 and 0.88 capacitance spread that it applies
+# to the kit's nominal rules, so each corner gets a copy with its spread on every layer.
+$(ECO_BUILD)/rcx_update_slow.rules: $(ECO_RULES)
+	$(ECO_PYTHON) eco/scale_rules.py $(ECO_RULES) $@ --tech-lef $(ECO_TECH_LEF) --scale 1.12 --layers $(ECO_ALL_LAYERS)
+
+$(ECO_BUILD)/rcx_update_fast.rules: $(ECO_RULES)
+	$(ECO_PYTHON) eco/scale_rules.py $(ECO_RULES) $@ --tech-lef $(ECO_TECH_LEF) --scale 0.88 --layers $(ECO_ALL_LAYERS)
 
 # Show that the rules scale Metal1 to Metal5 and nothing else, term by term and on extracted nets
 eco-rules-check: $(ECO_RULES)

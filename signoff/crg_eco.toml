@@ -86,9 +86,11 @@ start = "build/crg/final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 
 # Extraction after the kit update
+# Sign-off takes these rules as given, so the slow and fast corners carry the 1.12 and 0.88 capacitance
+# spread that it applies to the kit's nominal rules (eco/eco.mk).
 [[corner]]
 name = "slow_1p08V_125C"
-rcx = "build/crg_eco/rcx_update.rules"
+rcx = "build/crg_eco/rcx_update_slow.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
@@ -96,4 +98,4 @@ rcx = "build/crg_eco/rcx_update.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
-rcx = "build/crg_eco/rcx_update.rules"
+rcx = "build/crg_eco/rcx_update_fast.rules"

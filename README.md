@@ -79,7 +79,7 @@ Every stage from synthesis to finish depends on a content stamp of its inputs, s
 
 * The project's clock-pin slew check (`make clock_report`), which takes every pin of the trees at every corner, fails on 17 clk_pix pins at slow (worst 0.274 ns), 13 at typical and 11 at fast. All are inputs of the routed repair's clock slew buffers, whose drivers are already `sg13g2_buf_16`, so the wire is what is slow. A fix needs the tree built to 150 ps on the routed wires in the clock stage; splitting those wires after routing moved the clock arrivals that hold repair had seen (`runs/closure.rst`).
 * The last closure steps of run 7 were run by hand on the database of the step before; `make` from a clean build folder runs them in one stage with the final margins from the start, and that rebuild, like one `make signoff` from a clean checkout, has not run.
-* The ECO's sign-off configuration gives the updated rules to every corner as one file, which sign-off takes as given, so its slow and fast corners lack the 1.12 and 0.88 capacitance spread of the frozen block's; each corner needs its own scaled copy of the rules. With the spread the ECO misses setup at slow by 0.158 ns.
+* The ECO's sign-off configuration gives the updated rules to every corner as one file, which sign-off takes as given, so its slow and fast corners lack the 1.12 and 0.88 capacitance spread of the frozen block's; `signoff/crg_eco.toml` now names a copy with the spread for the slow and fast corners (`eco/eco.mk`), and the ECO's sign-off has not run again with them. With the spread the ECO misses setup at slow by 0.158 ns.
 * The kit-update ECO is not signed off. On run 7's database its sign-off fails `electrical` on repair buffers that the ECO placed on the global route's estimate (4 pins over the slew limit, 2 over 300 fF at slow). The ECO's pass that sizes such drivers on the extraction of its first route found none there; the misses appear after its second route, in which 22 cells were moved. The ECO's change list does not name those moved cells, which the project's change check reports (`tests/eco/change_check.tcl`). Its clock report fails as the frozen block's does, with 24 clk_pix pins over 150 ps at slow. `signoff run --release` has not run, and no release has been made; the hand-off views of the frozen block and the ECO were built from run 7 (`runs/handoff_crg.rst`).
 * The cell count is about twice the estimate of 33,000 (`signoff/pending`, row `planned_cells`); the plan takes the measured count as its size.
 * Mutants 7, 22 and 26 survive with their reasons in `runs/mutants.rst`, and mutant 13 is seen only in timing.
