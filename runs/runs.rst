@@ -186,3 +186,12 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - 0 (router)
      - -
      - ``kit_update_eco.rst``
+   * - kit-update ECO on run 7
+     - ``5d8ccb5``
+     - ECO database, netlists, GDS and hand-off views; sign-off fails ``electrical``
+     - -0.158 (hand-off timing with the corner spread)
+     - +0.050 (fast, hand-off timing)
+     - -
+     - 0 (router)
+     - -
+     - ``kit_update_eco.rst``
