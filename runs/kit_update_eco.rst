@@ -80,7 +80,15 @@ Run 7 has no delay cell, so its ECO answers only the 12% of added capacitance on
 
 As on run 3, the first route of the changed nets loses setup (to -2.281 ns), and sizing on the extraction wins most of it back. ``signoff run signoff/crg_eco.toml --record`` on run 7b's ECO, which times every corner with both the kit's and the updated rules, passed every check it had finished when this record was written (``slack``, ``clocks``, ``frozen``, ``routing``, ``ir`` and ``gatesim`` among them) except ``electrical``: 4 pins over the slew limit at slow (worst ``place23802/A`` at 3.019 ns against 2.507 ns) and 3 over 300 fF (worst ``wire42491/X`` at 463.4 fF), all on buffers that the ECO's repair had placed on the global route's estimate. It was stopped before DRC, LVS, the RTL comparison and mutants had ended, to give its cores to the sign-off of the ECO on run 7. The ECO's project checks on that database: no banned cell, 161 changed instances, SRAMs, fabric registers and pins in place, hold-buffer share 2.68%, no TopMetal2, floorplan and pins, and scan shift pass; the clock report fails with 24 clk_pix pins over 150 ps at slow (worst 0.305 ns); and ``tests/eco/change_check.tcl``, once it skipped the generator's title line of ``changes.csv`` (it had failed on it), found 24 cells that the ECO moved and its list does not name.
 
-The ECO now also sizes the drivers of pins over their slew or capacitance limit on the extraction of its first route (commit ``5d8ccb5``). It ran so on run 7's final database (``make eco``, 8 threads, 3,579 s): 109 instances added and 42 resized, 151 changed of at most 9,416 (0.16%), 285 nets rerouted, no router violation or antenna net, hold met at every corner (+0.050 ns at fast) and setup at slow -2.245 ns after the first route and -0.158 ns at the end in its own timing. Its electrical pass found no driver over a limit on the extraction of the first route. ``signoff run signoff/crg_eco.toml --record -j 10`` on it had, when this record was written, passed ``slack`` (setup +0.178 ns at slow, hold +0.037 ns at fast, with the updated rules), ``clocks``, ``frozen``, ``sdc``, ``constrained``, ``equiv``, ``antenna`` and the other checks it had finished, and failed ``electrical`` as on run 7b: 4 pins over the slew limit at slow (worst ``place23802/A`` at 3.031 ns) and 2 over 300 fF (worst ``wire42500/X`` at 464.6 fF). The misses therefore appear after the second route, in which 22 cells were moved and their nets routed again; where exactly they arise has not been traced. It went on to pass LVS, ``ir``, ``rtl`` and ``mutants`` and was stopped during DRC. That ``slack`` pass is optimistic. ``signoff/crg_eco.toml`` gives every corner the one file ``build/crg_eco/rcx_update.rules``, and sign-off notes that it takes the project's own rules as given, so the slow and fast corners were timed without the 1.12 and 0.88 capacitance spread that sign-off applies to the kit's nominal rules. The hand-off timing of the same database, which applies the spread (``runs/handoff_crg_eco.rst``), reads -0.158 ns of setup at slow, as the ECO's own timing did, and +0.050 ns of hold at fast. ``eco/eco.mk`` now writes a copy of the updated rules with the spread on every layer for the slow (1.12) and fast (0.88) corners, and ``signoff/crg_eco.toml`` names them; the ECO's sign-off has not run again with them. The ECO's project checks on run 7's database give the same results as on run 7b: 151 changed instances, no banned cell, SRAMs, fabric stages and pins in place, hold-buffer share 2.68%, no TopMetal2, floorplan and scan shift pass, the clock report fails (24 clk_pix pins over 150 ps at slow, worst 0.305 ns), and the change check finds the 22 moved cells missing from ``changes.csv``.
+The ECO now also sizes the drivers of pins over their slew or capacitance limit on the extraction of its first route (commit ``5d8ccb5``). It ran so on run 7's final database (``make eco``, 8 threads, 3,579 s): 109 instances added and 42 resized, 151 changed of at most 9,416 (0.16%), 285 nets rerouted, no router violation or antenna net, hold met at every corner (+0.050 ns at fast) and setup at slow -2.245 ns after the first route and -0.158 ns at the end in its own timing. Its electrical pass found no driver over a limit on the extraction of the first route. ``signoff run signoff/crg_eco.toml --record -j 10`` on it had, when this record was written, passed ``slack`` (setup +0.178 ns at slow, hold +0.037 ns at fast, with the updated rules), ``clocks``, ``frozen``, ``sdc``, ``constrained``, ``equiv``, ``antenna`` and the other checks it had finished, and failed ``electrical`` as on run 7b: 4 pins over the slew limit at slow (worst ``place23802/A`` at 3.031 ns) and 2 over 300 fF (worst ``wire42500/X`` at 464.6 fF). The misses therefore appear after the second route, in which 22 cells were moved and their nets routed again; where exactly they arise has not been traced. It went on to pass LVS, ``ir``, ``rtl`` and ``mutants`` and was stopped during DRC. That ``slack`` pass is optimistic. ``signoff/crg_eco.toml`` gives every corner the one file ``build/crg_eco/rcx_update.rules``, and sign-off notes that it takes the project's own rules as given, so the slow and fast corners were timed without the 1.12 and 0.88 capacitance spread that sign-off applies to the kit's nominal rules. The hand-off timing of the same database, which applies the spread (``runs/handoff_crg_eco.rst``), reads -0.158 ns of setup at slow, as the ECO's own timing did, and +0.050 ns of hold at fast. ``eco/eco.mk`` now writes a copy of the updated rules with the spread on every layer for the slow (1.12) and fast (0.88) corners, and ``signoff/crg_eco.toml`` names them. ``signoff run signoff/crg_eco.toml --record -j 14`` with them on the same database gave, by the time this record was written::
+
+   FAIL  slack        38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.15785 ns (at least 0), u_front.out_done[5]$_DFFE_PN0P_/Q to u_front.bank_addr[39]$_DFF_P_/D; 8 of 20182 endpoints miss, by 0.6102 ns in all
+   OPEN  electrical   11 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 15 pins over; worst place23802/A 3.389 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 34 pins over; worst wire42500/X 519.7 fF (at most 300)
+
+Hold is met at every corner (+0.050 ns at fast), and ``clocks``, ``frozen``, ``ir``, ``gatesim``, ``mutants`` and ``routing`` pass. The setup figure equals the hand-off timing's and the ECO's own, so the ECO's figures can be trusted from now on; the electrical misses at slow are the same class as before, now with the corner's spread. The ECO's project checks on run 7's database give the same results as on run 7b: 151 changed instances, no banned cell, SRAMs, fabric stages and pins in place, hold-buffer share 2.68%, no TopMetal2, floorplan and scan shift pass, the clock report fails (24 clk_pix pins over 150 ps at slow, worst 0.305 ns), and the change check finds the 22 moved cells missing from ``changes.csv``.
 
 Not run or not checked
 ----------------------

@@ -10,14 +10,14 @@ The picture is the final layout of run 7 (RTL freeze `613a0d6`, flow `034f2b0`):
 
 `signoff run signoff/crg.toml --record` gives **SIGNOFF PASS** on run 7, the frozen block built from the RTL freeze at commit `613a0d6` (29 checks passed, `runs/signoff.csv`). Setup, hold, slew, capacitance, fanout, port buffers, clock-pin slew at typical and port skew pass at every corner and in both modes, as do DRC, LVS, antenna, IR drop, equivalence, the RTL comparison, gate-level simulation, bench, coverage and mutants. The design is **not signed off** as a whole, and release 1.0 has not been made: the project's own clock-pin slew check fails (17 clk_pix pins inside the tree over 150 ps at slow, `signoff/pending`), the kit-update ECO fails sign-off (below), and the pass comes from the stage targets and a hand-run of the last closure steps (`runs/closure.rst`, Run 7), not from one `make signoff` on a clean checkout. The hold-buffer share, TopMetal2, floorplan and pins, scan shift, four-state and latency checks pass on run 7.
 
-The kit-update ECO ran on run 7's final database (`make eco`, `runs/kit_update_eco.rst`). It changed 151 instances (0.16% against 10%), left no banned cell and kept the SRAMs, fabric stages, pins and clock tree in place. `signoff run signoff/crg_eco.toml --record` passed `slack` (+0.178 ns setup at slow, +0.037 ns hold at fast), `clocks`, `frozen`, LVS, IR, `rtl` and `mutants` among the checks it had finished before it was stopped for a second run with the corner spread (below), but that timing is optimistic: the configuration gives every corner the one updated rules file, which sign-off takes as given, without the 1.12 and 0.88 capacitance spread that it applies to the kit's rules. With the spread, as the hand-off timing applies it, setup at slow is -0.158 ns (`runs/handoff_crg_eco.rst`). It failed `electrical`: 4 pins over the slew limit (worst 3.031 ns against 2.507 ns) and 2 over 300 fF at slow (worst 464.6 fF), on buffers that the ECO's own repair placed on the global route's estimate. The ECO is therefore not signed off either. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
+The kit-update ECO ran on run 7's final database (`make eco`, `runs/kit_update_eco.rst`). It changed 151 instances (0.16% against 10%), left no banned cell and kept the SRAMs, fabric stages, pins and clock tree in place. `signoff run signoff/crg_eco.toml --record` first ran with one updated rules file for every corner, which sign-off takes as given, without the 1.12 and 0.88 capacitance spread that it applies to the kit's rules; it passed `slack` there, optimistically. With a spread copy for the slow and fast corners (commit `c7b706b`) it fails `slack` at slow by 0.158 ns on 8 endpoints, as the hand-off timing does (`runs/handoff_crg_eco.rst`), and `electrical` with 15 pins over the slew limit (worst 3.389 ns) and 34 over 300 fF at slow (worst 519.7 fF), on buffers that the ECO's own repair placed on the global route's estimate. Hold (+0.050 ns at fast), `clocks`, `frozen`, LVS, IR, `rtl`, `gatesim` and `mutants` pass. The ECO is therefore not signed off either. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
 
 | Target | Limit | Frozen block, run 7 | Kit-update ECO on run 7 | Source |
 |---|---|---|---|---|
-| Pixel clock, setup, slow corner | 8.695 ns | +0.073 ns | +0.178 ns at sign-off, whose updated rules lack the corner spread; -0.158 ns with it (hand-off timing) | sign-off `slack` |
-| Fabric and control clocks, setup | 7.518 ns, 40 ns | met (clk_fab +0.736 ns, clk_ctl +0.178 ns in the closure report) | met (sign-off) | sign-off `slack`, `runs/closure.rst` |
-| Hold, every corner and mode | >= 0 | +0.024 ns at fast, +0.081 ns at typical, +0.189 ns at slow | +0.037 ns at fast at sign-off, +0.050 ns with the spread (hand-off timing) | sign-off `slack` |
-| Slew, capacitance, fanout, port buffers | Liberty's limits, 300 fF | pass (worst 297.3 fF; SRAM outputs buffered above 60 fF of 64 fF) | fails: 4 pins over the slew limit (worst 3.031 ns against 2.507 ns) and 2 over 300 fF at slow (worst 464.6 fF), on repair buffers placed on the global route's estimate | sign-off `electrical` |
+| Pixel clock, setup, slow corner | 8.695 ns | +0.073 ns | -0.158 ns on 8 endpoints (sign-off with the corner spread) | sign-off `slack` |
+| Fabric and control clocks, setup | 7.518 ns, 40 ns | met (clk_fab +0.736 ns, clk_ctl +0.178 ns in the closure report) | met (the violated paths in sign-off's report are all on clk_pix) | sign-off `slack`, `runs/closure.rst` |
+| Hold, every corner and mode | >= 0 | +0.024 ns at fast, +0.081 ns at typical, +0.189 ns at slow | +0.050 ns at fast (sign-off) | sign-off `slack` |
+| Slew, capacitance, fanout, port buffers | Liberty's limits, 300 fF | pass (worst 297.3 fF; SRAM outputs buffered above 60 fF of 64 fF) | fails: 15 pins over the slew limit (worst 3.389 ns against 2.507 ns) and 34 over 300 fF at slow (worst 519.7 fF), on repair buffers placed on the global route's estimate | sign-off `electrical` |
 | Clock slew, sign-off (typical, register pins) | 150 ps | pass | pass | sign-off `clocks` |
 | Clock slew, project (every corner, every tree pin) | 150 ps | 17 clk_pix pins over at slow (worst 0.274 ns), 13 at typical, 11 at fast | 24 clk_pix pins over at slow (worst 0.305 ns), 13 at typical and at fast, 1 clk_fab and 2 clk_ctl pins at slow | `make clock_report` |
 | Port register skew | 0.5 ns | pass (clk_fab registers within 0.357 ns of the mean at slow) | pass | sign-off `clocks`, `make clock_report` |
@@ -79,7 +79,7 @@ Every stage from synthesis to finish depends on a content stamp of its inputs, s
 
 * The project's clock-pin slew check (`make clock_report`), which takes every pin of the trees at every corner, fails on 17 clk_pix pins at slow (worst 0.274 ns), 13 at typical and 11 at fast. All are inputs of the routed repair's clock slew buffers, whose drivers are already `sg13g2_buf_16`, so the wire is what is slow. A fix needs the tree built to 150 ps on the routed wires in the clock stage; splitting those wires after routing moved the clock arrivals that hold repair had seen (`runs/closure.rst`).
 * The last closure steps of run 7 were run by hand on the database of the step before; `make` from a clean build folder runs them in one stage with the final margins from the start, and that rebuild, like one `make signoff` from a clean checkout, has not run.
-* The ECO's sign-off configuration gives the updated rules to every corner as one file, which sign-off takes as given, so its slow and fast corners lack the 1.12 and 0.88 capacitance spread of the frozen block's; `signoff/crg_eco.toml` now names a copy with the spread for the slow and fast corners (`eco/eco.mk`), and the ECO's sign-off has not run again with them. With the spread the ECO misses setup at slow by 0.158 ns.
-* The kit-update ECO is not signed off. On run 7's database its sign-off fails `electrical` on repair buffers that the ECO placed on the global route's estimate (4 pins over the slew limit, 2 over 300 fF at slow). The ECO's pass that sizes such drivers on the extraction of its first route found none there; the misses appear after its second route, in which 22 cells were moved. The ECO's change list does not name those moved cells, which the project's change check reports (`tests/eco/change_check.tcl`). Its clock report fails as the frozen block's does, with 24 clk_pix pins over 150 ps at slow. `signoff run --release` has not run, and no release has been made; the hand-off views of the frozen block and the ECO were built from run 7 (`runs/handoff_crg.rst`).
+* The ECO's first sign-off gave the updated rules to every corner as one file, which sign-off takes as given, so it timed the slow and fast corners without their capacitance spread and passed `slack`. `signoff/crg_eco.toml` now names a spread copy for each (`eco/eco.mk`), and with it the ECO misses setup at slow by 0.158 ns.
+* The kit-update ECO is not signed off. On run 7's database its sign-off fails `slack` (-0.158 ns at slow, in the routes of its changed nets) and `electrical` on repair buffers that the ECO placed on the global route's estimate (15 pins over the slew limit, 34 over 300 fF at slow). The ECO's pass that sizes such drivers on the extraction of its first route found none there; the misses appear after its second route, in which 22 cells were moved. The ECO's change list does not name those moved cells, which the project's change check reports (`tests/eco/change_check.tcl`). Its clock report fails as the frozen block's does, with 24 clk_pix pins over 150 ps at slow. `signoff run --release` has not run, and no release has been made; the hand-off views of the frozen block and the ECO were built from run 7 (`runs/handoff_crg.rst`).
 * The cell count is about twice the estimate of 33,000 (`signoff/pending`, row `planned_cells`); the plan takes the measured count as its size.
 * Mutants 7, 22 and 26 survive with their reasons in `runs/mutants.rst`, and mutant 13 is seen only in timing.
