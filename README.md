@@ -55,6 +55,7 @@ The project needs the tools of the `chip` machine: Yosys (with `read_slang`), Op
 | `make handoff` | hand-off views of the final database in `build/handoff/crg` (`doc/integration.rst`) |
 | `make eco` | the kit-update ECO on `build/crg/final.odb` into `build/crg_eco` (`eco/README.rst`), with the updated extraction rules generated into the build folder |
 | `make eco-checks` | the kit-update ECO's own checks on `build/crg_eco` against the frozen database |
+| `make handoff-eco`, `make eco-clock-report`, `make eco-final-checks` | the hand-off views, the clock report (updated rules) and the final-layout checks of the ECO's database |
 | `make -f Makefile.cases cases` | regenerate the test cases and their expected output from the model |
 
 Every stage from synthesis to finish depends on a content stamp of its inputs, so a fresh checkout redoes only the stages whose inputs changed.
