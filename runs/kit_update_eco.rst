@@ -88,7 +88,11 @@ The ECO now also sizes the drivers of pins over their slew or capacitance limit 
          fail slew/func/slow_1p08V_125C: 15 pins over; worst place23802/A 3.389 ns (at most 2.507)
          fail capacitance/func/slow_1p08V_125C: 34 pins over; worst wire42500/X 519.7 fF (at most 300)
 
-Hold is met at every corner (+0.050 ns at fast), and ``clocks``, ``frozen``, ``ir``, ``gatesim``, ``mutants`` and ``routing`` pass. The setup figure equals the hand-off timing's and the ECO's own on this database. The electrical misses at slow are the same class as before, now with the corner's spread. The ECO's project checks on run 7's database give the same results as on run 7b: 151 changed instances, no banned cell, SRAMs, fabric stages and pins in place, hold-buffer share 2.68%, no TopMetal2, floorplan and scan shift pass, the clock report fails (24 clk_pix pins over 150 ps at slow, worst 0.305 ns), and the change check finds the 22 moved cells missing from ``changes.csv``.
+Hold is met at every corner (+0.050 ns at fast), and ``clocks``, ``frozen``, ``ir``, ``gatesim``, ``mutants``, ``routing``, ``rtl``, LVS and DRC (3,127 s) pass. The run ended with::
+
+   SIGNOFF FAIL crg_eco (not signed off): 28 passed; failed: slack; open: electrical; not applicable: rebuilt, levels, faults, record
+
+and its figures are recorded in ``runs/signoff.csv``. The setup figure equals the hand-off timing's and the ECO's own on this database. The electrical misses at slow are the same class as before, now with the corner's spread. The ECO's project checks on run 7's database give the same results as on run 7b: 151 changed instances, no banned cell, SRAMs, fabric stages and pins in place, hold-buffer share 2.68%, no TopMetal2, floorplan and scan shift pass, the clock report fails (24 clk_pix pins over 150 ps at slow, worst 0.305 ns), and the change check finds the 22 moved cells missing from ``changes.csv``.
 
 Not run or not checked
 ----------------------

@@ -10,7 +10,7 @@ The picture is the final layout of run 7 (RTL freeze `613a0d6`, flow `034f2b0`):
 
 `signoff run signoff/crg.toml --record` gives **SIGNOFF PASS** on run 7, the frozen block built from the RTL freeze at commit `613a0d6` (29 checks passed, `runs/signoff.csv`). Setup, hold, slew, capacitance, fanout, port buffers, clock-pin slew at typical and port skew pass at every corner and in both modes, as do DRC, LVS, antenna, IR drop, equivalence, the RTL comparison, gate-level simulation, bench, coverage and mutants. The design is **not signed off** as a whole, and release 1.0 has not been made: the project's own clock-pin slew check fails (17 clk_pix pins inside the tree over 150 ps at slow, `signoff/pending`), the kit-update ECO fails sign-off (below), and the pass comes from the stage targets and a hand-run of the last closure steps (`runs/closure.rst`, Run 7), not from one `make signoff` on a clean checkout. The hold-buffer share, TopMetal2, floorplan and pins, scan shift, four-state and latency checks pass on run 7.
 
-The kit-update ECO ran on run 7's final database (`make eco`, `runs/kit_update_eco.rst`). It changed 151 instances (0.16% against 10%), left no banned cell and kept the SRAMs, fabric stages, pins and clock tree in place. `signoff run signoff/crg_eco.toml --record` first ran with one updated rules file for every corner, which sign-off takes as given, without the 1.12 and 0.88 capacitance spread that it applies to the kit's rules; it passed `slack` there, optimistically. With a spread copy for the slow and fast corners (commit `c7b706b`) it fails `slack` at slow by 0.158 ns on 8 endpoints, as the hand-off timing does (`runs/handoff_crg_eco.rst`), and `electrical` with 15 pins over the slew limit (worst 3.389 ns) and 34 over 300 fF at slow (worst 519.7 fF), on buffers that the ECO's own repair placed on the global route's estimate. Hold (+0.050 ns at fast), `clocks`, `frozen`, LVS, IR, `rtl`, `gatesim` and `mutants` pass. The ECO is therefore not signed off either. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
+The kit-update ECO ran on run 7's final database (`make eco`, `runs/kit_update_eco.rst`). It changed 151 instances (0.16% against 10%), left no banned cell and kept the SRAMs, fabric stages, pins and clock tree in place. `signoff run signoff/crg_eco.toml --record` first ran with one updated rules file for every corner, which sign-off takes as given, without the 1.12 and 0.88 capacitance spread that it applies to the kit's rules; it passed `slack` there, optimistically. With a spread copy for the slow and fast corners (commit `c7b706b`) it fails `slack` at slow by 0.158 ns on 8 endpoints, as the hand-off timing does (`runs/handoff_crg_eco.rst`), and `electrical` with 15 pins over the slew limit (worst 3.389 ns) and 34 over 300 fF at slow (worst 519.7 fF), on buffers that the ECO's own repair placed on the global route's estimate. Hold (+0.050 ns at fast), `clocks`, `frozen`, DRC, LVS, IR, `rtl`, `gatesim` and `mutants` pass: `SIGNOFF FAIL crg_eco`, 28 passed, recorded in `runs/signoff.csv`. The ECO is therefore not signed off either. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
 
 | Target | Limit | Frozen block, run 7 | Kit-update ECO on run 7 | Source |
 |---|---|---|---|---|
@@ -22,7 +22,7 @@ The kit-update ECO ran on run 7's final database (`make eco`, `runs/kit_update_e
 | Clock slew, project (every corner, every tree pin) | 150 ps | 17 clk_pix pins over at slow (worst 0.274 ns), 13 at typical, 11 at fast | 24 clk_pix pins over at slow (worst 0.305 ns), 13 at typical and at fast, 1 clk_fab and 2 clk_ctl pins at slow | `make clock_report` |
 | Port register skew | 0.5 ns | pass (clk_fab registers within 0.357 ns of the mean at slow) | pass | sign-off `clocks`, `make clock_report` |
 | SRAM clock lead, slow corner | 1.0 to 1.4 ns | 1.252 to 1.320 ns | - | `make clock_report` |
-| DRC, LVS, antenna | clean | pass (0 DRC violations) | LVS and antenna pass; DRC had not ended when that run was stopped for a second one with the corner spread | sign-off `drc`, `lvs`, `antenna` |
+| DRC, LVS, antenna | clean | pass (0 DRC violations) | pass (DRC, LVS and antenna) | sign-off `drc`, `lvs`, `antenna` |
 | Static IR drop | 3% per rail | pass (0.26% on VDD, 0.29% on VSS, static, supplies ideal at the TopMetal1 pins) | pass | sign-off `ir` |
 | Throughput, cycles per output line | <= 672 | 672 on every bench case, `tests/cases/crossing` included | - | sign-off `bench` |
 | Latency, line-buffer read to output | <= 12 cycles | 12 | - | `make latency` |
