@@ -22,16 +22,20 @@ def read_changes(path):
         raise ValueError("second line is not the column header")
 
     # Check each row against its kind
-    counts = dict.fromkeys(KINDS, 0)
+    # A cell that was resized and moved has a resized row and a moved row with the same masters; a moved row
+    # whose masters differ stands only beside such a resized row.
     for number, row in enumerate(rows[1:], 3):
         if len(row) != 4:
             raise ValueError(f"line {number}: {len(row)} fields")
+    resized = {tuple(row[:3]) for row in rows[1:] if row[3] == "resized"}
+    counts = dict.fromkeys(KINDS, 0)
+    for number, row in enumerate(rows[1:], 3):
         instance, before, after, kind = row
         valid = {
             "added": not before and bool(after),
             "removed": bool(before) and not after,
             "resized": bool(before) and bool(after) and before != after,
-            "moved": bool(before) and before == after,
+            "moved": bool(before) and (before == after or (instance, before, after) in resized),
         }
         if not instance or kind not in valid or not valid[kind]:
             raise ValueError(f"line {number}: {','.join(row)} is not a valid change")

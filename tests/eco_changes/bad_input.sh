@@ -29,6 +29,7 @@ expect() {
 expect pass $cases/at_limit.csv "PASS  changed instances: 10 of at most 10"
 expect fail $cases/over_limit.csv "FAIL  changed instances: 11 of at most 10"
 expect fail $cases/wrong_kind.csv "FAIL  change list: line 4"
+expect pass $cases/resized_and_moved.csv "PASS  changed instances: 2 of at most 10"
 expect fail $cases/no_comment.csv "FAIL  change list: first line does not give the frozen cell count"
 expect fail $cases/missing.csv "FAIL  change list"
 
