@@ -80,7 +80,7 @@ Run 7 has no delay cell, so its ECO answers only the 12% of added capacitance on
 
 As on run 3, the first route of the changed nets loses setup (to -2.281 ns), and sizing on the extraction wins most of it back. ``signoff run signoff/crg_eco.toml --record`` on run 7b's ECO, which times every corner with both the kit's and the updated rules, passed every check it had finished when this record was written (``slack``, ``clocks``, ``frozen``, ``routing``, ``ir`` and ``gatesim`` among them) except ``electrical``: 4 pins over the slew limit at slow (worst ``place23802/A`` at 3.019 ns against 2.507 ns) and 3 over 300 fF (worst ``wire42491/X`` at 463.4 fF), all on buffers that the ECO's repair had placed on the global route's estimate. It was stopped before DRC, LVS, the RTL comparison and mutants had ended, to give its cores to the sign-off of the ECO on run 7. The ECO's project checks on that database: no banned cell, 161 changed instances, SRAMs, fabric registers and pins in place, hold-buffer share 2.68%, no TopMetal2, floorplan and pins, and scan shift pass; the clock report fails with 24 clk_pix pins over 150 ps at slow (worst 0.305 ns); and ``tests/eco/change_check.tcl``, once it skipped the generator's title line of ``changes.csv`` (it had failed on it), found 24 cells that the ECO moved and its list does not name.
 
-The ECO now also sizes the drivers of pins over their slew or capacitance limit on the extraction of its first route (commit ``5d8ccb5``). It ran so on run 7's final database (``make eco``, 8 threads, 3,579 s): 109 instances added and 42 resized, 151 changed of at most 9,416 (0.16%), 285 nets rerouted, no router violation or antenna net, hold met at every corner (+0.050 ns at fast) and setup at slow -2.245 ns after the first route and -0.158 ns at the end in its own timing. Its electrical pass found no driver over a limit on the extraction of the first route. ``signoff run signoff/crg_eco.toml --record -j 10`` on it had, when this record was written, passed ``slack`` (setup +0.178 ns at slow, hold +0.037 ns at fast, with the updated rules), ``clocks``, ``frozen``, ``sdc``, ``constrained``, ``equiv``, ``antenna`` and the other checks it had finished, and failed ``electrical`` as on run 7b: 4 pins over the slew limit at slow (worst ``place23802/A`` at 3.031 ns) and 2 over 300 fF (worst ``wire42500/X`` at 464.6 fF). The misses therefore appear after the second route, in which 22 cells were moved and their nets routed again; where exactly they arise has not been traced. It went on to pass LVS, ``ir``, ``rtl`` and ``mutants`` and was stopped during DRC. That ``slack`` pass is optimistic. ``signoff/crg_eco.toml`` gives every corner the one file ``build/crg_eco/rcx_update.rules``, and sign-off notes that it takes the project's own rules as given, so the slow and fast corners were timed without the 1.12 and 0.88 capacitance spread that sign-off applies to the kit's nominal rules. The hand-off timing of the same database, which applies the spread (``runs/handoff_crg_eco.rst``), reads -0.158 ns of setup at slow, as the ECO's own timing did, and +0.050 ns of hold at fast. ``eco/eco.mk`` now writes a copy of the updated rules with the spread on every layer for the slow (1.12) and fast (0.88) corners, and ``signoff/crg_eco.toml`` names them. ``signoff run signoff/crg_eco.toml --record -j 14`` with them on the same database gave, by the time this record was written::
+The ECO now also sizes the drivers of pins over their slew or capacitance limit on the extraction of its first route (commit ``5d8ccb5``). It ran so on run 7's final database (``make eco``, 8 threads, 3,579 s): 109 instances added and 42 resized, 151 changed of at most 9,416 (0.16%), 285 nets rerouted, no router violation or antenna net, hold met at every corner (+0.050 ns at fast) and setup at slow -2.245 ns after the first route and -0.158 ns at the end in its own timing. Its electrical pass found no driver over a limit on the extraction of the first route. ``signoff run signoff/crg_eco.toml --record -j 10`` on it had, when this record was written, passed ``slack`` (setup +0.178 ns at slow, hold +0.037 ns at fast, with the updated rules), ``clocks``, ``frozen``, ``sdc``, ``constrained``, ``equiv``, ``antenna`` and the other checks it had finished, and failed ``electrical`` as on run 7b: 4 pins over the slew limit at slow (worst ``place23802/A`` at 3.031 ns) and 2 over 300 fF (worst ``wire42500/X`` at 464.6 fF). This record first concluded that the misses appear after the second route; they were on the first route's extraction already, where the electrical pass could not read them (ECO rounds on the extraction, below). It went on to pass LVS, ``ir``, ``rtl`` and ``mutants`` and was stopped during DRC. That ``slack`` pass is optimistic. ``signoff/crg_eco.toml`` gives every corner the one file ``build/crg_eco/rcx_update.rules``, and sign-off notes that it takes the project's own rules as given, so the slow and fast corners were timed without the 1.12 and 0.88 capacitance spread that sign-off applies to the kit's nominal rules. The hand-off timing of the same database, which applies the spread (``runs/handoff_crg_eco.rst``), reads -0.158 ns of setup at slow, as the ECO's own timing did, and +0.050 ns of hold at fast. ``eco/eco.mk`` now writes a copy of the updated rules with the spread on every layer for the slow (1.12) and fast (0.88) corners, and ``signoff/crg_eco.toml`` names them. ``signoff run signoff/crg_eco.toml --record -j 14`` with them on the same database gave, by the time this record was written::
 
    FAIL  slack        38 of 39 items passed
          fail setup/func/slow_1p08V_125C: -0.15785 ns (at least 0), u_front.out_done[5]$_DFFE_PN0P_/Q to u_front.bank_addr[39]$_DFF_P_/D; 8 of 20182 endpoints miss, by 0.6102 ns in all
@@ -93,6 +93,28 @@ Hold is met at every corner (+0.050 ns at fast), and ``clocks``, ``frozen``, ``i
    SIGNOFF FAIL crg_eco (not signed off): 28 passed; failed: slack; open: electrical; not applicable: rebuilt, levels, faults, record
 
 and its figures are recorded in ``runs/signoff.csv``. The setup figure equals the hand-off timing's and the ECO's own on this database. The electrical misses at slow are the same class as before, now with the corner's spread. The ECO's project checks on run 7's database give the same results as on run 7b: 151 changed instances, no banned cell, SRAMs, fabric stages and pins in place, hold-buffer share 2.68%, no TopMetal2, floorplan and scan shift pass, the clock report fails (24 clk_pix pins over 150 ps at slow, worst 0.305 ns), and the change check finds the 22 moved cells missing from ``changes.csv``.
+
+ECO rounds on the extraction
+---------------------------
+
+The electrical misses of the ECO on run 7 did not appear in its second route: they were on the first route's extraction already, and its electrical pass could not see them. ``size_electrical_drivers`` called ``with_output_to_variable report {report_check_types $check -violators}``; that command evaluates its body in a scope of its own, where ``$check`` is unset, and catches the error, so the report was empty. A session on the ECO's ``routed.odb`` with the slow corner's SPEF listed 59 misses with ``report_check_types -max_capacitance -max_slew -violators``, the same after ``set_layer_rc``, after ``global_route -start_incremental`` and with all three corners loaded. The worst, ``wire42500`` (``sg13g2_buf_1``, added by the ECO's ``repair_design``), drives 520 fF at a slew of 3.27 ns, and the first route's worst setup path (-2.245 ns, to ``u_fab.u_gate_east.u_cell/SCE``) runs through it.
+
+Commit ``0e0e3a8`` builds the report command as a list and stops on a ``VIOLATED`` line that it cannot read. After the first route the ECO now runs rounds on the extraction: it sizes the drivers of pins over their slew or capacitance limit, sizes cells for setup with a margin, repairs hold within the change limit, routes the changed nets again, extracts, and stops when the extraction shows no miss. A last step buffers, next to the pin, the loads of drivers that sizing cannot help (registers, latches, kept cells, the strongest cell of a function) and SRAM outputs over 60 fF, with no timing repair after it, as the frozen closure does. A resized cell that legalization also moved now gets a ``moved`` row as well as its ``resized`` row in ``changes.csv``, and ``eco/check_changes.py`` accepts a moved row with two masters only beside the matching resized row (``tests/cases/eco_changes/resized_and_moved.csv`` passes, ``wrong_kind.csv`` still fails).
+
+Two trials ran on run 7's final database with 7 threads, from ``make eco`` in a worktree, and were stopped in their second round, the second to give its cores to the release run:
+
+::
+
+                                              0e0e3a8          c943805
+   setup margin of the rounds (ns)               0.05             0.25
+   round 1: electrical misses, sized          59, 14           59, 14
+   round 1: cells sized for setup                  19               79
+   round 1: slow setup, sized view (ns)        +0.058           +0.092
+   round 1: slow setup, routed (ns)            -0.142           -0.059
+   round 2: electrical misses, sized           27, 1            31, 1
+   round 2: slow setup, sized view (ns)        -0.004           +0.198
+
+Each route of the resized cells' nets cost 0.15 to 0.2 ns at slow on the paths that cross the SRAM strip (worst ``u_front.out_done[5]`` to ``u_front.bank_addr[39]``, through ``sg13g2_buf_1`` and ``sg13g2_buf_2`` drivers of 85 to 315 fF), which is why commit ``c943805`` sizes with a margin of 0.25 ns and runs at most two rounds. About 20 drivers over a limit cannot be sized (registers, fabric latches and cells already at their strongest) and are left to the last step. Neither trial reached its last step, so their final figures do not exist.
 
 Not run or not checked
 ----------------------
