@@ -199,3 +199,31 @@ The table below keeps the sign-off figures of runs 3 to 6 and adds run 7's.
    delay cells                  2,232                 0                     0                     0
 
 Open after run 7: the project's clock-pin slew over every tree pin (17 clk_pix pins at slow, wire-limited behind ``sg13g2_buf_16`` drivers), which needs a tree built to 150 ps on routed wires in the clock stage; and a clean ``make signoff`` of one commit end to end, which would also run the closure's last steps with the final margins from the start. The routed repair still sizes and buffers on placement estimates; the closure rounds answer what it leaves.
+
+Run 8: make signoff from a clean checkout
+-----------------------------------------
+
+Run 8 rebuilt the frozen block from a fresh clone with an empty build folder, 8 threads a stage: ``make THREADS=8 repair`` at commit ``5f5687f``, then ``make THREADS=8 signoff`` at ``0e0e3a8``, and the clone was moved to ``c943805`` before the ECO began inside that same ``make signoff``. Those three commits differ only in ``eco/`` and its test cases, so every frozen stage and its sign-off ran from the files of ``5f5687f``. The closure ran its two rounds and both electrical steps in one stage, with the final margins, for the first time.
+
+::
+
+   stage                      end       log line
+   synthesis                  18:54     66,177 logic cells at PHASES = 8, netlist equal to run 7's (sha256)
+   floorplan, placement       18:59     placement DEF equal to run 7's
+   clock trees                19:05
+   global route               19:08
+   detailed route             19:27
+   routed repair              20:02
+   closure                    20:53     round 1: 700 nets, round 2: 320 nets; step 1: 3 drivers sized for slew, 17 capacitance buffers; step 2: 1 buffer
+   finish                     20:55
+
+The closure report (``build/crg/reports/closure.rpt``) gave setup +0.064 ns at slow, hold +0.024 ns at fast, no pin over its capacitance or slew limit, 1,064 nets rerouted, no router violation and no antenna net, with 94,170 standard cells (run 7: 94,168). ``signoff run signoff/crg.toml -j 7 --record`` inside ``make signoff`` gave::
+
+   PASS  slack   setup/func/slow_1p08V_125C: 0.064444 ns, u_front.u_fetch_r.sel_pos_lo[1]$_DFF_PN0_/Q to tap_pix[135]$_DFF_PN0_/D
+                 hold/func/fast_1p32V_m40C: 0.024195 ns, u_front.u_fetch_b.sel_edge2[1]$_DFF_PN0_/Q to u_poly_b.g_line[2].hcoef_local[19]$_DFF_PN0_/SCD
+   PASS  electrical  slew/func/slow_1p08V_125C: 0 pins over; worst u_front.u_bank_b1.u_macro/A_DIN[14] 0.5786 ns (at most 0.5952)
+   PASS  ir      drop/VDD 0.2605 %, drop/VSS 0.28533 % (at most 3)
+   PASS  drc     3 of 3 items passed, 3294 s
+   SIGNOFF PASS crg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with 86.65 mW on the workload, and its figures went into ``runs/signoff.csv``. The project's checks in the same ``make signoff``: the hold-buffer share (2.65%), TopMetal2, the floorplan and pin check (502 pins on their edges, 164 fabric pairs level, both fabric stages in their gaps), scan shift on the final netlist (10 chains), four-state reset and latency (12 cycles) pass. ``make clock_report`` fails as on run 7: 17 clk_pix pins over 150 ps at slow (worst ``clk_slew_buf36000/A`` at 0.274 ns), 13 at typical and 11 at fast, all inputs of the routed repair's clock slew buffers; the SRAMs lead the registers by 1.251 to 1.316 ns at slow and the fabric registers lie within 0.357 ns of the mean. The layout picture of run 8 is ``layout.png``, from ``make final_image``.
