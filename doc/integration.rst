@@ -19,7 +19,7 @@ The fabric pins have one order on both edges, so ``fab_in_data[i]`` and ``fab_ou
 Clocks and resets
 -----------------
 
-The three clocks are asynchronous to one another, and every crossing inside the block is synchronized. The insertion delay below is the mean clock arrival at the block's registers, measured from the clock pin in func mode on the extracted layout of run 7. The SRAM clock pins are left out of the mean, because they hang on their own branch 1.0 to 1.4 ns ahead at the slow corner.
+The three clocks are asynchronous to one another, and every crossing inside the block is synchronized. The insertion delay below is the mean clock arrival at the block's registers, measured from the clock pin in func mode on the extracted layout of run 8, the clean rebuild. The SRAM clock pins are left out of the mean, because they hang on their own branch 1.0 to 1.4 ns ahead at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +33,9 @@ The three clocks are asynchronous to one another, and every crossing inside the 
    * - ``clk_pix``
      - 8.695
      - 40
-     - 2.720
+     - 2.719
      - 1.742
-     - 1.196
+     - 1.195
    * - ``clk_fab``
      - 7.518
      - 40
@@ -181,7 +181,7 @@ The block's supply pins are its TopMetal1 straps. They come in 29 pairs, one ``V
 
 The pitch is chosen so that one pair runs down the middle of each gap between the SRAM columns, because the gaps' Metal1 rails end at the macros. The block draws no TopMetal2 shape (``make final-checks`` on run 3). Run your TopMetal2 straps across the block and connect them to the TopMetal1 straps with TopVia2. Note that the LEF abstract blocks Metal1 to TopMetal1 over the whole outline, so TopMetal2 is the only layer on which you can route over the block.
 
-The block takes 3% of the supply on each rail as its share of the static IR drop (``ir_drop_pct`` in ``signoff/crg.limits.toml``). The share is measured from the TopMetal1 pins to the cells, with the supplies held ideal at the pins, so the drop of your own grid up to the pins comes on top of it. The sign-off run of run 7 measured the following at the typical corner (1.20 V) with the workload's 86.6 mW, which is about 72 mA.
+The block takes 3% of the supply on each rail as its share of the static IR drop (``ir_drop_pct`` in ``signoff/crg.limits.toml``). The share is measured from the TopMetal1 pins to the cells, with the supplies held ideal at the pins, so the drop of your own grid up to the pins comes on top of it. The sign-off run of run 8 measured the following at the typical corner (1.20 V) with the workload's 86.6 mW, which is about 72 mA.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +199,7 @@ The block takes 3% of the supply on each rail as its share of the static IR drop
      - 0.29%
      - 3%
 
-``make handoff`` also writes an IR report (``reports/ir.rpt``), but with vectorless power at OpenSTA's default activity, because the hand-off has no workload activity. On run 7 this gives a worst drop of 92.0 mV on ``VDD`` (7.67%) and 68.9 mV on ``VSS`` (5.74%), against 683 mW and 165 mV on run 3. Use that report to find the weak points of the grid, not as the block's drop.
+``make handoff`` also writes an IR report (``reports/ir.rpt``), but with vectorless power at OpenSTA's default activity, because the hand-off has no workload activity. On run 8 this gives a worst drop of 92.0 mV on ``VDD`` (7.67%) and 68.9 mV on ``VSS`` (5.74%), against 683 mW and 165 mV on run 3. Use that report to find the weak points of the grid, not as the block's drop.
 
 Test
 ----
