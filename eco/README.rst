@@ -69,9 +69,10 @@ Steps of the ECO
 8. The fabric stage registers and latches (``u_fab.*``) and the SRAMs keep their masters and places. If repair resizes one of them, it gets its frozen master back after that step.
 9. Unchanged cells are locked while the new and resized cells are legalized. If a new cell still overlaps, the other cells are freed for a second pass, with the fabric registers, latches and SRAMs still locked.
 10. The wires of every net whose pins changed or moved are destroyed. The incremental global route then ends, which routes those nets again, and they are routed in detail with the database's signal layers. Antennas are repaired and routed again up to three times, and the nets of any cell that a diode pushes aside are routed again with them.
-11. The routed result is written, extracted with the updated rules and read back at every corner. Setup is repaired once more on these wires, by sizing cells up and swapping gate inputs only, hold is checked, and the nets of the changed cells are routed again as in step 10.
-12. The rows are filled again with the frozen design's fill masters, and the database, DEF, netlists and GDS are written. The GDS is streamed from the DEF with the kit's cell and SRAM layouts, as ``flow/finish.tcl`` does.
-13. The new database is extracted with the updated rules and timed at each corner in a session of its own.
+11. The routed result is written, extracted with the updated rules and read back at every corner. Rounds on the extraction follow, at most two (``ECO_ROUNDS``): the drivers of pins over their slew or capacitance limit get the next stronger cell of their function, cells are sized up for setup with a margin of 0.25 ns, hold is repaired within the change limit, the nets of the changed cells are routed again as in step 10, and the result is extracted once more. The rounds stop when the extraction shows no miss, or when the only misses left are ones that sizing cannot mend. The margin answers the 0.15 to 0.2 ns of setup that each route of resized cells' nets cost at slow (``runs/kit_update_eco.rst``).
+12. A last step, repeated once if needed, buffers with ``sg13g2_buf_8`` next to the driver the loads of each pin that sizing left over its capacitance limit, of each net whose pin stays over its slew limit, of each signal net within 2% of its driver's capacitance limit (from the slow Liberty, for sign-off's extraction read 0.4 fF more than the ECO's on one net), and of each SRAM output over 60 fF. No timing repair follows it, because after ``insert_buffer`` the resizer times new nets by wire load models (EST-0027). The nets are routed and extracted again, and the misses left are counted in ``eco.rpt``.
+13. The rows are filled again with the frozen design's fill masters, and the database, DEF, netlists and GDS are written. The GDS is streamed from the DEF with the kit's cell and SRAM layouts, as ``flow/finish.tcl`` does.
+14. The new database is extracted with the updated rules and timed at each corner in a session of its own.
 
 Outputs
 -------
@@ -88,15 +89,15 @@ Outputs
    * - ``final.v``, ``final_pg.v``
      - netlist without fill cells, plain and with supply pins
    * - ``changes.csv``
-     - one line for each changed instance: instance, master before, master after and one of ``added``, ``removed``, ``resized``, ``moved``
+     - one line for each change: instance, master before, master after and one of ``added``, ``removed``, ``resized``, ``moved``; a resized cell that legalization also moved has a ``resized`` and a ``moved`` line
    * - ``eco.rpt``
-     - banned cells found and replaced, the change counts against the limit, router and antenna results, and the worst setup and hold slack at each corner in the repair view, after the first route and in the final database
+     - banned cells found and replaced, the change counts against the limit, the rounds and last steps run and the electrical misses left, router and antenna results, and the worst setup and hold slack at each corner in the repair view, after the first route and in the final database
    * - ``reports/``
      - stage reports before the ECO, after repair, after the first route and of the final database (one for each corner), and the router's reports
    * - ``rcx_update.rules``, ``layer_rc_update.tcl``
      - updated extraction rules and layer RC
-   * - ``frozen_update*.spef``, ``routed_update*.spef``, ``final_update*.spef``
-     - extraction of the frozen database, of the first route (``routed.odb``) and of the new database with the updated rules, and the copies for each corner
+   * - ``frozen_update*.spef``, ``routed_update*.spef``, ``roundN_update*.spef``, ``electricalN_update*.spef``, ``final_update*.spef``
+     - extraction of the frozen database, of the first route (``routed.odb``), of each round and last step (``roundN.odb``, ``electricalN.odb``) and of the new database with the updated rules, and the copies for each corner
 
 The first line of ``changes.csv`` is a comment that names the generator and gives the number of frozen standard cells without fill, from which the limit is computed.
 
@@ -149,6 +150,7 @@ Notes
 * The fabric registers are not marked dont_touch, because hold repair then stopped with RSZ-3009 on a net whose every load was kept.
 * Hold is repaired after setup, as in the flow. When hold buffers were inserted first, repair_design stopped with RSZ-0074 on a net whose global route then reached one of its three pins.
 * Hold buffers that repair_timing places on a shared driver load the setup paths through that driver too. The chains at the former delay cells come first to keep that load off other nets.
+* The electrical passes build the ``report_check_types`` command as a list. ``with_output_to_variable`` evaluates its body in a scope of its own and catches errors, so a braced body that named ``$check`` read an empty report, and the ECO on run 7 saw none of its 59 misses.
 * Setup at the slow corner reads worse after routing than in the repair view, partly because some of the rerouted nets take long detours. On the run-3 database one net to an upsized cell went from 153 um to 480 um of wire. The sizing round on the routed result takes back most of the failing endpoints but not the worst path, and the misses are recorded in ``runs/kit_update_eco.rst``.
 * The frozen database's global routes miss pins on many nets (EST-0026 warnings), so the estimates of the nets that repair changes can be short of wire. The final timing is done on the new extraction.
 * The final timing uses ``constraints/crg_flow.sdc``, which leaves ``scan_en`` and ``test_mode`` free. Sign-off times the functional and shift modes separately and is the judge of timing.
