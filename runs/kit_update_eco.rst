@@ -116,6 +116,42 @@ Two trials ran on run 7's final database with 7 threads, from ``make eco`` in a 
 
 Each route of the resized cells' nets cost 0.15 to 0.2 ns at slow on the paths that cross the SRAM strip (worst ``u_front.out_done[5]`` to ``u_front.bank_addr[39]``, through ``sg13g2_buf_1`` and ``sg13g2_buf_2`` drivers of 85 to 315 fF), which is why commit ``c943805`` sizes with a margin of 0.25 ns and runs at most two rounds. About 20 drivers over a limit cannot be sized (registers, fabric latches and cells already at their strongest) and are left to the last step. Neither trial reached its last step, so their final figures do not exist.
 
+ECO on run 8, inside its make signoff
+-------------------------------------
+
+Run 8's ``make signoff`` (``runs/closure.rst``, Run 8) ran the ECO of commit ``c943805`` on run 8's final database with 8 threads (4,378 s) and then ``signoff run signoff/crg_eco.toml -j 7 --record`` on it. The ECO's report (``build/crg_eco/eco.rpt``)::
+
+   banned cells found   0 ()
+   frozen cells         94170 standard cells without fill
+   instances added      197
+   instances resized    130
+   instances moved      80
+   changed              327 of at most 9417 (0.35% of the frozen cells), moved cells apart
+   closure rounds       2 of at most 2
+   electrical steps     2
+   electrical misses    3 on the ECO's last extraction
+   rerouted nets        635
+   router violations    0
+   antenna nets         0
+   corner                 setup      hold     setup      hold     setup      hold
+                              repair view         first route               final
+   slow_1p08V_125C        0.006     0.167    -2.337     0.179     0.147     0.177
+   typ_1p20V_25C          0.426     0.087     0.426     0.096     0.392     0.094
+   fast_1p32V_m40C        0.541     0.050     0.541     0.020     0.520     0.038
+
+Round 1 found 60 electrical misses and sized 14 drivers; setup read +0.092 ns sized and -0.061 ns routed. Round 2 sized 1 more driver and 22 cells for setup (+0.190 ns in its view). The last step buffered 31 nets, and a second step 5. Sign-off agreed on setup (+0.147 ns at slow, from ``ctl_req`` to ``u_ctl.req_fall``) and hold (+0.038 ns at fast) and gave::
+
+   OPEN  electrical   15 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 3 pins over; worst ev_short_line$_DFF_PN0_/D 2.561 ns (at most 2.507), _119124_/B1 2.556 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_front.g_pack[2].pack_q[7]$_DFF_P_/Q 300.4 fF (at most 300)
+   FAIL  slack        39 of 40 items passed
+         fail pending/*: nothing fails under the pending row crg_eco:slack: remove the row
+   SIGNOFF FAIL crg_eco (not signed off): 28 passed; failed: slack; open: electrical; not applicable: rebuilt, levels, faults, record
+
+so timing passed, and ``slack`` failed only on the pending row left from the ECO on run 7. DRC (3,486 s), LVS, IR (0.27% on VDD, 0.30% on VSS), ``frozen``, ``clocks``, ``rtl``, ``gatesim`` and ``mutants`` passed, with 88.6 mW on the workload. The slew misses are on one net, driven by ``_118132_`` (``sg13g2_nor3_2``, the strongest NOR3), which the sizing pass could not help and the last step did not buffer; the ECO's own extraction showed the same three pins. The capacitance miss is 0.4 fF over: the ECO's extraction gave the net 300.38 fF, but its ``report_check_types`` did not list it. The ECO's project checks in the same run: no banned cell, 327 changed instances of at most 9,417 with the 80 moved cells listed (``changes.csv`` agrees with the databases on all 407 changes), SRAMs, fabric registers and pins in place, hold-buffer share 2.69%, no TopMetal2, floorplan and pins, and scan shift on the ECO's netlist pass; the clock report fails with 21 clk_pix pins over 150 ps at slow (worst 0.304 ns), 1 clk_fab and 2 clk_ctl pins, on the frozen tree's strip crossings.
+
+Commit ``650f76c`` lets the last step buffer, next to its driver, a net whose pin stays over the slew limit, and ``8dd95e9`` buffers every signal net within 2% of its driver's Liberty capacitance limit at slow (nine nets on this database, ``u_front.g_pack[2].pack_q[7]`` among them).
+
 Not run or not checked
 ----------------------
 

@@ -195,3 +195,21 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - 0 (router)
      - -
      - ``kit_update_eco.rst``
+   * - run 8: make signoff from a clean checkout
+     - ``5f5687f`` (frozen flow)
+     - final, sign-off (recorded): SIGNOFF PASS
+     - +0.064 (sign-off)
+     - +0.024 at fast (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 1,614,350
+     - ``closure.rst``
+   * - kit-update ECO on run 8, inside run 8's make signoff
+     - ``c943805``
+     - ECO database; sign-off (recorded): SIGNOFF FAIL, ``slack`` met under a stale pending row, 3 slew and 1 capacitance pin over at slow
+     - met at sign-off; +0.147 (the ECO's own timing)
+     - +0.038 (fast, the ECO's own timing)
+     - -
+     - 0 (router)
+     - -
+     - ``kit_update_eco.rst``
