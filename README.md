@@ -4,39 +4,17 @@ Ashburton-CRG is the chroma-registration corrector of a three-panel LCoS e-shift
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final layout of run 7 (RTL freeze `613a0d6`, flow `034f2b0`): the red and green banks form the strip across the middle, the blue banks stand along the south edge and the grid memory at the top left; the rows are shown filled.
+The picture is the final layout of run 8, the frozen block rebuilt by `make signoff` from a clean checkout (RTL freeze `613a0d6`, frozen flow as of `5f5687f`): the red and green banks form the strip across the middle, the blue banks stand along the south edge and the grid memory at the top left; the rows are shown filled.
 
 ## Status
 
-`signoff run signoff/crg.toml --record` gives **SIGNOFF PASS** on run 7, the frozen block built from the RTL freeze at commit `613a0d6` (29 checks passed, `runs/signoff.csv`). Setup, hold, slew, capacitance, fanout, port buffers, clock-pin slew at typical and port skew pass at every corner and in both modes, as do DRC, LVS, antenna, IR drop, equivalence, the RTL comparison, gate-level simulation, bench, coverage and mutants. The design is **not signed off** as a whole, and release 1.0 has not been made: the project's own clock-pin slew check fails (17 clk_pix pins inside the tree over 150 ps at slow, `signoff/pending`), the kit-update ECO fails sign-off (below), and the pass comes from the stage targets and a hand-run of the last closure steps (`runs/closure.rst`, Run 7), not from one `make signoff` on a clean checkout. The hold-buffer share, TopMetal2, floorplan and pins, scan shift, four-state and latency checks pass on run 7.
+**Frozen block: SIGNOFF PASS.** Run 8 rebuilt the frozen block from a fresh clone with an empty build folder, and `signoff run signoff/crg.toml --record` inside that `make signoff` gave **SIGNOFF PASS crg** (29 checks passed, recorded in `runs/signoff.csv`; `runs/closure.rst`, Run 8). Setup, hold, slew, capacitance, fanout, port buffers, clock-pin slew at typical and port skew pass at every corner and in both modes, as do DRC, LVS, antenna, IR drop, equivalence, the RTL comparison, gate-level simulation, bench, coverage and mutants. Of the project's own checks, the hold-buffer share, TopMetal2, floorplan and pins, scan shift, four-state and latency pass; the clock-pin slew check over every tree pin at every corner fails (17 clk_pix pins over 150 ps at slow, worst 0.274 ns, on clock nets that cross the SRAM strip), after three attempts (`signoff/pending`, row `clock_pin_slew`).
 
-The kit-update ECO ran on run 7's final database (`make eco`, `runs/kit_update_eco.rst`). It changed 151 instances (0.16% against 10%), left no banned cell and kept the SRAMs, fabric stages, pins and clock tree in place. `signoff run signoff/crg_eco.toml --record` first ran with one updated rules file for every corner, which sign-off takes as given, without the 1.12 and 0.88 capacitance spread that it applies to the kit's rules; it passed `slack` there, optimistically. With a spread copy for the slow and fast corners (commit `c7b706b`) it fails `slack` at slow by 0.158 ns on 8 endpoints, as the hand-off timing does (`runs/handoff_crg_eco.rst`), and `electrical` with 15 pins over the slew limit (worst 3.389 ns) and 34 over 300 fF at slow (worst 519.7 fF), on buffers that the ECO's own repair placed on the global route's estimate. Hold (+0.050 ns at fast), `clocks`, `frozen`, DRC, LVS, IR, `rtl`, `gatesim` and `mutants` pass: `SIGNOFF FAIL crg_eco`, 28 passed, recorded in `runs/signoff.csv`. The ECO is therefore not signed off either. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
+ECO_STATUS_PARAGRAPH
 
-| Target | Limit | Frozen block, run 7 | Kit-update ECO on run 7 | Source |
-|---|---|---|---|---|
-| Pixel clock, setup, slow corner | 8.695 ns | +0.073 ns | -0.158 ns on 8 endpoints (sign-off with the corner spread) | sign-off `slack` |
-| Fabric and control clocks, setup | 7.518 ns, 40 ns | met (clk_fab +0.736 ns, clk_ctl +0.178 ns in the closure report) | met (the violated paths in sign-off's report are all on clk_pix) | sign-off `slack`, `runs/closure.rst` |
-| Hold, every corner and mode | >= 0 | +0.024 ns at fast, +0.081 ns at typical, +0.189 ns at slow | +0.050 ns at fast (sign-off) | sign-off `slack` |
-| Slew, capacitance, fanout, port buffers | Liberty's limits, 300 fF | pass (worst 297.3 fF; SRAM outputs buffered above 60 fF of 64 fF) | fails: 15 pins over the slew limit (worst 3.389 ns against 2.507 ns) and 34 over 300 fF at slow (worst 519.7 fF), on repair buffers placed on the global route's estimate | sign-off `electrical` |
-| Clock slew, sign-off (typical, register pins) | 150 ps | pass | pass | sign-off `clocks` |
-| Clock slew, project (every corner, every tree pin) | 150 ps | 17 clk_pix pins over at slow (worst 0.274 ns), 13 at typical, 11 at fast | 24 clk_pix pins over at slow (worst 0.305 ns), 13 at typical and at fast, 1 clk_fab and 2 clk_ctl pins at slow | `make clock_report` |
-| Port register skew | 0.5 ns | pass (clk_fab registers within 0.357 ns of the mean at slow) | pass | sign-off `clocks`, `make clock_report` |
-| SRAM clock lead, slow corner | 1.0 to 1.4 ns | 1.252 to 1.320 ns | - | `make clock_report` |
-| DRC, LVS, antenna | clean | pass (0 DRC violations) | pass (DRC, LVS and antenna) | sign-off `drc`, `lvs`, `antenna` |
-| Static IR drop | 3% per rail | pass (0.26% on VDD, 0.29% on VSS, static, supplies ideal at the TopMetal1 pins) | pass | sign-off `ir` |
-| Throughput, cycles per output line | <= 672 | 672 on every bench case, `tests/cases/crossing` included | - | sign-off `bench` |
-| Latency, line-buffer read to output | <= 12 cycles | 12 | - | `make latency` |
-| Mutants caught, coverage | 85%, 90% | 26 of 30 (86.7%) and 20 of 20 control mutants; coverage passes | - | sign-off `mutants`, `coverage` |
-| Outline and utilization | 1.6:1, 52%, die at most 5,370,200 um2 | 2923.20 x 1837.08 um (5,370,150 um2), 52.0% at the floorplan, 58.1% final | - | `make floorplan_check`, sign-off `goals` |
-| Pin sides, fabric pin order, fabric stages | as planned | all pins on their edges, 164 of 164 fabric pairs level, both fabric stages in their gaps | pass, and the SRAMs, 329 fabric registers and latches and 504 pins keep their places | `make floorplan_check` |
-| Cells | about 33,000 (estimate) | 66,177 logic cells at PHASES = 8, the planned size since the first synthesis | - | `runs/synthesis.rst`, `doc/plan.rst` |
-| Hold buffers | under 8% of cell area | 2.65% | 2.68% | `make final-checks`, `make eco-final-checks` |
-| TopMetal2 | no shape | none | none | `make final-checks` |
-| Scan shift and four-state reset | pass | both pass | scan shift passes on the ECO's netlist; the four-state check runs on the RTL, which the ECO keeps | `make scan-sim`, `make four-state` |
-| Kit update: banned cells, changed instances | none, at most 10% | none in the frozen layout (hold is repaired with buffers only) | none left; 151 changed (0.16%); the change list leaves out 22 cells that the ECO moved | `make eco`, `make eco-checks` |
-| Power, workload | - | 86.6 mW | - | sign-off `power` |
+**The design is not signed off as a whole, and release 1.0 has not been made**: the project's clock-pin slew check fails on the frozen block and on the ECO, and `signoff run --release` has not been run on either configuration. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
 
-Figures of the frozen block come from run 7 (flow `034f2b0`, RTL `613a0d6`) and those of the ECO from its run on run 7's final database (ECO commit `5d8ccb5`), unless the table names another run. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 7 and `runs/kit_update_eco.rst` the ECO runs.
+ECO_TABLE
 
 ## Tools
 
