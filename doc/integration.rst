@@ -3,7 +3,7 @@ Ashburton-CRG integration
 
 Ashburton-CRG is delivered to the chip as a hard block, top cell ``crg``, with ten SRAM macros inside. The outline of run 3 (flow ``486f338``) is 2923.20 x 1837.08 um with a core of 2903.04 x 1814.40 um. Signals are routed on Metal1 to Metal5, the supply pins are vertical TopMetal1 straps, and TopMetal2 is left to you. The ports and registers are specified in ``interface.rst`` and the design in ``plan.rst``.
 
-The frozen block of run 7 (RTL ``613a0d6``, flow ``034f2b0``) passes ``signoff run signoff/crg.toml``, but the design is not signed off as a whole and no release has been made (see ``README.md``). Run 7 keeps run 3's outline, pins and straps, has a buffer at every switching port and no delay cell. The pin table and the port budgets below date from run 3 and hold for run 7, whose pins did not move; the insertion delays and the IR drop are run 7's, and ``runs/handoff_crg.rst`` holds its timing and IR excerpt. Take the final views from the release run.
+The frozen block of run 8, rebuilt by ``make signoff`` from a clean checkout (RTL ``613a0d6``, frozen flow as of ``5f5687f``), passes ``signoff run signoff/crg.toml``, but the design is not signed off as a whole and no release has been made (see ``README.md``). Run 8 keeps run 3's outline, pins and straps, has a buffer at every switching port and no delay cell. The pin table and the port budgets below date from run 3 and hold for run 8, whose pins did not move; the insertion delays and the IR drop are run 8's, and ``runs/handoff_crg.rst`` holds its timing and IR excerpt. Take the final views from the release run.
 
 Outline and pins
 ----------------
@@ -211,36 +211,39 @@ Kit-update ECO
 
 The late kit update bans the drive-1 AOI and OAI cells with four or more inputs, and every delay cell, and raises the capacitance of Metal1 to Metal5 by 12%. The ECO works on the routed database and writes ``build/crg_eco/``. It changes the block as follows.
 
-* Banned cells are replaced. ``sg13g2_a22oi_1`` and ``sg13g2_a221oi_1`` have been kept out since the first synthesis, and run 7's hold repair uses buffers only, so run 7 has no banned cell.
+* Banned cells are replaced. ``sg13g2_a22oi_1`` and ``sg13g2_a221oi_1`` have been kept out since the first synthesis, and the frozen hold repair uses buffers only, so run 8 has no banned cell.
 * The extraction rules carry 12% more capacitance on Metal1 to Metal5 (``build/crg_eco/rcx_update.rules``). The ECO's SPEF and Liberty views are extracted with them.
 * Hold is repaired without delay cells, and slew, capacitance and setup are repaired for the added capacitance.
 * At most 10% of the standard cells change. The SRAMs, the fabric stage registers and latches, the pins, the outline and the clock tree keep their places.
 
 Expect new Liberty, SPEF, netlists and GDS from the ECO. For the pins, write the ECO's table with ``make pin-table HANDOFF_DB=build/crg_eco/final.odb PIN_TABLE=build/handoff/crg_eco/pins.rst RUN_LABEL='...'`` and compare it with ``pins.rst``.
 
-The ECO has run on run 7's final database, but it is not signed off: its sign-off fails ``electrical`` (``runs/kit_update_eco.rst``). The figures below are therefore not release figures.
+The ECO of record is the one of commit ``8dd95e9`` on run 8's final database (``runs/kit_update_eco.rst``). Its sign-off, ``signoff run signoff/crg_eco.toml --record``, was still running when these notes were written; ``slack``, ``electrical``, ``clocks``, ``frozen``, ``routing``, ``power`` and ``gatesim`` had passed, and DRC, LVS, IR, ``rtl`` and ``mutants`` had not ended. Its hand-off excerpt is ``runs/handoff_crg_eco.rst``.
 
-.. list-table:: ECO on run 7, not signed off
+.. list-table:: ECO of 8dd95e9 on run 8
    :header-rows: 1
 
    * - Figure
-     - Frozen block, run 7
-     - ECO on run 7
-   * - Instances changed, of at most 9,416
+     - Frozen block, run 8
+     - ECO on run 8
+   * - Instances changed, of at most 9,417
      - (reference)
-     - 151 (109 added, 42 resized)
+     - 333 (203 added, 130 resized), and 80 moved cells listed beside them
    * - Banned cells
      - 0
      - 0
    * - Setup WNS, func, slow (ns)
-     - +0.073 (sign-off)
-     - -0.158 with the updated rules and the corner spread (hand-off timing); +0.178 at sign-off, whose configuration leaves the spread out
+     - +0.064 (sign-off)
+     - +0.165 with the updated rules and the corner spread (hand-off timing)
    * - Hold WNS, fast (ns)
      - +0.024 (sign-off)
-     - +0.050 with the spread (hand-off timing); +0.037 at sign-off
+     - +0.037 (hand-off timing)
    * - Slew and capacitance
-     - pass
-     - 4 pins over the slew limit and 2 over 300 fF at slow (sign-off)
+     - pass (sign-off)
+     - no pin over a limit on the ECO's extraction
+   * - Insertion delay, clk_pix / clk_fab / clk_ctl, slow (ns)
+     - 2.719 / 2.467 / 1.263
+     - 2.791 / 2.546 / 1.300 (hand-off timing; the tree is the frozen one, with 12% more wire capacitance)
    * - SRAMs, fabric stages, pins
      - as in ``pins.rst``
      - same places and orientations (``make eco-checks``)

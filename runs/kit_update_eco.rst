@@ -152,6 +152,29 @@ so timing passed, and ``slack`` failed only on the pending row left from the ECO
 
 Commit ``650f76c`` lets the last step buffer, next to its driver, a net whose pin stays over the slew limit, and ``8dd95e9`` buffers every signal net within 2% of its driver's Liberty capacitance limit at slow (nine nets on this database, ``u_front.g_pack[2].pack_q[7]`` among them).
 
+ECO of 8dd95e9 on run 8
+-----------------------
+
+The ECO of commit ``8dd95e9`` ran with ``make eco`` (8 threads, 5,010 s) in a worktree of its own, on a copy of run 8's final database (``final.odb``, ``final.gds``, ``final.v`` and ``synth.v`` of run 8, copied byte for byte), outside run 8's ``make signoff``. Its rounds took the same course as the ECO inside ``make signoff`` (round 2 ended at 276 changes there against 275). Its last step buffered 43 nets: the capacitance misses that sizing left, the slew net of ``_118132_`` and the nets within 2% of their driver's capacitance limit, ``u_front.g_pack[2].pack_q[7]`` among them; a second step buffered 4 more. The report::
+
+   instances added      203
+   instances resized    130
+   instances moved      80
+   changed              333 of at most 9417 (0.35% of the frozen cells), moved cells apart
+   closure rounds       2 of at most 2
+   electrical steps     2
+   electrical misses    0 on the ECO's last extraction
+   rerouted nets        657
+   router violations    0
+   antenna nets         0
+   corner                 setup      hold     setup      hold     setup      hold
+                              repair view         first route               final
+   slow_1p08V_125C        0.006     0.167    -2.337     0.179     0.165     0.184
+   typ_1p20V_25C          0.426     0.087     0.426     0.096     0.405     0.100
+   fast_1p32V_m40C        0.541     0.050     0.541     0.020     0.530     0.037
+
+``signoff run signoff/crg_eco.toml --record -j 11`` on it was still running when this record was written. It had passed ``slack`` (39 of 39 items), ``electrical`` (19 of 19), ``clocks``, ``frozen``, ``routing``, ``power``, ``gatesim``, ``equiv``, ``sdc`` and the other checks it had finished, and DRC, LVS, IR, ``rtl`` and ``mutants`` had not ended. The ECO's project checks on this database: no banned cell; 333 changed instances of at most 9,417, and ``changes.csv`` agrees with the databases on all 413 changes (80 moved); SRAMs, 329 fabric registers and latches and 504 pins in place; hold-buffer share 2.69%; no TopMetal2; floorplan and pins; scan shift on the ECO's netlist (10 chains) pass. The clock report fails with 21 clk_pix pins over 150 ps at slow (worst ``clk_slew_buf40397/A`` at 0.299 ns), 14 at typical and 13 at fast, 1 clk_fab and 2 clk_ctl pins at slow. Hand-off views were built (``make handoff-eco``), with setup +0.165 ns at slow and hold +0.037 ns at fast (``runs/handoff_crg_eco.rst``).
+
 Not run or not checked
 ----------------------
 
