@@ -80,7 +80,7 @@ Every stage from synthesis to finish depends on a content stamp of its inputs, s
 
 ## Open items
 
-* The project's clock-pin slew check (`make clock_report`), which takes every pin of the trees at every corner, fails on run 8 with 17 clk_pix pins at slow (worst 0.274 ns), 13 at typical and 11 at fast, and on the ECO with 21 clk_pix pins at slow (worst 0.304 ns), 1 clk_fab and 2 clk_ctl pin. All are inputs of the routed repair's clock slew buffers on clock nets that cross the SRAM strip over a bank, about 460 um with no place for a repeater, behind `sg13g2_buf_16` drivers. Three attempts have missed it (`signoff/pending`, row `clock_pin_slew`): clock slew buffers in the routed repair, clock-wire splits inside the closure rounds (dropped: they moved the clock arrivals that hold repair had seen) and clock-driver sizing on the extraction. What is left needs the clock stage to keep tree nets from crossing the strip except through the gaps between banks.
+* The project's clock-pin slew check (`make clock_report`), which takes every pin of the trees at every corner, fails on run 8 with 17 clk_pix pins at slow (worst 0.274 ns), 13 at typical and 11 at fast, and on the ECO of record with 21 clk_pix pins at slow (worst 0.299 ns), 14 at typical and 13 at fast, and 1 clk_fab and 2 clk_ctl pins at slow. All are inputs of the routed repair's clock slew buffers on clock nets that cross the SRAM strip over a bank, about 460 um with no place for a repeater, behind `sg13g2_buf_16` drivers. Three attempts have missed it (`signoff/pending`, row `clock_pin_slew`): clock slew buffers in the routed repair, clock-wire splits inside the closure rounds (dropped: they moved the clock arrivals that hold repair had seen) and clock-driver sizing on the extraction. What is left needs the clock stage to keep tree nets from crossing the strip except through the gaps between banks.
 * The kit-update ECO of record (`8dd95e9`) ran outside run 8's `make signoff`, on a copy of run 8's final database, and its sign-off had not ended when this was written. The ECO inside that `make signoff` (`c943805`) failed sign-off on one slew net and one pin 0.4 fF over its capacitance limit. One `make signoff` from a clean checkout that gives SIGNOFF PASS on both configurations has therefore not yet run.
 * Release 1.0 has not been made: `signoff run --release` has not run on either configuration, and the hand-off views of the ECO of record and `doc/integration.rst`'s ECO figures come from the run named there.
 * The cell count is about twice the estimate of 33,000 (`signoff/pending`, row `planned_cells`); the plan takes the measured count as its size.
