@@ -218,7 +218,7 @@ The late kit update bans the drive-1 AOI and OAI cells with four or more inputs,
 
 Expect new Liberty, SPEF, netlists and GDS from the ECO. For the pins, write the ECO's table with ``make pin-table HANDOFF_DB=build/crg_eco/final.odb PIN_TABLE=build/handoff/crg_eco/pins.rst RUN_LABEL='...'`` and compare it with ``pins.rst``.
 
-The ECO of record is the one of commit ``8dd95e9`` on run 8's final database (``runs/kit_update_eco.rst``). Its sign-off, ``signoff run signoff/crg_eco.toml --record``, was still running when these notes were written; ``slack``, ``electrical``, ``clocks``, ``frozen``, ``routing``, ``power`` and ``gatesim`` had passed, and DRC, LVS, IR, ``rtl`` and ``mutants`` had not ended. Its hand-off excerpt is ``runs/handoff_crg_eco.rst``.
+The ECO of record is the one of commit ``8dd95e9`` on run 8's final database (``runs/kit_update_eco.rst``). ``signoff run signoff/crg_eco.toml --record`` on it gives SIGNOFF PASS crg_eco (30 checks, setup +0.165 ns at slow, hold +0.037 ns at fast, 0 DRC violations), but this ECO ran outside the ``make signoff`` of run 8 and no release has been made. Its hand-off excerpt is ``runs/handoff_crg_eco.rst``.
 
 .. list-table:: ECO of 8dd95e9 on run 8
    :header-rows: 1
@@ -234,13 +234,13 @@ The ECO of record is the one of commit ``8dd95e9`` on run 8's final database (``
      - 0
    * - Setup WNS, func, slow (ns)
      - +0.064 (sign-off)
-     - +0.165 with the updated rules and the corner spread (hand-off timing)
+     - +0.165 with the updated rules and the corner spread (sign-off and hand-off timing)
    * - Hold WNS, fast (ns)
      - +0.024 (sign-off)
-     - +0.037 (hand-off timing)
+     - +0.037 (sign-off and hand-off timing)
    * - Slew and capacitance
      - pass (sign-off)
-     - no pin over a limit on the ECO's extraction
+     - pass (sign-off)
    * - Insertion delay, clk_pix / clk_fab / clk_ctl, slow (ns)
      - 2.719 / 2.467 / 1.263
      - 2.791 / 2.546 / 1.300 (hand-off timing; the tree is the frozen one, with 12% more wire capacitance)

@@ -173,7 +173,14 @@ The ECO of commit ``8dd95e9`` ran with ``make eco`` (8 threads, 5,010 s) in a wo
    typ_1p20V_25C          0.426     0.087     0.426     0.096     0.405     0.100
    fast_1p32V_m40C        0.541     0.050     0.541     0.020     0.530     0.037
 
-``signoff run signoff/crg_eco.toml --record -j 11`` on it was still running when this record was written. It had passed ``slack`` (39 of 39 items), ``electrical`` (19 of 19), ``clocks``, ``frozen``, ``routing``, ``power``, ``gatesim``, ``equiv``, ``sdc`` and the other checks it had finished, and DRC, LVS, IR, ``rtl`` and ``mutants`` had not ended. The ECO's project checks on this database: no banned cell; 333 changed instances of at most 9,417, and ``changes.csv`` agrees with the databases on all 413 changes (80 moved); SRAMs, 329 fabric registers and latches and 504 pins in place; hold-buffer share 2.69%; no TopMetal2; floorplan and pins; scan shift on the ECO's netlist (10 chains) pass. The clock report fails with 21 clk_pix pins over 150 ps at slow (worst ``clk_slew_buf40397/A`` at 0.299 ns), 14 at typical and 13 at fast, 1 clk_fab and 2 clk_ctl pins at slow. Hand-off views were built (``make handoff-eco``), with setup +0.165 ns at slow and hold +0.037 ns at fast (``runs/handoff_crg_eco.rst``).
+``signoff run signoff/crg_eco.toml --record -j 11`` on it (3,691 s of DRC) gave::
+
+   PASS  electrical   19 of 19 items passed (worst slew u_front.u_bank_b1.u_macro/A_DIN[24] 0.5863 ns of 0.5952, worst SRAM output 59.41 fF of 64)
+   PASS  slack        39 of 39 items passed (setup +0.1654 ns at slow, ctl_wdata[17] to u_ctl.wdata_fall[17]; hold +0.037493 ns at fast)
+   PASS  drc          3 of 3 items passed, 3691 s
+   SIGNOFF PASS crg_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with IR drop 0.27% on VDD and 0.30% on VSS and 88.59 mW on the workload, and its figures replaced the ECO's rows in ``runs/signoff.csv``. Its change list is kept as ``runs/eco_changes.csv``. The ECO's project checks on this database: no banned cell; 333 changed instances of at most 9,417, and ``changes.csv`` agrees with the databases on all 413 changes (80 moved); SRAMs, 329 fabric registers and latches and 504 pins in place; hold-buffer share 2.69%; no TopMetal2; floorplan and pins; scan shift on the ECO's netlist (10 chains) pass. The clock report fails with 21 clk_pix pins over 150 ps at slow (worst ``clk_slew_buf40397/A`` at 0.299 ns), 14 at typical and 13 at fast, 1 clk_fab and 2 clk_ctl pins at slow. Hand-off views were built (``make handoff-eco``), with setup +0.165 ns at slow and hold +0.037 ns at fast (``runs/handoff_crg_eco.rst``).
 
 Not run or not checked
 ----------------------

@@ -215,9 +215,9 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - ``kit_update_eco.rst``
    * - kit-update ECO on run 8, outside make signoff
      - ``8dd95e9``
-     - ECO database, netlists, GDS and hand-off views; sign-off running at the time of writing (``slack`` and ``electrical`` passed)
-     - +0.165 (hand-off timing)
-     - +0.037 (fast, hand-off timing)
+     - ECO database, netlists, GDS and hand-off views; sign-off (recorded): SIGNOFF PASS
+     - +0.165 (sign-off)
+     - +0.037 (fast, sign-off)
      - -
      - 0 (router)
      - -

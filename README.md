@@ -10,25 +10,25 @@ The picture is the final layout of run 8, the frozen block rebuilt by `make sign
 
 **Frozen block: SIGNOFF PASS.** Run 8 rebuilt the frozen block from a fresh clone with an empty build folder, and `signoff run signoff/crg.toml --record` inside that `make signoff` gave **SIGNOFF PASS crg** (29 checks passed, recorded in `runs/signoff.csv`; `runs/closure.rst`, Run 8). Setup, hold, slew, capacitance, fanout, port buffers, clock-pin slew at typical and port skew pass at every corner and in both modes, as do DRC, LVS, antenna, IR drop, equivalence, the RTL comparison, gate-level simulation, bench, coverage and mutants. Of the project's own checks, the hold-buffer share, TopMetal2, floorplan and pins, scan shift, four-state and latency pass; the clock-pin slew check over every tree pin at every corner fails (17 clk_pix pins over 150 ps at slow, worst 0.274 ns, on clock nets that cross the SRAM strip), after three attempts (`signoff/pending`, row `clock_pin_slew`).
 
-**Kit-update ECO: sign-off running.** `signoff run signoff/crg_eco.toml --record` on the ECO of record had passed `slack`, `electrical`, `clocks`, `frozen`, `routing`, `power` and `gatesim` when this was written, and DRC, LVS, IR, `rtl` and `mutants` had not ended; the ECO is not signed off until it ends with SIGNOFF PASS. The ECO of record is the one of commit `8dd95e9` on run 8's final database (`make eco` on a copy of that database, outside run 8's `make signoff`; `runs/kit_update_eco.rst`). Run 8 has no banned cell, so the ECO answers the 12% of added capacitance on Metal1 to Metal5: after its first route it runs rounds on the extraction that size drivers over their slew or capacitance limit and cells for setup with a 0.25 ns margin, repairs hold without delay cells, and ends with a step that buffers what sizing left and every net within 2% of its driver's capacitance limit. 333 instances changed (0.35% of 94,170 against 10%), 80 moved cells are listed beside them, and the SRAMs, fabric stages, pins and clock tree keep their places. The ECO that ran inside run 8's `make signoff` (commit `c943805`, without that last buffering of one slew net and the near-limit nets) met timing but gave SIGNOFF FAIL crg_eco on 3 slew pins of one net at 2.561 ns against 2.507 ns and one pin at 300.4 fF against 300 fF, and on a pending row left from the ECO on run 7; it is recorded in `runs/kit_update_eco.rst`.
+**Kit-update ECO: SIGNOFF PASS.** `signoff run signoff/crg_eco.toml --record` on the ECO of record gave **SIGNOFF PASS crg_eco** (30 checks passed, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance, clocks, frozen, DRC, LVS, IR, `rtl`, `gatesim` and `mutants` pass with the updated rules and their corner spread. It ran outside run 8's `make signoff`, so one `make signoff` from a clean checkout has not yet given SIGNOFF PASS on both configurations.** The ECO of record is the one of commit `8dd95e9` on run 8's final database (`make eco` on a copy of that database, outside run 8's `make signoff`; `runs/kit_update_eco.rst`). Run 8 has no banned cell, so the ECO answers the 12% of added capacitance on Metal1 to Metal5: after its first route it runs rounds on the extraction that size drivers over their slew or capacitance limit and cells for setup with a 0.25 ns margin, repairs hold without delay cells, and ends with a step that buffers what sizing left and every net within 2% of its driver's capacitance limit. 333 instances changed (0.35% of 94,170 against 10%), 80 moved cells are listed beside them, and the SRAMs, fabric stages, pins and clock tree keep their places. The ECO that ran inside run 8's `make signoff` (commit `c943805`, without that last buffering of one slew net and the near-limit nets) met timing but gave SIGNOFF FAIL crg_eco on 3 slew pins of one net at 2.561 ns against 2.507 ns and one pin at 300.4 fF against 300 fF, and on a pending row left from the ECO on run 7; it is recorded in `runs/kit_update_eco.rst`.
 
-**The design is not signed off as a whole, and release 1.0 has not been made**: the project's clock-pin slew check fails on the frozen block and on the ECO, and `signoff run --release` has not been run on either configuration. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
+**The design is not signed off as a whole, and release 1.0 has not been made**: the project's clock-pin slew check fails on the frozen block and on the ECO, the two sign-off passes come from two runs rather than one `make signoff`, and `signoff run --release` has not been run on either configuration. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
 
 | Target | Limit | Frozen block, run 8 | Kit-update ECO on run 8 (`8dd95e9`) | Source |
 |---|---|---|---|---|
-| Pixel clock, setup, slow corner | 8.695 ns | +0.064 ns | +0.165 ns (hand-off timing; sign-off `slack` passed) | sign-off `slack` |
+| Pixel clock, setup, slow corner | 8.695 ns | +0.064 ns | +0.165 ns | sign-off `slack` |
 | Fabric and control clocks, setup | 7.518 ns, 40 ns | met (clk_fab +0.736 ns, clk_ctl +0.178 ns in the closure report) | met | sign-off `slack`, `runs/closure.rst` |
-| Hold, every corner and mode | >= 0 | +0.024 ns at fast, +0.081 ns at typical, +0.189 ns at slow | +0.037 ns at fast, +0.100 ns at typical, +0.184 ns at slow (hand-off timing; sign-off `slack` passed) | sign-off `slack` |
-| Slew, capacitance, fanout, port buffers | Liberty's limits | pass (worst 297.3 fF of 300 fF; worst SRAM input slew 0.579 ns of 0.595 ns) | pass (sign-off `electrical`, 19 of 19 items) | sign-off `electrical` |
-| Clock slew, sign-off (typical, register pins) | 150 ps | pass (85.9 ps) | pass (sign-off `clocks`) | sign-off `clocks` |
+| Hold, every corner and mode | >= 0 | +0.024 ns at fast, +0.081 ns at typical, +0.189 ns at slow | +0.037 ns at fast, +0.100 ns at typical, +0.184 ns at slow | sign-off `slack` |
+| Slew, capacitance, fanout, port buffers | Liberty's limits | pass (worst 297.3 fF of 300 fF; worst SRAM input slew 0.579 ns of 0.595 ns) | pass (worst SRAM input slew 0.586 ns of 0.595 ns, worst SRAM output 59.4 fF of 64 fF) | sign-off `electrical` |
+| Clock slew, sign-off (typical, register pins) | 150 ps | pass (85.9 ps) | pass | sign-off `clocks` |
 | Clock slew, project (every corner, every tree pin) | 150 ps | 17 clk_pix pins over at slow (worst 0.274 ns), 13 at typical, 11 at fast | 21 clk_pix pins over at slow (worst 0.299 ns), 14 at typical, 13 at fast; 1 clk_fab and 2 clk_ctl pins at slow | `make clock_report`, `make eco-clock-report` |
-| Port register skew | 0.5 ns | pass (worst 0.367 ns, clk_pix at slow) | pass (sign-off `clocks`) | sign-off `clocks` |
+| Port register skew | 0.5 ns | pass (worst 0.367 ns, clk_pix at slow) | pass | sign-off `clocks` |
 | SRAM clock lead, slow corner | 1.0 to 1.4 ns | 1.251 to 1.316 ns | - | `make clock_report` |
-| DRC, LVS, antenna | clean | pass (0 DRC violations) | antenna passes; DRC and LVS not ended at the time of writing | sign-off `drc`, `lvs`, `antenna` |
-| Static IR drop | 3% per rail | pass (0.26% on VDD, 0.29% on VSS, supplies ideal at the TopMetal1 pins) | not ended at the time of writing | sign-off `ir` |
+| DRC, LVS, antenna | clean | pass (0 DRC violations) | pass (0 DRC violations) | sign-off `drc`, `lvs`, `antenna` |
+| Static IR drop | 3% per rail | pass (0.26% on VDD, 0.29% on VSS, supplies ideal at the TopMetal1 pins) | pass (0.27% on VDD, 0.30% on VSS) | sign-off `ir` |
 | Throughput, cycles per output line | <= 672 | 672 on every bench case, `tests/cases/crossing` included | 672 (the RTL is the frozen one) | sign-off `bench` |
 | Latency, line-buffer read to output | <= 12 cycles | 12 | 12 (on the RTL, which the ECO keeps) | `make latency` |
-| Mutants caught, coverage | 85%, 90% | 26 of 30 (86.7%) and 20 of 20 control mutants; coverage passes | not ended at the time of writing (the RTL is the frozen one) | sign-off `mutants`, `coverage` |
+| Mutants caught, coverage | 85%, 90% | 26 of 30 (86.7%) and 20 of 20 control mutants; coverage passes | pass (the RTL is the frozen one) | sign-off `mutants`, `coverage` |
 | Outline and utilization | 1.6:1, 52%, die at most 5,370,200 um2 | 2923.20 x 1837.08 um (5,370,150 um2), 52.0% at the floorplan, 58.1% final | same outline, 58.1% final | `make floorplan_check`, sign-off `goals` |
 | Pin sides, fabric pin order, fabric stages | as planned | all 502 pins on their edges, 164 of 164 fabric pairs level, both fabric stages in their gaps | pass; the 10 SRAMs, 329 fabric registers and latches and 504 pins keep their places | `make floorplan_check`, `make eco-checks` |
 | Cells | about 33,000 (estimate) | 66,177 logic cells at PHASES = 8, the planned size since the first synthesis | - | `runs/synthesis.rst`, `doc/plan.rst` |
@@ -36,9 +36,9 @@ The picture is the final layout of run 8, the frozen block rebuilt by `make sign
 | TopMetal2 | no shape | none | none | `make final-checks` |
 | Scan shift and four-state reset | pass | both pass | scan shift passes on the ECO's netlist (10 chains); four-state runs on the RTL, which the ECO keeps | `make scan-sim`, `make four-state` |
 | Kit update: banned cells, changed instances | none, at most 10% | none in the frozen layout (hold is repaired with buffers only) | none left; 333 changed (0.35%), 80 moved cells listed | `make eco`, `make eco-checks` |
-| Power, workload | - | 86.65 mW | 88.6 mW on the ECO inside run 8's `make signoff` | sign-off `power` |
+| Power, workload | - | 86.65 mW | 88.59 mW | sign-off `power` |
 
-Figures of the frozen block come from run 8 (`make signoff` from a clean checkout; frozen flow and RTL as of `5f5687f`, RTL freeze `613a0d6`) and those of the ECO from the ECO of `8dd95e9` on run 8's final database and its hand-off views, project checks and the checks of its sign-off that had ended, unless the table names another run. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 8 and `runs/kit_update_eco.rst` the ECO runs.
+Figures of the frozen block come from run 8 (`make signoff` from a clean checkout; frozen flow and RTL as of `5f5687f`, RTL freeze `613a0d6`) and those of the ECO from the ECO of `8dd95e9` on run 8's final database and its sign-off (`runs/kit_update_eco.rst`, ECO of 8dd95e9 on run 8), unless the table names another run. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 8 and `runs/kit_update_eco.rst` the ECO runs.
 
 ## Tools
 
@@ -81,7 +81,7 @@ Every stage from synthesis to finish depends on a content stamp of its inputs, s
 ## Open items
 
 * The project's clock-pin slew check (`make clock_report`), which takes every pin of the trees at every corner, fails on run 8 with 17 clk_pix pins at slow (worst 0.274 ns), 13 at typical and 11 at fast, and on the ECO of record with 21 clk_pix pins at slow (worst 0.299 ns), 14 at typical and 13 at fast, and 1 clk_fab and 2 clk_ctl pins at slow. All are inputs of the routed repair's clock slew buffers on clock nets that cross the SRAM strip over a bank, about 460 um with no place for a repeater, behind `sg13g2_buf_16` drivers. Three attempts have missed it (`signoff/pending`, row `clock_pin_slew`): clock slew buffers in the routed repair, clock-wire splits inside the closure rounds (dropped: they moved the clock arrivals that hold repair had seen) and clock-driver sizing on the extraction. What is left needs the clock stage to keep tree nets from crossing the strip except through the gaps between banks.
-* The kit-update ECO of record (`8dd95e9`) ran outside run 8's `make signoff`, on a copy of run 8's final database, and its sign-off had not ended when this was written. The ECO inside that `make signoff` (`c943805`) failed sign-off on one slew net and one pin 0.4 fF over its capacitance limit. One `make signoff` from a clean checkout that gives SIGNOFF PASS on both configurations has therefore not yet run.
+* The kit-update ECO of record (`8dd95e9`) is signed off (SIGNOFF PASS crg_eco), but it ran by `make eco` on a copy of run 8's final database, outside run 8's `make signoff`. The ECO inside that `make signoff` (`c943805`) failed sign-off on one slew net and one pin 0.4 fF over its capacitance limit, which the ECO now buffers. One `make signoff` from a clean checkout that gives SIGNOFF PASS on both configurations has therefore not yet run.
 * Release 1.0 has not been made: `signoff run --release` has not run on either configuration, and the hand-off views of the ECO of record and `doc/integration.rst`'s ECO figures come from the run named there.
 * The cell count is about twice the estimate of 33,000 (`signoff/pending`, row `planned_cells`); the plan takes the measured count as its size.
 * Mutants 7, 22 and 26 survive with their reasons in `runs/mutants.rst`, and mutant 13 is seen only in timing.
