@@ -227,3 +227,12 @@ The closure report (``build/crg/reports/closure.rpt``) gave setup +0.064 ns at s
    SIGNOFF PASS crg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 with 86.65 mW on the workload, and its figures went into ``runs/signoff.csv``. The project's checks in the same ``make signoff``: the hold-buffer share (2.65%), TopMetal2, the floorplan and pin check (502 pins on their edges, 164 fabric pairs level, both fabric stages in their gaps), scan shift on the final netlist (10 chains), four-state reset and latency (12 cycles) pass. ``make clock_report`` fails as on run 7: 17 clk_pix pins over 150 ps at slow (worst ``clk_slew_buf36000/A`` at 0.274 ns), 13 at typical and 11 at fast, all inputs of the routed repair's clock slew buffers; the SRAMs lead the registers by 1.251 to 1.316 ns at slow and the fabric registers lie within 0.357 ns of the mean. The layout picture of run 8 is ``layout.png``, from ``make final_image``.
+
+``signoff run signoff/crg.toml --release -j 7`` (without ``--record``, into its own folder) on run 8's final views at commit ``fc4e3a0`` then gave::
+
+   PASS  drc          3 of 3 items passed, 1145 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS crg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with every other check's figures as in the run above (setup +0.064 ns, hold +0.024 ns).

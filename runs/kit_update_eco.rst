@@ -182,6 +182,15 @@ The ECO of commit ``8dd95e9`` ran with ``make eco`` (8 threads, 5,010 s) in a wo
 
 with IR drop 0.27% on VDD and 0.30% on VSS and 88.59 mW on the workload, and its figures replaced the ECO's rows in ``runs/signoff.csv``. Its change list is kept as ``runs/eco_changes.csv``. The ECO's project checks on this database: no banned cell; 333 changed instances of at most 9,417, and ``changes.csv`` agrees with the databases on all 413 changes (80 moved); SRAMs, 329 fabric registers and latches and 504 pins in place; hold-buffer share 2.69%; no TopMetal2; floorplan and pins; scan shift on the ECO's netlist (10 chains) pass. The clock report fails with 21 clk_pix pins over 150 ps at slow (worst ``clk_slew_buf40397/A`` at 0.299 ns), 14 at typical and 13 at fast, 1 clk_fab and 2 clk_ctl pins at slow. Hand-off views were built (``make handoff-eco``), with setup +0.165 ns at slow and hold +0.037 ns at fast (``runs/handoff_crg_eco.rst``).
 
+``signoff run signoff/crg_eco.toml --release -j 7`` (without ``--record``, into its own folder) on the same database at commit ``fc4e3a0`` gave::
+
+   PASS  drc          3 of 3 items passed, 1488 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS crg_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+with setup +0.1654 ns and hold +0.037493 ns as above.
+
 Not run or not checked
 ----------------------
 

@@ -12,7 +12,7 @@ The picture is the final layout of run 8, the frozen block rebuilt by `make sign
 
 **Kit-update ECO: SIGNOFF PASS.** `signoff run signoff/crg_eco.toml --record` on the ECO of record gave **SIGNOFF PASS crg_eco** (30 checks passed, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance, clocks, frozen, DRC, LVS, IR, `rtl`, `gatesim` and `mutants` pass with the updated rules and their corner spread. It ran outside run 8's `make signoff`, so one `make signoff` from a clean checkout has not yet given SIGNOFF PASS on both configurations.** The ECO of record is the one of commit `8dd95e9` on run 8's final database (`make eco` on a copy of that database, outside run 8's `make signoff`; `runs/kit_update_eco.rst`). Run 8 has no banned cell, so the ECO answers the 12% of added capacitance on Metal1 to Metal5: after its first route it runs rounds on the extraction that size drivers over their slew or capacitance limit and cells for setup with a 0.25 ns margin, repairs hold without delay cells, and ends with a step that buffers what sizing left and every net within 2% of its driver's capacitance limit. 333 instances changed (0.35% of 94,170 against 10%), 80 moved cells are listed beside them, and the SRAMs, fabric stages, pins and clock tree keep their places. The ECO that ran inside run 8's `make signoff` (commit `c943805`, without that last buffering of one slew net and the near-limit nets) met timing but gave SIGNOFF FAIL crg_eco on 3 slew pins of one net at 2.561 ns against 2.507 ns and one pin at 300.4 fF against 300 fF, and on a pending row left from the ECO on run 7; it is recorded in `runs/kit_update_eco.rst`.
 
-**The design is not signed off as a whole, and release 1.0 has not been made**: the project's clock-pin slew check fails on the frozen block and on the ECO, the two sign-off passes come from two runs rather than one `make signoff`, and `signoff run --release` has not been run on either configuration. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
+**The design is not signed off as a whole, and release 1.0 has not been made**: the project's clock-pin slew check fails on the frozen block and on the ECO, and the two sign-off passes come from two runs rather than one `make signoff`. `signoff run --release` on run 8 and on the ECO of record gave SIGNOFF PASS on both (`runs/closure.rst`, Run 8; `runs/kit_update_eco.rst`), but no release run of one `make signoff` has been recorded. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
 
 | Target | Limit | Frozen block, run 8 | Kit-update ECO on run 8 (`8dd95e9`) | Source |
 |---|---|---|---|---|
@@ -82,7 +82,7 @@ Every stage from synthesis to finish depends on a content stamp of its inputs, s
 
 * The project's clock-pin slew check (`make clock_report`), which takes every pin of the trees at every corner, fails on run 8 with 17 clk_pix pins at slow (worst 0.274 ns), 13 at typical and 11 at fast, and on the ECO of record with 21 clk_pix pins at slow (worst 0.299 ns), 14 at typical and 13 at fast, and 1 clk_fab and 2 clk_ctl pins at slow. All are inputs of the routed repair's clock slew buffers on clock nets that cross the SRAM strip over a bank, about 460 um with no place for a repeater, behind `sg13g2_buf_16` drivers. Three attempts have missed it (`signoff/pending`, row `clock_pin_slew`): clock slew buffers in the routed repair, clock-wire splits inside the closure rounds (dropped: they moved the clock arrivals that hold repair had seen) and clock-driver sizing on the extraction. What is left needs the clock stage to keep tree nets from crossing the strip except through the gaps between banks.
 * The kit-update ECO of record (`8dd95e9`) is signed off (SIGNOFF PASS crg_eco), but it ran by `make eco` on a copy of run 8's final database, outside run 8's `make signoff`. The ECO inside that `make signoff` (`c943805`) failed sign-off on one slew net and one pin 0.4 fF over its capacitance limit, which the ECO now buffers. One `make signoff` from a clean checkout that gives SIGNOFF PASS on both configurations has therefore not yet run.
-* Release 1.0 has not been made: `signoff run --release` has not run on either configuration, and the hand-off views of the ECO of record and `doc/integration.rst`'s ECO figures come from the run named there.
+* Release 1.0 has not been made: `signoff run --release` passed on run 8 and on the ECO of record, each run on its own, and the hand-off views of the ECO of record and `doc/integration.rst`'s ECO figures come from the run named there.
 * The cell count is about twice the estimate of 33,000 (`signoff/pending`, row `planned_cells`); the plan takes the measured count as its size.
 * Mutants 7, 22 and 26 survive with their reasons in `runs/mutants.rst`, and mutant 13 is seen only in timing.
 * `flow/finish.tcl`'s final timing table extracts with the platform's rules unscaled and without via resistances, so it disagrees with sign-off; the closure report and the hand-off timing are the ones that match sign-off.
