@@ -94,8 +94,12 @@ bench:
 # The frozen block and the kit-update ECO are signed off side by side once the frozen layout exists: the
 # command's run of each, recorded in runs/signoff.csv, then the project's own checks of each. Every check runs,
 # and any miss fails the target.
+# signoff refuses --record together with --release (a release compares figures with the record), so the release
+# bars run after the recorded run, in a run of their own with its own folder: make signoff SIGNOFF_RELEASE=1, or
+# make release on layouts already built.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_THREADS ?= 7
+SIGNOFF_RELEASE ?= 0
 ECO_SIGNOFF_CONFIG := signoff/crg_eco.toml
 ECO_FINAL := build/crg_eco/final.odb
 .PHONY: signoff-frozen signoff-eco
@@ -105,6 +109,7 @@ signoff: $(SYNTH_NETLIST) $(BUILD)/final.odb $(BUILD)/final.gds
 signoff-frozen:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	if [ "$(SIGNOFF_RELEASE)" = 1 ]; then $(MAKE) release-frozen || status=1; fi; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) final-checks || status=1; \
 	CHECK_DB=$(BUILD)/final.odb $(MAKE) floorplan_check || status=1; \
@@ -118,12 +123,24 @@ signoff-eco:
 	status=0; \
 	$(MAKE) eco || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	if [ "$(SIGNOFF_RELEASE)" = 1 ]; then $(MAKE) release-eco || status=1; fi; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-clock-report || status=1; \
 	$(MAKE) eco-final-checks || status=1; \
 	CHECK_DB=$(ECO_FINAL) $(MAKE) floorplan_check || status=1; \
 	SCAN_ODB=$(ECO_FINAL) SCAN_SIM_DIR=build/crg_eco/scan_shift $(MAKE) scan-sim || status=1; \
 	exit $$status
+
+# The release bars on the built layouts of both levels, each in its own output folder
+.PHONY: release release-frozen release-eco
+release:
+	$(MAKE) -k -j 2 release-frozen release-eco
+
+release-frozen:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --release --out build/signoff-release/crg
+
+release-eco:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --release --out build/signoff-release/crg_eco
 
 # Continuous integration: the checks that .ci/run calls
 .PHONY: ci

@@ -54,6 +54,7 @@ The project needs the tools of the `chip` machine: Yosys (with `read_slang`), Op
 | `make finish` | clock trees, global routing with setup repair, detailed routing, the routed repair (sizing, hold, clock fanout and slew) with a second full route, the closure rounds on the extraction (`make closure`), fill and the final database, netlist and GDS |
 | `make bench` | `signoff run signoff/crg.toml --only lock,design,bench` |
 | `make signoff` | rebuilds what changed, then signs off the frozen block and the kit-update ECO side by side: for each, the full `signoff run` (recorded in `runs/signoff.csv`), the clock report, the final-layout checks (hold-buffer share, TopMetal2), the floorplan check and the scan shift simulation on the final netlist; the ECO's own checks; the four-state simulation and the latency measurement on the RTL, which the ECO leaves as it is |
+| `make release` | `signoff run --release` on both levels' built layouts, each in its own folder under `build/signoff-release`; `make signoff SIGNOFF_RELEASE=1` runs it after each recorded run (signoff refuses `--record` and `--release` in one run) |
 | `make handoff` | hand-off views of the final database in `build/handoff/crg` (`doc/integration.rst`) |
 | `make eco` | the kit-update ECO on `build/crg/final.odb` into `build/crg_eco` (`eco/README.rst`), with the updated extraction rules generated into the build folder |
 | `make eco-checks` | the kit-update ECO's own checks on `build/crg_eco` against the frozen database |
