@@ -236,3 +236,32 @@ with 86.65 mW on the workload, and its figures went into ``runs/signoff.csv``. T
    SIGNOFF PASS crg: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 with every other check's figures as in the run above (setup +0.064 ns, hold +0.024 ns).
+
+Run 9: the release run
+----------------------
+
+Run 9 is the release run: ``make THREADS=8 signoff SIGNOFF_FLAGS="--record --release"`` in a fresh clone of commit ``fc4e3a0`` with an empty build folder, started at 01:43. It rebuilt the frozen block stage by stage and then the ECO on it, with 8 threads a stage::
+
+   stage                      end       log line
+   synthesis                  01:45     66,177 logic cells at PHASES = 8, netlist equal to run 8's (sha256)
+   floorplan, placement       01:55
+   clock trees                02:03
+   global route               02:10
+   detailed route             02:39     1,932 s
+   routed repair              03:28     34 clock slew buffers, 3,317 nets changed
+   closure                    04:39     round 1: 700 nets, round 2: 320 nets; step 1: 3 drivers sized for slew, 17 capacitance buffers; step 2: 1 buffer
+   finish                     04:41
+
+The final netlist is equal to run 8's (sha256 of ``final.v``) and so is every cell's place (the DEF's components); the detailed router's wiring differs in a few nets. The closure report gave setup +0.065 ns at slow, hold +0.024 ns at fast, no pin over its capacitance or slew limit, 1,064 nets rerouted, no router violation and no antenna net, with 94,170 standard cells.
+
+Both sign-off runs of that ``make signoff`` stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``: the command refuses ``--record`` together with ``--release``. The project's checks in the same ``make signoff`` ran on: the hold-buffer share (2.65%), TopMetal2, the floorplan and pin check, scan shift on the final netlist (10 chains), four-state reset and latency (12 cycles) pass, and ``make clock_report`` fails as on run 8 (17 clk_pix pins over 150 ps at slow, worst ``clk_slew_buf36000/A`` at 0.273 ns, 13 at typical and 11 at fast). ``make signoff-frozen`` (the frozen half of ``make signoff``, which builds nothing) then ran again on the same build folder at 05:11 with the default ``--record``, and gave::
+
+   PASS  slack   setup/func/slow_1p08V_125C: 0.064758 ns, u_front.u_fetch_r.sel_pos_lo[1]$_DFF_PN0_/Q to tap_pix[135]$_DFF_PN0_/D
+                 hold/func/fast_1p32V_m40C: 0.024273 ns; hold/shift/fast_1p32V_m40C: 0.02425 ns
+   PASS  electrical  slew/func/slow_1p08V_125C: 0 pins over; worst u_front.u_bank_b1.u_macro/A_DIN[14] 0.5786 ns (at most 0.5952)
+                     capacitance/func/slow_1p08V_125C: 0 pins over; worst u_coef.vcoef[24]$_DFF_PN0_/Q 297.3 fF (at most 300)
+   PASS  ir      drop/VDD 0.2605 %, drop/VSS 0.28533 % (at most 3)
+   PASS  drc     3 of 3 items passed, 4883 s
+   SIGNOFF PASS crg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with 86.65 mW on the workload; its figures are the ``crg`` rows of ``runs/signoff.csv``. Its project checks gave the same verdicts as above. ``make release`` now runs the release bars in runs of their own, and ``make signoff SIGNOFF_RELEASE=1`` runs them after each recorded run.

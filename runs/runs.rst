@@ -222,3 +222,12 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - 0 (router)
      - -
      - ``kit_update_eco.rst``
+   * - run 9: the release run, make signoff from a clean checkout
+     - ``fc4e3a0``
+     - final, sign-off (recorded, ``make signoff-frozen`` on the same build): SIGNOFF PASS
+     - +0.065 (sign-off)
+     - +0.024 at fast (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 1,614,350
+     - ``closure.rst``
