@@ -265,3 +265,12 @@ Both sign-off runs of that ``make signoff`` stopped at once with ``SIGNOFF ERROR
    SIGNOFF PASS crg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 with 86.65 mW on the workload; its figures are the ``crg`` rows of ``runs/signoff.csv``. Its project checks gave the same verdicts as above. ``make release`` now runs the release bars in runs of their own, and ``make signoff SIGNOFF_RELEASE=1`` runs them after each recorded run.
+
+``signoff run signoff/crg.toml --release -j 4 --out build/signoff-release/crg`` on the same build folder (started at 06:17, after a first start at 05:11 was stopped to give memory to the ECO) gave::
+
+   PASS  drc          3 of 3 items passed
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS crg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with setup +0.064758 ns and hold +0.02425 ns as in the recorded run.
