@@ -4,26 +4,26 @@ Ashburton-CRG is the chroma-registration corrector of a three-panel LCoS e-shift
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final layout of run 8, the frozen block rebuilt by `make signoff` from a clean checkout (RTL freeze `613a0d6`, frozen flow as of `5f5687f`): the red and green banks form the strip across the middle, the blue banks stand along the south edge and the grid memory at the top left; the rows are shown filled.
+The picture is the final layout of run 9, the release run: the frozen block rebuilt by `make signoff` from a clean checkout of commit `fc4e3a0` (RTL freeze `613a0d6`): the red and green banks form the strip across the middle, the blue banks stand along the south edge and the grid memory at the top left; the rows are shown filled.
 
 ## Status
 
-**Frozen block: SIGNOFF PASS.** Run 8 rebuilt the frozen block from a fresh clone with an empty build folder, and `signoff run signoff/crg.toml --record` inside that `make signoff` gave **SIGNOFF PASS crg** (29 checks passed, recorded in `runs/signoff.csv`; `runs/closure.rst`, Run 8). Setup, hold, slew, capacitance, fanout, port buffers, clock-pin slew at typical and port skew pass at every corner and in both modes, as do DRC, LVS, antenna, IR drop, equivalence, the RTL comparison, gate-level simulation, bench, coverage and mutants. Of the project's own checks, the hold-buffer share, TopMetal2, floorplan and pins, scan shift, four-state and latency pass; the clock-pin slew check over every tree pin at every corner fails (17 clk_pix pins over 150 ps at slow, worst 0.274 ns, on clock nets that cross the SRAM strip), after three attempts (`signoff/pending`, row `clock_pin_slew`).
+**Frozen block: SIGNOFF PASS, release bars passed.** Run 9, the release run, rebuilt the frozen block from a fresh clone of `fc4e3a0` with an empty build folder (`make THREADS=8 signoff`; netlist and placement equal to run 8's). `make signoff-frozen` with `--record` on that build gave **SIGNOFF PASS crg** (29 checks passed, recorded in `runs/signoff.csv`), and `signoff run signoff/crg.toml --release` on it **SIGNOFF PASS crg** (30 checks; `runs/closure.rst`, Run 9). The make signoff's own sign-off runs had stopped at once with SIGNOFF ERROR, because the command refuses `--record` together with `--release`; `make release` and `make signoff SIGNOFF_RELEASE=1` now run the release bars separately. Setup, hold, slew, capacitance, fanout, port buffers, clock-pin slew at typical and port skew pass at every corner and in both modes, as do DRC, LVS, antenna, IR drop, equivalence, the RTL comparison, gate-level simulation, bench, coverage and mutants. Of the project's own checks, the hold-buffer share, TopMetal2, floorplan and pins, scan shift, four-state and latency pass; the clock-pin slew check over every tree pin at every corner fails (17 clk_pix pins over 150 ps at slow, worst 0.273 ns, on clock nets that cross the SRAM strip), after three attempts (`signoff/pending`, row `clock_pin_slew`).
 
-**Kit-update ECO: SIGNOFF PASS.** `signoff run signoff/crg_eco.toml --record` on the ECO of record gave **SIGNOFF PASS crg_eco** (30 checks passed, recorded in `runs/signoff.csv`): setup, hold, slew, capacitance, clocks, frozen, DRC, LVS, IR, `rtl`, `gatesim` and `mutants` pass with the updated rules and their corner spread. It ran outside run 8's `make signoff`, so one `make signoff` from a clean checkout has not yet given SIGNOFF PASS on both configurations.** The ECO of record is the one of commit `8dd95e9` on run 8's final database (`make eco` on a copy of that database, outside run 8's `make signoff`; `runs/kit_update_eco.rst`). Run 8 has no banned cell, so the ECO answers the 12% of added capacitance on Metal1 to Metal5: after its first route it runs rounds on the extraction that size drivers over their slew or capacitance limit and cells for setup with a 0.25 ns margin, repairs hold without delay cells, and ends with a step that buffers what sizing left and every net within 2% of its driver's capacitance limit. 333 instances changed (0.35% of 94,170 against 10%), 80 moved cells are listed beside them, and the SRAMs, fabric stages, pins and clock tree keep their places. The ECO that ran inside run 8's `make signoff` (commit `c943805`, without that last buffering of one slew net and the near-limit nets) met timing but gave SIGNOFF FAIL crg_eco on 3 slew pins of one net at 2.561 ns against 2.507 ns and one pin at 300.4 fF against 300 fF, and on a pending row left from the ECO on run 7; it is recorded in `runs/kit_update_eco.rst`.
+**Kit-update ECO: SIGNOFF PASS on run 8's ECO; run 9's ECO not yet signed off.** The first ECO inside run 9's `make signoff` was stopped by the kernel's out-of-memory killer while extra sign-off runs shared the machine; the same `make signoff` started it again, and at the time of this commit it had not finished. `signoff run signoff/crg_eco.toml --record` on the ECO of record gave **SIGNOFF PASS crg_eco** (30 checks passed, recorded in `runs/signoff.csv`), and `--release` on it SIGNOFF PASS crg_eco (31 checks): setup, hold, slew, capacitance, clocks, frozen, DRC, LVS, IR, `rtl`, `gatesim` and `mutants` pass with the updated rules and their corner spread. It ran outside run 8's `make signoff`, so one `make signoff` from a clean checkout has not yet given SIGNOFF PASS on both configurations.** The ECO of record is the one of commit `8dd95e9` on run 8's final database (`make eco` on a copy of that database, outside run 8's `make signoff`; `runs/kit_update_eco.rst`). Run 8 has no banned cell, so the ECO answers the 12% of added capacitance on Metal1 to Metal5: after its first route it runs rounds on the extraction that size drivers over their slew or capacitance limit and cells for setup with a 0.25 ns margin, repairs hold without delay cells, and ends with a step that buffers what sizing left and every net within 2% of its driver's capacitance limit. 333 instances changed (0.35% of 94,170 against 10%), 80 moved cells are listed beside them, and the SRAMs, fabric stages, pins and clock tree keep their places. The ECO that ran inside run 8's `make signoff` (commit `c943805`, without that last buffering of one slew net and the near-limit nets) met timing but gave SIGNOFF FAIL crg_eco on 3 slew pins of one net at 2.561 ns against 2.507 ns and one pin at 300.4 fF against 300 fF, and on a pending row left from the ECO on run 7; it is recorded in `runs/kit_update_eco.rst`.
 
-**The design is not signed off as a whole, and release 1.0 has not been made**: the project's clock-pin slew check fails on the frozen block and on the ECO, and the two sign-off passes come from two runs rather than one `make signoff`. `signoff run --release` on run 8 and on the ECO of record gave SIGNOFF PASS on both (`runs/closure.rst`, Run 8; `runs/kit_update_eco.rst`), but no release run of one `make signoff` has been recorded. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
+**The design is not signed off as a whole, and release 1.0 has not been made**: the project's clock-pin slew check fails on the frozen block and on the ECO, and the ECO of the release run has not yet been signed off. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
 
-| Target | Limit | Frozen block, run 8 | Kit-update ECO on run 8 (`8dd95e9`) | Source |
+| Target | Limit | Frozen block, run 9 (release run, `fc4e3a0`) | Kit-update ECO on run 8 (`8dd95e9`) | Source |
 |---|---|---|---|---|
-| Pixel clock, setup, slow corner | 8.695 ns | +0.064 ns | +0.165 ns | sign-off `slack` |
-| Fabric and control clocks, setup | 7.518 ns, 40 ns | met (clk_fab +0.736 ns, clk_ctl +0.178 ns in the closure report) | met | sign-off `slack`, `runs/closure.rst` |
+| Pixel clock, setup, slow corner | 8.695 ns | +0.065 ns | +0.165 ns | sign-off `slack` |
+| Fabric and control clocks, setup | 7.518 ns, 40 ns | met (clk_fab +0.734 ns, clk_ctl +0.178 ns in the closure report) | met | sign-off `slack`, `runs/closure.rst` |
 | Hold, every corner and mode | >= 0 | +0.024 ns at fast, +0.081 ns at typical, +0.189 ns at slow | +0.037 ns at fast, +0.100 ns at typical, +0.184 ns at slow | sign-off `slack` |
 | Slew, capacitance, fanout, port buffers | Liberty's limits | pass (worst 297.3 fF of 300 fF; worst SRAM input slew 0.579 ns of 0.595 ns) | pass (worst SRAM input slew 0.586 ns of 0.595 ns, worst SRAM output 59.4 fF of 64 fF) | sign-off `electrical` |
 | Clock slew, sign-off (typical, register pins) | 150 ps | pass (85.9 ps) | pass | sign-off `clocks` |
-| Clock slew, project (every corner, every tree pin) | 150 ps | 17 clk_pix pins over at slow (worst 0.274 ns), 13 at typical, 11 at fast | 21 clk_pix pins over at slow (worst 0.299 ns), 14 at typical, 13 at fast; 1 clk_fab and 2 clk_ctl pins at slow | `make clock_report`, `make eco-clock-report` |
+| Clock slew, project (every corner, every tree pin) | 150 ps | 17 clk_pix pins over at slow (worst 0.273 ns), 13 at typical, 11 at fast | 21 clk_pix pins over at slow (worst 0.299 ns), 14 at typical, 13 at fast; 1 clk_fab and 2 clk_ctl pins at slow | `make clock_report`, `make eco-clock-report` |
 | Port register skew | 0.5 ns | pass (worst 0.367 ns, clk_pix at slow) | pass | sign-off `clocks` |
-| SRAM clock lead, slow corner | 1.0 to 1.4 ns | 1.251 to 1.316 ns | - | `make clock_report` |
+| SRAM clock lead, slow corner | 1.0 to 1.4 ns | 1.252 to 1.316 ns | - | `make clock_report` |
 | DRC, LVS, antenna | clean | pass (0 DRC violations) | pass (0 DRC violations) | sign-off `drc`, `lvs`, `antenna` |
 | Static IR drop | 3% per rail | pass (0.26% on VDD, 0.29% on VSS, supplies ideal at the TopMetal1 pins) | pass (0.27% on VDD, 0.30% on VSS) | sign-off `ir` |
 | Throughput, cycles per output line | <= 672 | 672 on every bench case, `tests/cases/crossing` included | 672 (the RTL is the frozen one) | sign-off `bench` |
@@ -38,7 +38,7 @@ The picture is the final layout of run 8, the frozen block rebuilt by `make sign
 | Kit update: banned cells, changed instances | none, at most 10% | none in the frozen layout (hold is repaired with buffers only) | none left; 333 changed (0.35%), 80 moved cells listed | `make eco`, `make eco-checks` |
 | Power, workload | - | 86.65 mW | 88.59 mW | sign-off `power` |
 
-Figures of the frozen block come from run 8 (`make signoff` from a clean checkout; frozen flow and RTL as of `5f5687f`, RTL freeze `613a0d6`) and those of the ECO from the ECO of `8dd95e9` on run 8's final database and its sign-off (`runs/kit_update_eco.rst`, ECO of 8dd95e9 on run 8), unless the table names another run. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 8 and `runs/kit_update_eco.rst` the ECO runs.
+Figures of the frozen block come from run 9, the release run (`make signoff` from a clean checkout of `fc4e3a0`, RTL freeze `613a0d6`; `runs/closure.rst`, Run 9) and those of the ECO from the ECO of `8dd95e9` on run 8's final database and its sign-off (`runs/kit_update_eco.rst`, ECO of 8dd95e9 on run 8), unless the table names another run. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 8 and `runs/kit_update_eco.rst` the ECO runs.
 
 ## Tools
 
@@ -81,9 +81,9 @@ Every stage from synthesis to finish depends on a content stamp of its inputs, s
 
 ## Open items
 
-* The project's clock-pin slew check (`make clock_report`), which takes every pin of the trees at every corner, fails on run 8 with 17 clk_pix pins at slow (worst 0.274 ns), 13 at typical and 11 at fast, and on the ECO of record with 21 clk_pix pins at slow (worst 0.299 ns), 14 at typical and 13 at fast, and 1 clk_fab and 2 clk_ctl pins at slow. All are inputs of the routed repair's clock slew buffers on clock nets that cross the SRAM strip over a bank, about 460 um with no place for a repeater, behind `sg13g2_buf_16` drivers. Three attempts have missed it (`signoff/pending`, row `clock_pin_slew`): clock slew buffers in the routed repair, clock-wire splits inside the closure rounds (dropped: they moved the clock arrivals that hold repair had seen) and clock-driver sizing on the extraction. What is left needs the clock stage to keep tree nets from crossing the strip except through the gaps between banks.
-* The kit-update ECO of record (`8dd95e9`) is signed off (SIGNOFF PASS crg_eco), but it ran by `make eco` on a copy of run 8's final database, outside run 8's `make signoff`. The ECO inside that `make signoff` (`c943805`) failed sign-off on one slew net and one pin 0.4 fF over its capacitance limit, which the ECO now buffers. One `make signoff` from a clean checkout that gives SIGNOFF PASS on both configurations has therefore not yet run.
-* Release 1.0 has not been made: `signoff run --release` passed on run 8 and on the ECO of record, each run on its own, and the hand-off views of the ECO of record and `doc/integration.rst`'s ECO figures come from the run named there.
+* The project's clock-pin slew check (`make clock_report`), which takes every pin of the trees at every corner, fails on run 9 with 17 clk_pix pins at slow (worst 0.273 ns), 13 at typical and 11 at fast (run 8: worst 0.274 ns), and on the ECO of record with 21 clk_pix pins at slow (worst 0.299 ns), 14 at typical and 13 at fast, and 1 clk_fab and 2 clk_ctl pins at slow. All are inputs of the routed repair's clock slew buffers on clock nets that cross the SRAM strip over a bank, about 460 um with no place for a repeater, behind `sg13g2_buf_16` drivers. Three attempts have missed it (`signoff/pending`, row `clock_pin_slew`): clock slew buffers in the routed repair, clock-wire splits inside the closure rounds (dropped: they moved the clock arrivals that hold repair had seen) and clock-driver sizing on the extraction. What is left needs the clock stage to keep tree nets from crossing the strip except through the gaps between banks.
+* The kit-update ECO of record (`8dd95e9`) is signed off (SIGNOFF PASS crg_eco), but it ran by `make eco` on a copy of run 8's final database, outside run 8's `make signoff`. The ECO inside that `make signoff` (`c943805`) failed sign-off on one slew net and one pin 0.4 fF over its capacitance limit, which the ECO now buffers. Run 9's `make signoff` from a clean checkout of `fc4e3a0` rebuilt both levels; its frozen block is signed off and passes the release bars, and its ECO, started again after the first one was killed for memory, had not finished at the time of this commit.
+* Release 1.0 has not been made: `signoff run --release` passed on run 9's frozen block, on run 8 and on the ECO of record, but not yet on run 9's ECO, and the hand-off views of the ECO of record and `doc/integration.rst`'s ECO figures come from the run named there.
 * The cell count is about twice the estimate of 33,000 (`signoff/pending`, row `planned_cells`); the plan takes the measured count as its size.
 * Mutants 7, 22 and 26 survive with their reasons in `runs/mutants.rst`, and mutant 13 is seen only in timing.
 * `flow/finish.tcl`'s final timing table extracts with the platform's rules unscaled and without via resistances, so it disagrees with sign-off; the closure report and the hand-off timing are the ones that match sign-off.
