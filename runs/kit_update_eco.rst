@@ -191,6 +191,31 @@ with IR drop 0.27% on VDD and 0.30% on VSS and 88.59 mW on the workload, and its
 
 with setup +0.1654 ns and hold +0.037493 ns as above.
 
+ECO of run 9, the release run
+-----------------------------
+
+Run 9's ``make signoff`` (``runs/closure.rst``, Run 9; clean checkout of ``fc4e3a0``, whose ``eco/`` scripts are those of ``8dd95e9``) started the ECO on run 9's final database at 04:41, beside the frozen block's sign-off. That first ECO ended with make's ``Error 137`` about 50 minutes in, during the route of its first round: the kernel's out-of-memory killer had stopped OpenROAD (10.1 GB) while two further sign-off runs of the frozen block (``--record`` and ``--release``, about 8 and 7 GB each with their DRC jobs) shared the 47 GB machine. The same ``make signoff`` then went on to ``make eco-checks``, which failed for want of the ECO's database, and ``make eco-clock-report``, whose prerequisite started the ECO again at 05:34 with the same inputs; it ended at 07:34 (7,174 s, 8 threads). Its report (``build/crg_eco/eco.rpt``)::
+
+   banned cells found   0
+   instances added      200
+   instances removed    0
+   instances resized    131
+   instances moved      79
+   changed              331 of at most 9417 (0.35% of the frozen cells), moved cells apart
+   closure rounds       2 of at most 2
+   electrical steps     2
+   electrical misses    0 on the ECO's last extraction
+   rerouted nets        634
+   router violations    0
+   antenna nets         0
+   corner                 setup      hold     setup      hold     setup      hold
+                              repair view         first route               final
+   slow_1p08V_125C        0.006     0.167    -2.328     0.189     0.146     0.189
+   typ_1p20V_25C          0.426     0.087     0.426     0.105     0.393     0.106
+   fast_1p32V_m40C        0.541     0.050     0.541     0.020     0.522     0.037
+
+The sign-off runs of that ``make signoff`` had stopped at once on ``--record`` with ``--release`` (SIGNOFF ERROR), so ``signoff run signoff/crg_eco.toml --record -j 7`` and ``signoff run signoff/crg_eco.toml --release -j 4`` (into ``build/signoff-release/crg_eco``) were started on the same build folder at 07:36.
+
 Not run or not checked
 ----------------------
 
