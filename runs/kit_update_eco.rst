@@ -214,7 +214,7 @@ Run 9's ``make signoff`` (``runs/closure.rst``, Run 9; clean checkout of ``fc4e3
    typ_1p20V_25C          0.426     0.087     0.426     0.105     0.393     0.106
    fast_1p32V_m40C        0.541     0.050     0.541     0.020     0.522     0.037
 
-The sign-off runs of that ``make signoff`` had stopped at once on ``--record`` with ``--release`` (SIGNOFF ERROR), so ``signoff run signoff/crg_eco.toml --record -j 7`` and ``signoff run signoff/crg_eco.toml --release -j 4`` (into ``build/signoff-release/crg_eco``) were started on the same build folder at 07:36.
+The sign-off runs of that ``make signoff`` had stopped at once on ``--record`` with ``--release`` (SIGNOFF ERROR), so ``signoff run signoff/crg_eco.toml --record -j 7`` and ``signoff run signoff/crg_eco.toml --release -j 4`` (into ``build/signoff-release/crg_eco``) were started on the same build folder at 07:35.
 
 Not run or not checked
 ----------------------
