@@ -216,6 +216,19 @@ Run 9's ``make signoff`` (``runs/closure.rst``, Run 9; clean checkout of ``fc4e3
 
 The sign-off runs of that ``make signoff`` had stopped at once on ``--record`` with ``--release`` (SIGNOFF ERROR), so ``signoff run signoff/crg_eco.toml --record -j 7`` and ``signoff run signoff/crg_eco.toml --release -j 4`` (into ``build/signoff-release/crg_eco``) were started on the same build folder at 07:35.
 
+The release run gave::
+
+   PASS  slack        setup/func/slow_1p08V_125C: 0.14623 ns, ctl_wdata[17] to u_ctl.wdata_fall[17]$_DFF_N_/D
+                      hold/func/fast_1p32V_m40C: 0.037227 ns, fab_out_ctl[5]$_DFF_P_/Q to fab_out_data[106]$_DFF_P_/SCD
+   PASS  electrical   slew/func/slow_1p08V_125C: 0 pins over; worst u_front.u_bank_b1.u_macro/A_DIN[24] 0.5845 ns (at most 0.5952)
+                      capacitance/func/slow_1p08V_125C: 0 pins over; worst u_front.u_bank_g1.u_macro/A_DOUT[2] 59.97 fF (at most 64)
+   PASS  ir           drop/VDD 0.27133 %, drop/VSS 0.29942 % (at most 3)
+   PASS  drc          3 of 3 items passed, 1776 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF PASS crg_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+with 88.59 mW on the workload. The ECO's project checks on this database: ``make eco-checks`` (run again once the database existed) passes: no banned cell in 280,733 instances, 331 changed of 94,170 (0.35%) with 79 moved cells listed, ``changes.csv`` agreeing with the databases on all 410 changes, 10 SRAMs, 329 fabric registers and latches and 504 pins in place. Inside the ``make signoff``: hold-buffer share 2.68%, no TopMetal2, floorplan and pins, and scan shift on the ECO's netlist (10 chains) pass; ``make eco-clock-report`` fails with 21 clk_pix pins over 150 ps at slow (worst ``clk_slew_buf40397/A`` at 0.300 ns), 14 at typical and 13 at fast, 1 clk_fab pin (0.151 ns) and 2 clk_ctl pins (worst 0.154 ns) at slow. The change list is ``runs/eco_changes.csv``.
+
 Not run or not checked
 ----------------------
 
