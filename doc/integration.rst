@@ -211,30 +211,30 @@ Kit-update ECO
 
 The late kit update bans the drive-1 AOI and OAI cells with four or more inputs, and every delay cell, and raises the capacitance of Metal1 to Metal5 by 12%. The ECO works on the routed database and writes ``build/crg_eco/``. It changes the block as follows.
 
-* Banned cells are replaced. ``sg13g2_a22oi_1`` and ``sg13g2_a221oi_1`` have been kept out since the first synthesis, and the frozen hold repair uses buffers only, so run 8 has no banned cell.
+* Banned cells are replaced. ``sg13g2_a22oi_1`` and ``sg13g2_a221oi_1`` have been kept out since the first synthesis, and the frozen hold repair uses buffers only, so runs 8 and 9 have no banned cell.
 * The extraction rules carry 12% more capacitance on Metal1 to Metal5 (``build/crg_eco/rcx_update.rules``). The ECO's SPEF and Liberty views are extracted with them.
 * Hold is repaired without delay cells, and slew, capacitance and setup are repaired for the added capacitance.
 * At most 10% of the standard cells change. The SRAMs, the fabric stage registers and latches, the pins, the outline and the clock tree keep their places.
 
 Expect new Liberty, SPEF, netlists and GDS from the ECO. For the pins, write the ECO's table with ``make pin-table HANDOFF_DB=build/crg_eco/final.odb PIN_TABLE=build/handoff/crg_eco/pins.rst RUN_LABEL='...'`` and compare it with ``pins.rst``.
 
-The ECO of record is the one of commit ``8dd95e9`` on run 8's final database (``runs/kit_update_eco.rst``). ``signoff run signoff/crg_eco.toml --record`` on it gives SIGNOFF PASS crg_eco (30 checks, setup +0.165 ns at slow, hold +0.037 ns at fast, 0 DRC violations), but this ECO ran outside the ``make signoff`` of run 8 and no release has been made. Its hand-off excerpt is ``runs/handoff_crg_eco.rst``.
+The ECO of the release is the one of run 9, the release run (``make signoff`` from a clean checkout of ``fc4e3a0``, whose ECO scripts are those of ``8dd95e9``; ``runs/kit_update_eco.rst``, ECO of run 9). ``signoff run signoff/crg_eco.toml --release`` on it gives SIGNOFF PASS crg_eco (31 checks, setup +0.146 ns at slow, hold +0.037 ns at fast, 0 DRC violations); the ECO of ``8dd95e9`` on run 8 passed as well, with 333 changes. Its hand-off excerpt is ``runs/handoff_crg_eco.rst`` and its change list ``runs/eco_changes.csv``.
 
-.. list-table:: ECO of 8dd95e9 on run 8
+.. list-table:: ECO of run 9
    :header-rows: 1
 
    * - Figure
-     - Frozen block, run 8
-     - ECO on run 8
+     - Frozen block, run 9
+     - ECO on run 9
    * - Instances changed, of at most 9,417
      - (reference)
-     - 333 (203 added, 130 resized), and 80 moved cells listed beside them
+     - 331 (200 added, 131 resized), and 79 moved cells listed beside them
    * - Banned cells
      - 0
      - 0
    * - Setup WNS, func, slow (ns)
-     - +0.064 (sign-off)
-     - +0.165 with the updated rules and the corner spread (sign-off and hand-off timing)
+     - +0.065 (sign-off)
+     - +0.146 with the updated rules and the corner spread (sign-off and hand-off timing)
    * - Hold WNS, fast (ns)
      - +0.024 (sign-off)
      - +0.037 (sign-off and hand-off timing)
@@ -243,7 +243,7 @@ The ECO of record is the one of commit ``8dd95e9`` on run 8's final database (``
      - pass (sign-off)
    * - Insertion delay, clk_pix / clk_fab / clk_ctl, slow (ns)
      - 2.719 / 2.467 / 1.263
-     - 2.791 / 2.546 / 1.300 (hand-off timing; the tree is the frozen one, with 12% more wire capacitance)
+     - 2.800 / 2.542 / 1.298 (hand-off timing; the tree is the frozen one, with 12% more wire capacitance)
    * - SRAMs, fabric stages, pins
      - as in ``pins.rst``
      - same places and orientations (``make eco-checks``)
