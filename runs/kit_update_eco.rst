@@ -229,6 +229,16 @@ The release run gave::
 
 with 88.59 mW on the workload. The ECO's project checks on this database: ``make eco-checks`` (run again once the database existed) passes: no banned cell in 280,733 instances, 331 changed of 94,170 (0.35%) with 79 moved cells listed, ``changes.csv`` agreeing with the databases on all 410 changes, 10 SRAMs, 329 fabric registers and latches and 504 pins in place. Inside the ``make signoff``: hold-buffer share 2.68%, no TopMetal2, floorplan and pins, and scan shift on the ECO's netlist (10 chains) pass; ``make eco-clock-report`` fails with 21 clk_pix pins over 150 ps at slow (worst ``clk_slew_buf40397/A`` at 0.300 ns), 14 at typical and 13 at fast, 1 clk_fab pin (0.151 ns) and 2 clk_ctl pins (worst 0.154 ns) at slow. The change list is ``runs/eco_changes.csv``.
 
+The recorded run (``--record``, with the kit's extra rules in DRC) ended at 08:50 and gave::
+
+   PASS  slack        setup +0.146231 ns at slow, hold +0.037227 ns at fast
+   PASS  electrical   worst slew u_front.u_bank_b1.u_macro/A_DIN[24] 0.5845 ns of 0.5952; worst SRAM output 59.97 fF of 64
+   PASS  ir           drop/VDD 0.27133 %, drop/VSS 0.29942 %
+   PASS  drc          3 of 3 items passed, 4460 s
+   SIGNOFF PASS crg_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with 88.59 mW on the workload; its figures are the ``crg_eco`` rows of ``runs/signoff.csv``.
+
 Not run or not checked
 ----------------------
 

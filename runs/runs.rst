@@ -231,3 +231,12 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - 0 (sign-off DRC)
      - 1,614,350
      - ``closure.rst``
+   * - kit-update ECO on run 9, inside the release run's make signoff
+     - ``fc4e3a0``
+     - ECO database, netlists, GDS and hand-off views; sign-off (recorded): SIGNOFF PASS, release bars passed
+     - +0.146 (sign-off)
+     - +0.037 (fast, sign-off)
+     - -
+     - 0 (sign-off DRC)
+     - 1.6172e6 (sign-off figure)
+     - ``kit_update_eco.rst``

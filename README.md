@@ -8,21 +8,28 @@ The picture is the final layout of run 9, the release run: the frozen block rebu
 
 ## Status
 
-**Frozen block: SIGNOFF PASS, release bars passed.** Run 9, the release run, rebuilt the frozen block from a fresh clone of `fc4e3a0` with an empty build folder (`make THREADS=8 signoff`; netlist and placement equal to run 8's). `make signoff-frozen` with `--record` on that build gave **SIGNOFF PASS crg** (29 checks passed, recorded in `runs/signoff.csv`), and `signoff run signoff/crg.toml --release` on it **SIGNOFF PASS crg** (30 checks; `runs/closure.rst`, Run 9). The make signoff's own sign-off runs had stopped at once with SIGNOFF ERROR, because the command refuses `--record` together with `--release`; `make release` and `make signoff SIGNOFF_RELEASE=1` now run the release bars separately. Setup, hold, slew, capacitance, fanout, port buffers, clock-pin slew at typical and port skew pass at every corner and in both modes, as do DRC, LVS, antenna, IR drop, equivalence, the RTL comparison, gate-level simulation, bench, coverage and mutants. Of the project's own checks, the hold-buffer share, TopMetal2, floorplan and pins, scan shift, four-state and latency pass; the clock-pin slew check over every tree pin at every corner fails (17 clk_pix pins over 150 ps at slow, worst 0.273 ns, on clock nets that cross the SRAM strip), after three attempts (`signoff/pending`, row `clock_pin_slew`).
+**Release 1.0 is commit `fc4e3a0`**: the design, flow, ECO and checks of that commit, built and signed off by run 9, the release run. Its sign-off record is in `runs/signoff.csv`, and this README, with the records of its figures in `runs/`, came in with the commits after it that record run 9. **The design is not signed off as a whole**: the project's clock-pin slew check, which takes every pin of the clock trees at every corner, fails on both levels after three attempts (`signoff/pending`, rows `clock_pin_slew` and `eco_clock_pin_slew`; Open items below).
 
-**Kit-update ECO: SIGNOFF PASS on run 8's ECO; run 9's ECO not yet signed off.** The first ECO inside run 9's `make signoff` was stopped by the kernel's out-of-memory killer while extra sign-off runs shared the machine; the same `make signoff` started it again, and at the time of this commit it had not finished. `signoff run signoff/crg_eco.toml --record` on the ECO of record gave **SIGNOFF PASS crg_eco** (30 checks passed, recorded in `runs/signoff.csv`), and `--release` on it SIGNOFF PASS crg_eco (31 checks): setup, hold, slew, capacitance, clocks, frozen, DRC, LVS, IR, `rtl`, `gatesim` and `mutants` pass with the updated rules and their corner spread. It ran outside run 8's `make signoff`, so one `make signoff` from a clean checkout has not yet given SIGNOFF PASS on both configurations.** The ECO of record is the one of commit `8dd95e9` on run 8's final database (`make eco` on a copy of that database, outside run 8's `make signoff`; `runs/kit_update_eco.rst`). Run 8 has no banned cell, so the ECO answers the 12% of added capacitance on Metal1 to Metal5: after its first route it runs rounds on the extraction that size drivers over their slew or capacitance limit and cells for setup with a 0.25 ns margin, repairs hold without delay cells, and ends with a step that buffers what sizing left and every net within 2% of its driver's capacitance limit. 333 instances changed (0.35% of 94,170 against 10%), 80 moved cells are listed beside them, and the SRAMs, fabric stages, pins and clock tree keep their places. The ECO that ran inside run 8's `make signoff` (commit `c943805`, without that last buffering of one slew net and the near-limit nets) met timing but gave SIGNOFF FAIL crg_eco on 3 slew pins of one net at 2.561 ns against 2.507 ns and one pin at 300.4 fF against 300 fF, and on a pending row left from the ECO on run 7; it is recorded in `runs/kit_update_eco.rst`.
+**Run 9, the release run**: `make THREADS=8 signoff` in a fresh clone of `fc4e3a0` with an empty build folder rebuilt the frozen block (netlist and placement equal to run 8's) and the kit-update ECO on it, and ran every project check. Its own sign-off runs stopped at once with SIGNOFF ERROR, because the command refuses `--record` together with `--release` (its flags were set to both), and its first ECO was killed for memory while extra sign-off runs shared the machine, so that the same `make signoff` started the ECO again. On that build folder:
 
-**The design is not signed off as a whole, and release 1.0 has not been made**: the project's clock-pin slew check fails on the frozen block and on the ECO, and the ECO of the release run has not yet been signed off. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
+| Level | `signoff run --record` | `signoff run --release` | Project checks |
+|---|---|---|---|
+| Frozen block, `signoff/crg.toml` | **SIGNOFF PASS crg** (29 checks; by `make signoff-frozen`) | **SIGNOFF PASS crg** (30 checks) | all pass but the clock report |
+| Kit-update ECO, `signoff/crg_eco.toml` | **SIGNOFF PASS crg_eco** (30 checks) | **SIGNOFF PASS crg_eco** (31 checks) | all pass but the clock report |
 
-| Target | Limit | Frozen block, run 9 (release run, `fc4e3a0`) | Kit-update ECO on run 8 (`8dd95e9`) | Source |
+`make release` and `make signoff SIGNOFF_RELEASE=1` now run the release bars in runs of their own (`runs/closure.rst`, Run 9; `runs/kit_update_eco.rst`, ECO of run 9).
+
+Setup, hold, slew, capacitance, fanout, port buffers, clock-pin slew at typical and port skew pass at every corner and in both modes on both levels, as do DRC, LVS, antenna, IR drop, equivalence, the RTL comparison, gate-level simulation, bench, coverage and mutants; the ECO also passes the `frozen` check. Run 9 has no banned cell, so the ECO answers the 12% of added capacitance on Metal1 to Metal5: after its first route it runs rounds on the extraction that size drivers over their slew or capacitance limit and cells for setup with a 0.25 ns margin, repairs hold without delay cells, and ends with steps that buffer what sizing left and every net within 2% of its driver's capacitance limit. 331 instances changed (0.35% of 94,170 against 10%), 79 moved cells are listed beside them (`runs/eco_changes.csv`), and the SRAMs, fabric stages, pins and clock tree keep their places. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
+
+| Target | Limit | Frozen block, run 9 (release run, `fc4e3a0`) | Kit-update ECO, run 9 | Source |
 |---|---|---|---|---|
-| Pixel clock, setup, slow corner | 8.695 ns | +0.065 ns | +0.165 ns | sign-off `slack` |
+| Pixel clock, setup, slow corner | 8.695 ns | +0.065 ns | +0.146 ns | sign-off `slack` |
 | Fabric and control clocks, setup | 7.518 ns, 40 ns | met (clk_fab +0.734 ns, clk_ctl +0.178 ns in the closure report) | met | sign-off `slack`, `runs/closure.rst` |
-| Hold, every corner and mode | >= 0 | +0.024 ns at fast, +0.081 ns at typical, +0.189 ns at slow | +0.037 ns at fast, +0.100 ns at typical, +0.184 ns at slow | sign-off `slack` |
-| Slew, capacitance, fanout, port buffers | Liberty's limits | pass (worst 297.3 fF of 300 fF; worst SRAM input slew 0.579 ns of 0.595 ns) | pass (worst SRAM input slew 0.586 ns of 0.595 ns, worst SRAM output 59.4 fF of 64 fF) | sign-off `electrical` |
-| Clock slew, sign-off (typical, register pins) | 150 ps | pass (85.9 ps) | pass | sign-off `clocks` |
-| Clock slew, project (every corner, every tree pin) | 150 ps | 17 clk_pix pins over at slow (worst 0.273 ns), 13 at typical, 11 at fast | 21 clk_pix pins over at slow (worst 0.299 ns), 14 at typical, 13 at fast; 1 clk_fab and 2 clk_ctl pins at slow | `make clock_report`, `make eco-clock-report` |
-| Port register skew | 0.5 ns | pass (worst 0.367 ns, clk_pix at slow) | pass | sign-off `clocks` |
+| Hold, every corner and mode | >= 0 | +0.024 ns at fast, +0.081 ns at typical, +0.189 ns at slow | +0.037 ns at fast, +0.106 ns at typical, +0.189 ns at slow | sign-off `slack` |
+| Slew, capacitance, fanout, port buffers | Liberty's limits | pass (worst 297.3 fF of 300 fF; worst SRAM input slew 0.579 ns of 0.595 ns) | pass (worst SRAM input slew 0.585 ns of 0.595 ns, worst SRAM output 60.0 fF of 64 fF) | sign-off `electrical` |
+| Clock slew, sign-off (typical, register pins) | 150 ps | pass (85.9 ps) | pass (92.5 ps) | sign-off `clocks` |
+| Clock slew, project (every corner, every tree pin) | 150 ps | 17 clk_pix pins over at slow (worst 0.273 ns), 13 at typical, 11 at fast | 21 clk_pix pins over at slow (worst 0.300 ns), 14 at typical, 13 at fast; 1 clk_fab and 2 clk_ctl pins at slow | `make clock_report`, `make eco-clock-report` |
+| Port register skew | 0.5 ns | pass (worst 0.367 ns, clk_pix at slow) | pass (worst 0.408 ns, clk_pix at slow) | sign-off `clocks` |
 | SRAM clock lead, slow corner | 1.0 to 1.4 ns | 1.252 to 1.316 ns | - | `make clock_report` |
 | DRC, LVS, antenna | clean | pass (0 DRC violations) | pass (0 DRC violations) | sign-off `drc`, `lvs`, `antenna` |
 | Static IR drop | 3% per rail | pass (0.26% on VDD, 0.29% on VSS, supplies ideal at the TopMetal1 pins) | pass (0.27% on VDD, 0.30% on VSS) | sign-off `ir` |
@@ -32,13 +39,13 @@ The picture is the final layout of run 9, the release run: the frozen block rebu
 | Outline and utilization | 1.6:1, 52%, die at most 5,370,200 um2 | 2923.20 x 1837.08 um (5,370,150 um2), 52.0% at the floorplan, 58.1% final | same outline, 58.1% final | `make floorplan_check`, sign-off `goals` |
 | Pin sides, fabric pin order, fabric stages | as planned | all 502 pins on their edges, 164 of 164 fabric pairs level, both fabric stages in their gaps | pass; the 10 SRAMs, 329 fabric registers and latches and 504 pins keep their places | `make floorplan_check`, `make eco-checks` |
 | Cells | about 33,000 (estimate) | 66,177 logic cells at PHASES = 8, the planned size since the first synthesis | - | `runs/synthesis.rst`, `doc/plan.rst` |
-| Hold buffers | under 8% of cell area | 2.65% | 2.69% | `make final-checks`, `make eco-final-checks` |
+| Hold buffers | under 8% of cell area | 2.65% | 2.68% | `make final-checks`, `make eco-final-checks` |
 | TopMetal2 | no shape | none | none | `make final-checks` |
 | Scan shift and four-state reset | pass | both pass | scan shift passes on the ECO's netlist (10 chains); four-state runs on the RTL, which the ECO keeps | `make scan-sim`, `make four-state` |
-| Kit update: banned cells, changed instances | none, at most 10% | none in the frozen layout (hold is repaired with buffers only) | none left; 333 changed (0.35%), 80 moved cells listed | `make eco`, `make eco-checks` |
+| Kit update: banned cells, changed instances | none, at most 10% | none in the frozen layout (hold is repaired with buffers only) | none left; 331 changed (0.35%), 79 moved cells listed | `make eco`, `make eco-checks` |
 | Power, workload | - | 86.65 mW | 88.59 mW | sign-off `power` |
 
-Figures of the frozen block come from run 9, the release run (`make signoff` from a clean checkout of `fc4e3a0`, RTL freeze `613a0d6`; `runs/closure.rst`, Run 9) and those of the ECO from the ECO of `8dd95e9` on run 8's final database and its sign-off (`runs/kit_update_eco.rst`, ECO of 8dd95e9 on run 8), unless the table names another run. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 8 and `runs/kit_update_eco.rst` the ECO runs.
+Figures of the frozen block come from run 9, the release run (`make signoff` from a clean checkout of `fc4e3a0`, RTL freeze `613a0d6`; `runs/closure.rst`, Run 9) and those of the ECO from run 9's ECO and its sign-off (`runs/kit_update_eco.rst`, ECO of run 9), unless the table names another run. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 9 and `runs/kit_update_eco.rst` the ECO runs.
 
 ## Tools
 
@@ -81,9 +88,9 @@ Every stage from synthesis to finish depends on a content stamp of its inputs, s
 
 ## Open items
 
-* The project's clock-pin slew check (`make clock_report`), which takes every pin of the trees at every corner, fails on run 9 with 17 clk_pix pins at slow (worst 0.273 ns), 13 at typical and 11 at fast (run 8: worst 0.274 ns), and on the ECO of record with 21 clk_pix pins at slow (worst 0.299 ns), 14 at typical and 13 at fast, and 1 clk_fab and 2 clk_ctl pins at slow. All are inputs of the routed repair's clock slew buffers on clock nets that cross the SRAM strip over a bank, about 460 um with no place for a repeater, behind `sg13g2_buf_16` drivers. Three attempts have missed it (`signoff/pending`, row `clock_pin_slew`): clock slew buffers in the routed repair, clock-wire splits inside the closure rounds (dropped: they moved the clock arrivals that hold repair had seen) and clock-driver sizing on the extraction. What is left needs the clock stage to keep tree nets from crossing the strip except through the gaps between banks.
-* The kit-update ECO of record (`8dd95e9`) is signed off (SIGNOFF PASS crg_eco), but it ran by `make eco` on a copy of run 8's final database, outside run 8's `make signoff`. The ECO inside that `make signoff` (`c943805`) failed sign-off on one slew net and one pin 0.4 fF over its capacitance limit, which the ECO now buffers. Run 9's `make signoff` from a clean checkout of `fc4e3a0` rebuilt both levels; its frozen block is signed off and passes the release bars, and its ECO, started again after the first one was killed for memory, had not finished at the time of this commit.
-* Release 1.0 has not been made: `signoff run --release` passed on run 9's frozen block, on run 8 and on the ECO of record, but not yet on run 9's ECO, and the hand-off views of the ECO of record and `doc/integration.rst`'s ECO figures come from the run named there.
+* The project's clock-pin slew check (`make clock_report`), which takes every pin of the trees at every corner, fails on run 9 with 17 clk_pix pins at slow (worst 0.273 ns), 13 at typical and 11 at fast (run 8: worst 0.274 ns), and on run 9's ECO with 21 clk_pix pins at slow (worst 0.300 ns), 14 at typical and 13 at fast, and 1 clk_fab and 2 clk_ctl pins at slow. All are inputs of the routed repair's clock slew buffers on clock nets that cross the SRAM strip over a bank, about 460 um with no place for a repeater, behind `sg13g2_buf_16` drivers. Three attempts have missed it (`signoff/pending`, rows `clock_pin_slew` and `eco_clock_pin_slew`): clock slew buffers in the routed repair, clock-wire splits inside the closure rounds (dropped: they moved the clock arrivals that hold repair had seen) and clock-driver sizing on the extraction. What is left needs the clock stage to keep tree nets from crossing the strip except through the gaps between banks. The release therefore goes on from run 9's routed databases, and the design is not signed off as a whole.
+* Run 9's `make signoff` did not give the sign-off verdicts by itself: its sign-off runs stopped on `--record` with `--release` (SIGNOFF ERROR), and its first ECO was killed for memory by extra runs beside it. The recorded and release runs were then made on its build folder, with no stage rebuilt; a `make signoff SIGNOFF_RELEASE=1` that gives every verdict in one command has not run.
+* The ECO inside run 8's `make signoff` (`c943805`) failed sign-off on one slew net and one pin 0.4 fF over its capacitance limit, which the ECO now buffers; the ECO of `8dd95e9` on run 8, run by `make eco` outside a `make signoff`, passed (`runs/kit_update_eco.rst`).
 * The cell count is about twice the estimate of 33,000 (`signoff/pending`, row `planned_cells`); the plan takes the measured count as its size.
 * Mutants 7, 22 and 26 survive with their reasons in `runs/mutants.rst`, and mutant 13 is seen only in timing.
 * `flow/finish.tcl`'s final timing table extracts with the platform's rules unscaled and without via resistances, so it disagrees with sign-off; the closure report and the hand-off timing are the ones that match sign-off.
