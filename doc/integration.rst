@@ -3,7 +3,7 @@ Ashburton-CRG integration
 
 Ashburton-CRG is delivered to the chip as a hard block, top cell ``crg``, with ten SRAM macros inside. The outline of run 3 (flow ``486f338``) is 2923.20 x 1837.08 um with a core of 2903.04 x 1814.40 um. Signals are routed on Metal1 to Metal5, the supply pins are vertical TopMetal1 straps, and TopMetal2 is left to you. The ports and registers are specified in ``interface.rst`` and the design in ``plan.rst``.
 
-The frozen block of run 9, the release run (``make signoff`` from a clean checkout of ``fc4e3a0``, RTL ``613a0d6``), passes ``signoff run signoff/crg.toml`` and its release bars; its netlist and placement equal run 8's. The design is not signed off as a whole and release 1.0 has not been made (see ``README.md``). The block keeps run 3's outline, pins and straps, has a buffer at every switching port and no delay cell. The pin table and the port budgets below date from run 3 and hold for runs 8 and 9, whose pins did not move; the insertion delays and the IR drop below were measured on run 8 and read the same on run 9 (``runs/closure.rst``, Run 9), and ``runs/handoff_crg.rst`` holds run 9's timing and IR excerpt. Take the final views from the release run (``make handoff``).
+The frozen block of run 9, the release run (``make signoff`` from a clean checkout of ``fc4e3a0``, RTL ``613a0d6``), passes ``signoff run signoff/crg.toml`` and its release bars; its netlist and placement equal run 8's. It is release 1.0 (commit ``fc4e3a0``); the design is not signed off as a whole, because the project's clock-pin slew check fails (see ``README.md``). The block keeps run 3's outline, pins and straps, has a buffer at every switching port and no delay cell. The pin table and the port budgets below date from run 3 and hold for runs 8 and 9, whose pins did not move; the insertion delays and the IR drop below were measured on run 8 and read the same on run 9 (``runs/closure.rst``, Run 9), and ``runs/handoff_crg.rst`` holds run 9's timing and IR excerpt. Take the final views from the release run (``make handoff``).
 
 Outline and pins
 ----------------
