@@ -91,56 +91,45 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench -j $(THREADS)
 
 # Full sign-off
-# The frozen block and the kit-update ECO are signed off side by side once the frozen layout exists: the
-# command's run of each, recorded in runs/signoff.csv, then the project's own checks of each. Every check runs,
-# and any miss fails the target.
-# signoff refuses --record together with --release (a release compares figures with the record), so the release
-# bars run after the recorded run, in a run of their own with its own folder: make signoff SIGNOFF_RELEASE=1, or
-# make release on layouts already built.
+# The frozen block and the kit-update ECO are signed off side by side once the frozen layout exists. For each
+# level, flow/signoff_level.sh runs the sign-off run and then the project's own checks, each through make. Every
+# step runs, and any miss fails the target. The sequence is kept out of the recipes, because make runs every recipe
+# line that names $(MAKE) even under make -n, and so a dry run would start a real sign-off.
+# The candidate run, make signoff, writes its figures to runs/signoff.csv. The release run, make release-run from a
+# clean checkout of the release commit, takes --release alone and compares with that record, since signoff refuses
+# --record together with --release.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_THREADS ?= 7
-SIGNOFF_RELEASE ?= 0
-ECO_SIGNOFF_CONFIG := signoff/crg_eco.toml
+SIGNOFF_OUT ?= build/signoff
 ECO_FINAL := build/crg_eco/final.odb
-.PHONY: signoff-frozen signoff-eco
+SIGNOFF_LEVEL = MAKE="$(MAKE)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" FROZEN_FINAL=$(BUILD)/final.odb \
+	ECO_FINAL=$(ECO_FINAL) bash flow/signoff_level.sh
+.PHONY: signoff-frozen signoff-eco release-run release-bars
+
 signoff: $(SYNTH_NETLIST) $(BUILD)/final.odb $(BUILD)/final.gds
-	$(MAKE) -k -j 2 signoff-frozen signoff-eco
+	$(SIGNOFF_LEVEL) frozen eco
+
+release-run: override SIGNOFF_FLAGS := --release
+release-run: $(SYNTH_NETLIST) $(BUILD)/final.odb $(BUILD)/final.gds
+	$(SIGNOFF_LEVEL) frozen eco
 
 signoff-frozen:
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	if [ "$(SIGNOFF_RELEASE)" = 1 ]; then $(MAKE) release-frozen || status=1; fi; \
-	$(MAKE) clock_report || status=1; \
-	$(MAKE) final-checks || status=1; \
-	CHECK_DB=$(BUILD)/final.odb $(MAKE) floorplan_check || status=1; \
-	SCAN_ODB=$(BUILD)/final.odb $(MAKE) scan-sim || status=1; \
-	$(MAKE) four-state || status=1; \
-	$(MAKE) latency || status=1; \
-	exit $$status
+	$(SIGNOFF_LEVEL) frozen
 
-# The four-state and latency checks run on the RTL, which the ECO leaves as it is, so they serve both levels.
 signoff-eco:
-	status=0; \
-	$(MAKE) eco || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	if [ "$(SIGNOFF_RELEASE)" = 1 ]; then $(MAKE) release-eco || status=1; fi; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) eco-clock-report || status=1; \
-	$(MAKE) eco-final-checks || status=1; \
-	CHECK_DB=$(ECO_FINAL) $(MAKE) floorplan_check || status=1; \
-	SCAN_ODB=$(ECO_FINAL) SCAN_SIM_DIR=build/crg_eco/scan_shift $(MAKE) scan-sim || status=1; \
-	exit $$status
+	$(SIGNOFF_LEVEL) eco
 
-# The release bars on the built layouts of both levels, each in its own output folder
-.PHONY: release release-frozen release-eco
-release:
-	$(MAKE) -k -j 2 release-frozen release-eco
+# Sign-off run of one level, signoff-run-crg or signoff-run-crg_eco
+SIGNOFF_RUNS := signoff-run-crg signoff-run-crg_eco
+.PHONY: $(SIGNOFF_RUNS)
+$(SIGNOFF_RUNS): signoff-run-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
-release-frozen:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --release --out build/signoff-release/crg
-
-release-eco:
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --release --out build/signoff-release/crg_eco
+# The release bars alone on both levels' built layouts, each in its own folder
+# Run it with make -k, so that the second level is judged after a failure of the first.
+release-bars: override SIGNOFF_FLAGS := --release
+release-bars: override SIGNOFF_OUT := build/signoff-release
+release-bars: $(SIGNOFF_RUNS)
 
 # Continuous integration: the checks that .ci/run calls
 .PHONY: ci

@@ -17,7 +17,7 @@ The picture is the final layout of run 9, the release run: the frozen block rebu
 | Frozen block, `signoff/crg.toml` | **SIGNOFF PASS crg** (29 checks; by `make signoff-frozen`) | **SIGNOFF PASS crg** (30 checks) | all pass but the clock report |
 | Kit-update ECO, `signoff/crg_eco.toml` | **SIGNOFF PASS crg_eco** (30 checks) | **SIGNOFF PASS crg_eco** (31 checks) | all pass but the clock report |
 
-`make release` and `make signoff SIGNOFF_RELEASE=1` now run the release bars in runs of their own (`runs/closure.rst`, Run 9; `runs/kit_update_eco.rst`, ECO of run 9).
+The recorded and release runs of both levels are described in `runs/closure.rst` (Run 9) and `runs/kit_update_eco.rst` (ECO of run 9). A release run is now one command of its own, `make release-run`, whose sign-off runs take `--release` alone (Use, below).
 
 Setup, hold, slew, capacitance, fanout, port buffers, clock-pin slew at typical and port skew pass at every corner and in both modes on both levels, as do DRC, LVS, antenna, IR drop, equivalence, the RTL comparison, gate-level simulation, bench, coverage and mutants; the ECO also passes the `frozen` check. Run 9 has no banned cell, so the ECO answers the 12% of added capacitance on Metal1 to Metal5: after its first route it runs rounds on the extraction that size drivers over their slew or capacitance limit and cells for setup with a 0.25 ns margin, repairs hold without delay cells, and ends with steps that buffer what sizing left and every net within 2% of its driver's capacitance limit. 331 instances changed (0.35% of 94,170 against 10%), 79 moved cells are listed beside them (`runs/eco_changes.csv`), and the SRAMs, fabric stages, pins and clock tree keep their places. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
 
@@ -60,8 +60,10 @@ The project needs the tools of the `chip` machine: Yosys (with `read_slang`), Op
 | `make place` | floorplan with port buffers, power grid, scan replacement and stitching, placement |
 | `make finish` | clock trees, global routing with setup repair, detailed routing, the routed repair (sizing, hold, clock fanout and slew) with a second full route, the closure rounds on the extraction (`make closure`), fill and the final database, netlist and GDS |
 | `make bench` | `signoff run signoff/crg.toml --only lock,design,bench` |
-| `make signoff` | rebuilds what changed, then signs off the frozen block and the kit-update ECO side by side: for each, the full `signoff run` (recorded in `runs/signoff.csv`), the clock report, the final-layout checks (hold-buffer share, TopMetal2), the floorplan check and the scan shift simulation on the final netlist; the ECO's own checks; the four-state simulation and the latency measurement on the RTL, which the ECO leaves as it is |
-| `make release` | `signoff run --release` on both levels' built layouts, each in its own folder under `build/signoff-release`; `make signoff SIGNOFF_RELEASE=1` runs it after each recorded run (signoff refuses `--record` and `--release` in one run) |
+| `make signoff` | the candidate run. It rebuilds what changed, then signs off the frozen block and the kit-update ECO side by side with `flow/signoff_level.sh`. For each level you get the full `signoff run --record`, whose figures go to `runs/signoff.csv` for you to commit, then the clock report, the final-layout checks (hold-buffer share, TopMetal2), the floorplan check and the scan shift simulation on the final netlist. The ECO level adds the ECO's own checks, and the frozen level the four-state simulation and the latency measurement on the RTL, which the ECO leaves as it is. Every step runs, and the target fails if any step failed |
+| `make release-run` | the release run, which you start in a clean checkout of the release commit once its `runs/signoff.csv` is committed. It builds and checks as `make signoff` does, but both sign-off runs take `--release` alone and compare with the committed record, because signoff refuses `--record` together with `--release`. It gives every verdict of the release by itself |
+| `make -k release-bars` | only `signoff run --release` on both levels' built layouts, each in its own folder under `build/signoff-release` |
+| `make -n signoff`, `make -n release-run` | safe. Make prints the commands and starts none of them, and the same holds for `signoff-frozen`, `signoff-eco` and `release-bars` |
 | `make handoff` | hand-off views of the final database in `build/handoff/crg` (`doc/integration.rst`) |
 | `make eco` | the kit-update ECO on `build/crg/final.odb` into `build/crg_eco` (`eco/README.rst`), with the updated extraction rules generated into the build folder |
 | `make eco-checks` | the kit-update ECO's own checks on `build/crg_eco` against the frozen database |
@@ -89,7 +91,7 @@ Every stage from synthesis to finish depends on a content stamp of its inputs, s
 ## Open items
 
 * The project's clock-pin slew check (`make clock_report`), which takes every pin of the trees at every corner, fails on run 9 with 17 clk_pix pins at slow (worst 0.273 ns), 13 at typical and 11 at fast (run 8: worst 0.274 ns), and on run 9's ECO with 21 clk_pix pins at slow (worst 0.300 ns), 14 at typical and 13 at fast, and 1 clk_fab and 2 clk_ctl pins at slow. All are inputs of the routed repair's clock slew buffers on clock nets that cross the SRAM strip over a bank, about 460 um with no place for a repeater, behind `sg13g2_buf_16` drivers. Three attempts have missed it (`signoff/pending`, rows `clock_pin_slew` and `eco_clock_pin_slew`): clock slew buffers in the routed repair, clock-wire splits inside the closure rounds (dropped: they moved the clock arrivals that hold repair had seen) and clock-driver sizing on the extraction. What is left needs the clock stage to keep tree nets from crossing the strip except through the gaps between banks. The release therefore goes on from run 9's routed databases, and the design is not signed off as a whole.
-* Run 9's `make signoff` did not give the sign-off verdicts by itself: its sign-off runs stopped on `--record` with `--release` (SIGNOFF ERROR), and its first ECO was killed for memory by extra runs beside it. The recorded and release runs were then made on its build folder, with no stage rebuilt; a `make signoff SIGNOFF_RELEASE=1` that gives every verdict in one command has not run.
+* Run 9's `make signoff` did not give the sign-off verdicts by itself: its sign-off runs stopped on `--record` with `--release` (SIGNOFF ERROR), and its first ECO was killed for memory by extra runs beside it. The recorded and release runs were then made on its build folder, with no stage rebuilt; `make release-run`, which gives every verdict in one command, has not run yet.
 * The ECO inside run 8's `make signoff` (`c943805`) failed sign-off on one slew net and one pin 0.4 fF over its capacitance limit, which the ECO now buffers; the ECO of `8dd95e9` on run 8, run by `make eco` outside a `make signoff`, passed (`runs/kit_update_eco.rst`).
 * The cell count is about twice the estimate of 33,000 (`signoff/pending`, row `planned_cells`); the plan takes the measured count as its size.
 * Mutants 7, 22 and 26 survive with their reasons in `runs/mutants.rst`, and mutant 13 is seen only in timing.
