@@ -4,6 +4,12 @@ PHASES ?= 8
 THREADS ?= 8
 export PHASES THREADS
 
+# Run record
+# Each stage's tool runs under GNU time, which appends the stage's start, elapsed seconds, peak resident memory
+# in kB and exit status to the record, one line a command. Set RUN_TIME empty to run the tools bare.
+RUN_RECORD ?= build/run_record.tsv
+RUN_TIME ?= /usr/bin/time -a -o $(RUN_RECORD) -f "stage\t$(strip $(1))\t$$(date -Iseconds)\t%e\t%M\t%x"
+
 BUILD := build/crg
 STAMPS := $(BUILD)/stamps
 SYNTH_NETLIST := $(BUILD)/synth.v
@@ -35,9 +41,9 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	@mkdir -p $(@D)
-	yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
-	sta -no_init -exit flow/count_cells.tcl
-	openroad -no_init -exit -threads $(THREADS) flow/synth_timing.tcl
+	$(call RUN_TIME,synthesis) yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
+	$(call RUN_TIME,synthesis cell count) sta -no_init -exit flow/count_cells.tcl
+	$(call RUN_TIME,synthesis timing) openroad -no_init -exit -threads $(THREADS) flow/synth_timing.tcl
 
 # Floorplan and placement
 NETLIST := $(SYNTH_NETLIST)
@@ -120,10 +126,19 @@ signoff-eco:
 	$(SIGNOFF_LEVEL) eco
 
 # Sign-off run of one level, signoff-run-crg or signoff-run-crg_eco
+# The output is kept beside the folder that signoff empties, and its verdict line goes into the run record.
 SIGNOFF_RUNS := signoff-run-crg signoff-run-crg_eco
 .PHONY: $(SIGNOFF_RUNS)
+$(SIGNOFF_RUNS): SHELL := /bin/bash
+$(SIGNOFF_RUNS): .SHELLFLAGS := -o pipefail -c
 $(SIGNOFF_RUNS): signoff-run-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(call RUN_TIME,signoff $* $(SIGNOFF_FLAGS)) signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT)/$* 2>&1 | tee $(SIGNOFF_OUT)/$*.log || status=1; \
+	printf 'verdict\t%s\t%s\n' "$(strip signoff $* $(SIGNOFF_FLAGS))" \
+	  "$$(grep '^SIGNOFF' $(SIGNOFF_OUT)/$*.log | tail -n 1)" >> $(RUN_RECORD); \
+	exit $$status
 
 # The release bars alone on both levels' built layouts, each in its own folder
 # Run it with make -k, so that the second level is judged after a failure of the first.
@@ -135,3 +150,21 @@ release-bars: $(SIGNOFF_RUNS)
 .PHONY: ci
 ci:
 	bash tests/run_ci.sh
+
+# Table of the run record for runs/
+RUN_TABLE ?= runs/run_record.rst
+.PHONY: run-table
+run-table:
+	python3 flow/run_table.py $(RUN_RECORD) --output $(RUN_TABLE)
+
+# Start the run record, unless make only prints
+# Only the top-level make writes the line, so that the makes of flow/signoff_level.sh add their stages to it.
+ifeq ($(MAKELEVEL)$(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS))),0)
+RUN_SETTINGS := THREADS=$(THREADS) OPENROAD_THREADS=$(OPENROAD_THREADS) SIGNOFF_THREADS=$(SIGNOFF_THREADS) \
+	ECO_THREADS=$(ECO_THREADS) SCAN_THREADS=$(SCAN_THREADS) PHASES=$(PHASES)
+RUN_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(if $(shell git status --porcelain \
+	--untracked-files=no 2>/dev/null), with changes)
+RUN_GOALS := make $(or $(MAKECMDGOALS),$(.DEFAULT_GOAL))
+$(shell mkdir -p $(dir $(RUN_RECORD)) && printf 'run\t%s\t%s\t%s\t%s\twritten by the Makefile\n' \
+	"$$(date -Iseconds)" "$(RUN_COMMIT)" "$(RUN_SETTINGS)" "$(RUN_GOALS)" >> $(RUN_RECORD))
+endif

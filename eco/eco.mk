@@ -20,7 +20,8 @@ ECO_ALL_LAYERS := Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
 .PHONY: eco eco-rules eco-rules-check eco-rules-bad eco-changes-check eco-changes-bad eco-banned-check eco-force
 
 eco: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/changes.csv $(ECO_CORNER_RULES)
-	$(ECO_PYTHON) eco/check_changes.py $(ECO_BUILD)/changes.csv --fraction $(ECO_CHANGE_FRACTION)
+	$(call RUN_TIME,eco change limit) $(ECO_PYTHON) eco/check_changes.py $(ECO_BUILD)/changes.csv \
+	  --fraction $(ECO_CHANGE_FRACTION)
 
 eco-rules: $(ECO_RULES)
 
@@ -68,7 +69,8 @@ $(ECO_BUILD)/final.odb: $(ECO_STAMPS)/run.sha256 $(ECO_RULES)
 	mkdir -p $(ECO_BUILD)/logs
 	FLOW_CONFIG=$(FLOW_CONFIG) FROZEN_ODB=$(FROZEN_ODB) ECO_BUILD=$(ECO_BUILD) ECO_RULES=$(ECO_RULES) \
 	  ECO_CHANGE_FRACTION=$(ECO_CHANGE_FRACTION) THREADS=$(ECO_THREADS) \
-	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(ECO_BUILD)/logs/eco.log eco/eco.tcl
+	  $(call RUN_TIME,eco) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(ECO_BUILD)/logs/eco.log \
+	  eco/eco.tcl
 
 $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/changes.csv: $(ECO_BUILD)/final.odb
 	test -s $@

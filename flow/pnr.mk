@@ -12,7 +12,8 @@ floorplan: $(CRG_BUILD)/1_floorplan.odb
 place: $(CRG_BUILD)/2_place.odb $(CRG_BUILD)/reports/place.png
 
 floorplan_check: $(CRG_BUILD)/2_place.odb
-	$(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) $(FLOW_DIR)/floorplan_check.tcl
+	$(call RUN_TIME,floorplan check $(CHECK_DB)) $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) \
+	  $(FLOW_DIR)/floorplan_check.tcl
 
 # Each stage depends on the content stamp of its inputs (see the Makefile) and on the stage before it.
 STAMP_INPUTS_floorplan := $(CRG_BUILD)/synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/config.tcl
@@ -23,12 +24,12 @@ $(STAMPS)/place.sha256: $(STAMPS)/floorplan.sha256
 
 $(CRG_BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sha256 $(CRG_BUILD)/synth.v
 	mkdir -p $(CRG_BUILD)/logs
-	$(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/1_floorplan.log \
-	  $(FLOW_DIR)/floorplan.tcl
+	$(call RUN_TIME,floorplan) $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) \
+	  -log $(CRG_BUILD)/logs/1_floorplan.log $(FLOW_DIR)/floorplan.tcl
 
 $(CRG_BUILD)/2_place.odb: $(STAMPS)/place.sha256 $(CRG_BUILD)/1_floorplan.odb
 	mkdir -p $(CRG_BUILD)/logs
-	$(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/2_place.log \
+	$(call RUN_TIME,place) $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/2_place.log \
 	  $(FLOW_DIR)/place.tcl
 
 # Draw the placement headless
@@ -44,7 +45,7 @@ $(CRG_BUILD)/reports/place.png: $(CRG_BUILD)/2_place.odb
 	  'view.zoom_fit()' \
 	  'view.save_image("$@", 2000, 1300)' > $(CRG_BUILD)/place_image.py
 	PLACE_LEFS="$$(printf 'source $(FLOW_DIR)/config.tcl; puts [concat $$tech_lef $$cell_lef $$macro_lefs]' | tclsh)" \
-	  QT_QPA_PLATFORM=offscreen klayout -z -r $(CRG_BUILD)/place_image.py
+	  QT_QPA_PLATFORM=offscreen $(call RUN_TIME,place image) klayout -z -r $(CRG_BUILD)/place_image.py
 	test -s $@
 
 place_image: $(CRG_BUILD)/reports/place.png

@@ -35,11 +35,13 @@ $(STAMPS)/finish.sha256: $(STAMPS)/closure.sha256
 # Build the trees and repair timing, then check the trees in both modes
 $(CRG_BUILD)/3_cts.odb: $(STAMPS)/cts.sha256 $(CRG_BUILD)/2_place.odb
 	mkdir -p $(CRG_BUILD)/logs
-	$(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/3_cts.log $(FLOW_DIR)/cts.tcl
+	$(call RUN_TIME,cts) $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/3_cts.log \
+	  $(FLOW_DIR)/cts.tcl
 	# the tree report is a record here; the final clock report and sign-off judge the limits
 	for mode in func shift; do \
-	  CLOCK_STAGE=3_cts CLOCK_MODE=$$mode $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) \
-	    -log $(CRG_BUILD)/logs/3_cts_clock_$$mode.log $(FLOW_DIR)/clock_report.tcl \
+	  CLOCK_STAGE=3_cts CLOCK_MODE=$$mode $(call RUN_TIME,cts clock report $$mode) \
+	    $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/3_cts_clock_$$mode.log \
+	    $(FLOW_DIR)/clock_report.tcl \
 	    || echo "post.mk: clock report of 3_cts in $$mode mode found misses, see the log"; \
 	done
 
@@ -47,22 +49,26 @@ $(CRG_BUILD)/3_cts.odb: $(STAMPS)/cts.sha256 $(CRG_BUILD)/2_place.odb
 # 4_groute.odb is written on the way, and global routing stops the run if overflow remains.
 $(CRG_BUILD)/5_route.odb: $(STAMPS)/route.sha256 $(CRG_BUILD)/3_cts.odb
 	mkdir -p $(CRG_BUILD)/logs
-	$(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/5_route.log $(FLOW_DIR)/route.tcl
+	$(call RUN_TIME,route) $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/5_route.log \
+	  $(FLOW_DIR)/route.tcl
 
 # Repair the last setup and hold misses on the extracted wires and reroute the changed nets
 $(CRG_BUILD)/5_repair.odb: $(STAMPS)/repair.sha256 $(CRG_BUILD)/5_route.odb
 	mkdir -p $(CRG_BUILD)/logs
-	$(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/5_repair.log $(FLOW_DIR)/repair.tcl
+	$(call RUN_TIME,repair) $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/5_repair.log \
+	  $(FLOW_DIR)/repair.tcl
 
 # Fix what the extraction of the repaired layout still shows, and route the changed nets again
 $(CRG_BUILD)/5_closure.odb: $(STAMPS)/closure.sha256 $(CRG_BUILD)/5_repair.odb
 	mkdir -p $(CRG_BUILD)/logs
-	$(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/5_closure.log $(FLOW_DIR)/closure.tcl
+	$(call RUN_TIME,closure) $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) \
+	  -log $(CRG_BUILD)/logs/5_closure.log $(FLOW_DIR)/closure.tcl
 
 # Fill, check and write the final database, DEF, netlist and GDS
 $(CRG_BUILD)/final.odb: $(STAMPS)/finish.sha256 $(CRG_BUILD)/5_closure.odb
 	mkdir -p $(CRG_BUILD)/logs
-	$(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/6_finish.log $(FLOW_DIR)/finish.tcl
+	$(call RUN_TIME,finish) $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/6_finish.log \
+	  $(FLOW_DIR)/finish.tcl
 
 $(CRG_BUILD)/final.gds: $(CRG_BUILD)/final.odb
 	test -s $@
@@ -70,16 +76,18 @@ $(CRG_BUILD)/final.gds: $(CRG_BUILD)/final.odb
 # Check the final trees in both modes
 clock_report: $(CRG_BUILD)/final.odb
 	for mode in func shift; do \
-	  CLOCK_STAGE=final CLOCK_MODE=$$mode $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) \
-	    -log $(CRG_BUILD)/logs/final_clock_$$mode.log $(FLOW_DIR)/clock_report.tcl || exit 1; \
+	  CLOCK_STAGE=final CLOCK_MODE=$$mode $(call RUN_TIME,clock report $$mode) \
+	    $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/final_clock_$$mode.log \
+	    $(FLOW_DIR)/clock_report.tcl || exit 1; \
 	done
 
 # Check the ECO's trees in both modes on the updated extraction rules
 eco-clock-report: build/crg_eco/final.odb
 	for mode in func shift; do \
 	  EXTRACTION_RULES=build/crg_eco/rcx_update.rules CLOCK_DB=build/crg_eco/final.odb CLOCK_STAGE=eco_final \
-	  CLOCK_MODE=$$mode $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) \
-	    -log $(CRG_BUILD)/logs/eco_final_clock_$$mode.log $(FLOW_DIR)/clock_report.tcl || exit 1; \
+	  CLOCK_MODE=$$mode $(call RUN_TIME,eco clock report $$mode) \
+	    $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/eco_final_clock_$$mode.log \
+	    $(FLOW_DIR)/clock_report.tcl || exit 1; \
 	done
 
 # Draw the routed layout headless
@@ -94,7 +102,7 @@ $(CRG_BUILD)/reports/final.png: $(CRG_BUILD)/final.odb
 	  'view.zoom_fit()' \
 	  'view.save_image("$@", 2000, 1300)' > $(CRG_BUILD)/final_image.py
 	FINAL_LEFS="$$(printf 'source $(FLOW_DIR)/config.tcl; puts [concat $$tech_lef $$cell_lef $$macro_lefs]' | tclsh)" \
-	  QT_QPA_PLATFORM=offscreen klayout -z -r $(CRG_BUILD)/final_image.py
+	  QT_QPA_PLATFORM=offscreen $(call RUN_TIME,final image) klayout -z -r $(CRG_BUILD)/final_image.py
 	test -s $@
 
 final_image: $(CRG_BUILD)/reports/final.png
@@ -102,4 +110,5 @@ final_image: $(CRG_BUILD)/reports/final.png
 # Small layout picture for the README
 $(CRG_BUILD)/reports/layout.png: $(CRG_BUILD)/final.odb
 	IMAGE_LEFS="$$(printf 'source $(FLOW_DIR)/config.tcl; puts [concat $$tech_lef $$cell_lef $$macro_lefs]' | tclsh)" \
-	  IMAGE_DEF=$(CRG_BUILD)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen klayout -z -r $(FLOW_DIR)/layout_image.py
+	  IMAGE_DEF=$(CRG_BUILD)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(call RUN_TIME,layout image) klayout -z -r $(FLOW_DIR)/layout_image.py

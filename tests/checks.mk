@@ -7,7 +7,7 @@ LATENCY_BAD_LIMIT ?= 10
 
 # Four-state reset check with Icarus
 four-state:
-	bash tests/four_state/run.sh good
+	$(call RUN_TIME,four-state) bash tests/four_state/run.sh good
 
 # Confirm that a copy without the ctl_ack reset fails
 four-state-bad:
@@ -15,7 +15,7 @@ four-state-bad:
 
 # Read-to-output latency with Verilator
 latency:
-	bash tests/latency/run.sh $(LATENCY_LIMIT)
+	$(call RUN_TIME,latency) bash tests/latency/run.sh $(LATENCY_LIMIT)
 
 # Confirm that a tighter limit fails
 latency-bad:

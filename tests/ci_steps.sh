@@ -22,3 +22,6 @@ step scan_shift_bad_input make scan-sim-broken
 # kit-update ECO: banned-cell replacement and the change-limit check with its bad inputs
 step eco_banned make -f eco/eco.mk eco-banned-check
 step eco_changes_bad make -f eco/eco.mk eco-changes-bad
+
+# run record: the stage table and its bad inputs
+step run_record_bad_input bash tests/run_record/bad_input.sh

@@ -14,9 +14,9 @@ ECO_CHECK := env FROZEN_ODB=$(FROZEN_ODB) ECO_ODB=$(ECO_ODB) ECO_CHANGES=$(ECO_C
 # Run the three checks, and all of them even if one fails
 eco-checks:
 	status=0; \
-	$(ECO_CHECK) tests/eco/banned_check.tcl || status=1; \
-	$(ECO_CHECK) tests/eco/change_check.tcl || status=1; \
-	$(ECO_CHECK) tests/eco/place_check.tcl || status=1; \
+	$(call RUN_TIME,eco banned check) $(ECO_CHECK) tests/eco/banned_check.tcl || status=1; \
+	$(call RUN_TIME,eco change check) $(ECO_CHECK) tests/eco/change_check.tcl || status=1; \
+	$(call RUN_TIME,eco place check) $(ECO_CHECK) tests/eco/place_check.tcl || status=1; \
 	exit $$status
 
 eco-banned:

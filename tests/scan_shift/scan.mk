@@ -19,7 +19,8 @@ SCAN_VERILATOR_FLAGS := --binary --timing -j $(SCAN_THREADS) --top-module scan_s
 
 # Run every chain on the stitched netlist
 scan-sim: $(SCAN_SIM_DIR)/stitched/Vscan_shift_tb $(SCAN_REPORT)
-	$< +report=$(SCAN_REPORT) +seed=$(SCAN_SEED) | tee $(SCAN_SIM_DIR)/stitched/sim.log
+	$(call RUN_TIME,scan shift $(SCAN_ODB)) $< +report=$(SCAN_REPORT) +seed=$(SCAN_SEED) \
+	  | tee $(SCAN_SIM_DIR)/stitched/sim.log
 	grep -q "scan_shift: PASS" $(SCAN_SIM_DIR)/stitched/sim.log
 
 # Confirm that a chain one flop short fails

@@ -49,13 +49,13 @@ Figures of the frozen block come from run 9, the release run (`make signoff` fro
 
 ## Tools
 
-The project needs the tools of the `chip` machine: Yosys (with `read_slang`), OpenROAD with the OpenROAD flow's IHP SG13G2 platform in `$FLOW_HOME` (its Liberty is the one that sign-off reads), OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the installed sign-off command `signoff`, which is the project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
+The project needs the tools of the `chip` machine: Yosys (with `read_slang`), OpenROAD with the OpenROAD flow's IHP SG13G2 platform in `$FLOW_HOME` (its Liberty is the one that sign-off reads), OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, GNU time (`/usr/bin/time`, Debian package `time`), the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the installed sign-off command `signoff`, which is the project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks (what `.ci/run` calls): model tests, case regeneration, bench, coverage and mutants under `signoff`, the four-state reset simulation and its bad input, the flow through placement, the floorplan check and its bad input, `signoff --early` on the placed design, the scan shift simulation and its bad input |
+| `make ci` | the CI checks (what `.ci/run` calls): model tests, case regeneration, bench, coverage and mutants under `signoff`, the four-state reset simulation and its bad input, the flow through placement, the floorplan check and its bad input, `signoff --early` on the placed design, the scan shift simulation and its bad input, the run table's bad inputs |
 | `make synth` | synthesis to `build/crg/synth.v` and its cell count |
 | `make place` | floorplan with port buffers, power grid, scan replacement and stitching, placement |
 | `make finish` | clock trees, global routing with setup repair, detailed routing, the routed repair (sizing, hold, clock fanout and slew) with a second full route, the closure rounds on the extraction (`make closure`), fill and the final database, netlist and GDS |
@@ -68,9 +68,12 @@ The project needs the tools of the `chip` machine: Yosys (with `read_slang`), Op
 | `make eco` | the kit-update ECO on `build/crg/final.odb` into `build/crg_eco` (`eco/README.rst`), with the updated extraction rules generated into the build folder |
 | `make eco-checks` | the kit-update ECO's own checks on `build/crg_eco` against the frozen database |
 | `make handoff-eco`, `make eco-clock-report`, `make eco-final-checks` | the hand-off views, the clock report (updated rules) and the final-layout checks of the ECO's database |
+| `make run-table` | the table of `build/run_record.tsv` in `runs/run_record.rst`, with each stage's start, end, minutes, peak memory and status (set `RUN_TABLE` to write another file) |
 | `make -f Makefile.cases cases` | regenerate the test cases and their expected output from the model |
 
 Every stage from synthesis to finish depends on a content stamp of its inputs, so a fresh checkout redoes only the stages whose inputs changed.
+
+Each make command that you start adds a line with its date, commit and thread settings to `build/run_record.tsv`. GNU time then adds a line for every tool command of a stage, a sign-off run or a project check, with its start, elapsed seconds, peak resident memory and exit status, and each sign-off run adds its verdict line. Set `RUN_TIME=` to run the tools without it.
 
 ## Layout of the repository
 
