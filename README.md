@@ -98,4 +98,3 @@ Each make command that you start adds a line with its date, commit and thread se
 * The ECO inside run 8's `make signoff` (`c943805`) failed sign-off on one slew net and one pin 0.4 fF over its capacitance limit, which the ECO now buffers; the ECO of `8dd95e9` on run 8, run by `make eco` outside a `make signoff`, passed (`runs/kit_update_eco.rst`).
 * The cell count is about twice the estimate of 33,000 (`signoff/pending`, row `planned_cells`); the plan takes the measured count as its size.
 * Mutants 7, 22 and 26 survive with their reasons in `runs/mutants.rst`, and mutant 13 is seen only in timing.
-* `flow/finish.tcl`'s final timing table extracts with the platform's rules unscaled and without via resistances, so it disagrees with sign-off; the closure report and the hand-off timing are the ones that match sign-off.
