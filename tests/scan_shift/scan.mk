@@ -35,7 +35,8 @@ scan-sim-broken: $(SCAN_SIM_DIR)/broken/Vscan_shift_tb $(SCAN_REPORT)
 # Write the netlists from the database
 $(SCAN_SIM_DIR)/stitched/crg_scan.v: $(SCAN_ODB) $(SCAN_DIR)/write_netlist.tcl
 	@mkdir -p $(@D)
-	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$@ openroad -no_init -exit $(SCAN_DIR)/write_netlist.tcl
+	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$@ $(call RUN_TIME,scan netlist $(SCAN_ODB)) openroad -no_init -exit \
+	  $(SCAN_DIR)/write_netlist.tcl
 
 $(SCAN_SIM_DIR)/broken/crg_scan.v: $(SCAN_ODB) $(SCAN_DIR)/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -53,7 +54,7 @@ $(SCAN_SIM_DIR)/cells.v: $(SCAN_CELL_LIB) $(SCAN_SRAM_LIBS)
 # Compile the testbench
 $(SCAN_SIM_DIR)/%/Vscan_shift_tb: $(SCAN_SIM_DIR)/%/crg_scan.v $(SCAN_SIM_DIR)/cells.v \
     $(SCAN_DIR)/sg13g2_slgcp_1.v $(SCAN_DIR)/scan_shift_tb.sv
-	verilator $(SCAN_VERILATOR_FLAGS) -Mdir $(@D)/obj -o ../Vscan_shift_tb \
+	$(call RUN_TIME,scan build $*) verilator $(SCAN_VERILATOR_FLAGS) -Mdir $(@D)/obj -o ../Vscan_shift_tb \
 	  $(SCAN_SIM_DIR)/cells.v $(SCAN_DIR)/sg13g2_slgcp_1.v $(SCAN_SIM_DIR)/$*/crg_scan.v \
 	  $(SCAN_DIR)/scan_shift_tb.sv > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
