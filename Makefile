@@ -1,7 +1,8 @@
 # Ashburton-CRG build
 
 PHASES ?= 8
-THREADS ?= 8
+# Results repeat exactly only at one thread count, so the candidate and release runs keep this one.
+THREADS ?= 14
 export PHASES THREADS
 
 # Run record

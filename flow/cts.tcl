@@ -42,82 +42,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off clk_pix"
 
-# Split the clock gates whose registers spread over the die
-# A gate drives a subtree of its own, so the packers' gates, with registers beside all three bank columns, had
-# 1.3 ns of tree behind them and their enables lost that much of the cycle at sign-off. Each such gate gets a
-# copy for every 600 um of spread, and each copy takes the registers nearest to it along the wider axis.
-set gate_copies 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  set sinks {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend sinks [list $iterm $x $y]
-    }
-  }
-  if {[llength $sinks] < 16} {
-    continue
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set groups [expr {min(4, int(ceil(max($spread_x, $spread_y) / (600.0 * $dbu))))}]
-  if {$groups < 2} {
-    continue
-  }
-  set sinks [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $sinks]
-  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
-  for {set group 1} {$group < $groups} {incr group} {
-    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    if {![llength $members]} {
-      break
-    }
-    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$group]
-    foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block [$inst getName]_copy${group}_gclk]
-    [$copy findITerm GCLK] connect $net
-    foreach member $members {
-      [lindex $member 0] disconnect
-      [lindex $member 0] connect $net
-    }
-    set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    incr gate_copies
-  }
-  set kept [lrange $sinks 0 [expr {$size - 1}]]
-  $inst setLocation [expr {round([tcl::mathop::+ {*}[lmap member $kept {lindex $member 1}]] / double([llength $kept]))}] \
-    [expr {round([tcl::mathop::+ {*}[lmap member $kept {lindex $member 2}]] / double([llength $kept]))}]
-}
-detailed_placement
-puts "cts: $gate_copies clock gate copies placed by their registers"
-
-# Build the register trees
-# Liberty's fanout limit of 8 binds the clock nets too, so leaves take at most 8 sinks. The builder's own
-# buffer spacing is kept: with a buffer every 400 um and at each branch point, the register tree was 0.47 ns
-# deeper on run 3's placement (2.82 against 2.35 ns mean), and 5% derates charge that depth to every path
-# between distant registers. The slew repair below splits the wires that the wider spacing leaves slow.
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set_max_transition -clock_path 0.150 [all_clocks]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-  -apply_ndr none -repair_clock_nets
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-estimate_parasitics -placement
-puts "cts: register trees built after [expr {[clock seconds] - $start}] s"
-
-source [file join $project_dir flow clock_repair.tcl]
-set slew_buffers [repair_clock_slew 0.140]
-
-# Find the streets and gaps from the placed SRAMs
+# Find the strip, streets and gaps from the placed SRAMs
 proc macro_box {pattern} {
   set inst [sta::sta_to_db_inst [get_cells -filter "ref_name =~ RM_IHPSG13_*" $pattern]]
   set box [$inst getBBox]
@@ -133,13 +58,151 @@ set north_y [expr {([lindex $red 0 3] + [lindex $grid_box 1]) / 2}]
 set middle_y [expr {([lindex $blue 0 3] + [lindex $green 0 1]) / 2}]
 set gap_west_x [expr {([lindex $red 0 2] + [lindex $red 1 0]) / 2}]
 set gap_east_x [expr {([lindex $red 1 2] + [lindex $red 2 0]) / 2}]
+set strip_y1 [lindex $green 0 1]
+set strip_y2 [lindex $red 0 3]
+set strip_middle [expr {($strip_y1 + $strip_y2) / 2}]
+set gaps [list [list [lindex $red 0 2] [lindex $red 1 0]] [list [lindex $red 1 2] [lindex $red 2 0]]]
+
+# Tell which side of the strip a point in database units lies on
+proc strip_side {y} {
+  global strip_middle dbu
+  return [expr {$y / double($dbu) > $strip_middle ? "north" : "south"}]
+}
+
+# Move a list of loads onto another net
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Split the clock gates by side and spread
+# The red and green banks block every layer but Metal5 across the strip, so a clock net that serves registers
+# on both sides crosses a bank without a repeater and misses its slew. Each gate therefore gets a copy on each
+# side that it serves. A gate also drives a subtree of its own, so the packers' gates, with registers beside all
+# three bank columns, had 1.3 ns of tree behind them and their enables lost that much of the cycle at sign-off.
+# A side group gets a further copy for every 600 um of spread, with the registers nearest to it along the
+# wider axis.
+proc spread_groups {sinks} {
+  global dbu
+  if {[llength $sinks] < 16} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [expr {min(4, max(1, int(ceil(max($spread_x, $spread_y) / (600.0 * $dbu)))))}]
+  set sinks [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $sinks]
+  set size [expr {int(ceil([llength $sinks] / double($count)))}]
+  set groups {}
+  for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+    lappend groups [lrange $sinks $first [expr {$first + $size - 1}]]
+  }
+  return $groups
+}
+
+proc centre_of {members} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+  return [list $x $y]
+}
+
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set sides [dict create north {} south {}]
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend sides [strip_side $y] [list $iterm $x $y]
+    }
+  }
+  set groups {}
+  foreach side {north south} {
+    if {[llength [dict get $sides $side]]} {
+      lappend groups {*}[spread_groups [dict get $sides $side]]
+    }
+  }
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set copy_number 0
+  foreach members [lrange $groups 1 end] {
+    incr copy_number
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$copy_number]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$inst getName]_copy${copy_number}_gclk]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach member $members {
+      [lindex $member 0] disconnect
+      [lindex $member 0] connect $net
+    }
+    $copy setLocation {*}[centre_of $members]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+  $inst setLocation {*}[centre_of [lindex $groups 0]]
+}
+detailed_placement
+puts "cts: $gate_copies clock gate copies placed by their registers"
+
+# Buffer the weak clock drivers beside themselves
+# The clock gates and the control clock's inverter come in drive 1 only, and at the slow corner they left their
+# subtree's first wire at 0.15 to 0.16 ns of slew. Each gets a buf_8 against its output, which drives the
+# subtree that the builder makes below it.
+set weak_drivers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend weak_drivers [$inst findITerm GCLK]
+  }
+}
+foreach clock {clk_pix clk_fab clk_ctl} {
+  foreach iterm [[$block findNet $clock] getITerms] {
+    if {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend weak_drivers [[$iterm getInst] findITerm Y]
+    }
+  }
+}
+set driver_buffers 0
+foreach output $weak_drivers {
+  set inst [$output getInst]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] [$inst getName]_drive]
+  set buffered [odb::dbNet_create $block [$net getName]_driven]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  move_loads $loads $buffered
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  incr driver_buffers
+}
+detailed_placement
+puts "cts: $driver_buffers weak clock drivers buffered"
 
 # Place one clock buffer between two nets
-set branch_count 0
-proc branch_buffer {master x y input_net} {
+set branch_count(clk_pix_tap) 0
+set branch_count(clk_pix_sram_buf) 0
+proc branch_buffer {master x y input_net {prefix clk_pix_sram_buf}} {
   global block dbu branch_count
-  set name clk_pix_sram_buf_$branch_count
-  incr branch_count
+  set name ${prefix}_$branch_count($prefix)
+  incr branch_count($prefix)
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
@@ -152,23 +215,198 @@ proc branch_buffer {master x y input_net} {
 
 # Lay a buffered wire along a path of points
 # The SRAMs block Metal1 to Metal4 and the rows, so every path keeps to the streets and gaps, with
-# repeaters at most 600 um apart to hold the slew.
-proc branch_path {input_net points} {
+# repeaters at most 500 um apart, which kept their inputs at 0.13 ns of slew on the global route.
+proc branch_path {input_net points {prefix clk_pix_sram_buf}} {
   set net $input_net
   lassign [lindex $points 0] x0 y0
   foreach point [lrange $points 1 end] {
     lassign $point x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set steps [expr {max(1, int(ceil($length / 600.0)))}]
+    set steps [expr {max(1, int(ceil($length / 500.0)))}]
     for {set step 1} {$step <= $steps} {incr step} {
       set fraction [expr {double($step) / $steps}]
       set net [branch_buffer sg13g2_buf_16 [expr {$x0 + ($x1 - $x0) * $fraction}] \
-        [expr {$y0 + ($y1 - $y0) * $fraction}] $net]
+        [expr {$y0 + ($y1 - $y0) * $fraction}] $net $prefix]
     }
     lassign $point x0 y0
   }
   return $net
 }
+
+# Sort the register clock loads of a clock by side and column
+# North loads hang on a tap below the port. South loads hang on two taps at the south mouths of the gaps, each
+# reached by a trunk that crosses the strip inside its gap with a repeater at the strip's middle, and each
+# serving the half of the middle street and the blue row on its side of the centre column.
+proc clock_loads {net_name} {
+  set loads {}
+  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set port_box [[lindex [[$block findBTerm clk_pix] getBPins] 0] getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {[$port_box yMin] / double($dbu) - 25.0}]
+set centre_x [lindex $column_x 1]
+set tap_loads [dict create north {} south_west {} south_east {}]
+foreach iterm [clock_loads clk_pix] {
+  lassign [[$iterm getInst] getLocation] x y
+  if {[strip_side $y] eq "north"} {
+    dict lappend tap_loads north $iterm
+  } elseif {$x / double($dbu) < $centre_x} {
+    dict lappend tap_loads south_west $iterm
+  } else {
+    dict lappend tap_loads south_east $iterm
+  }
+}
+
+# Lay the register trunks
+set south_mouth_y [expr {$strip_y1 - 30.0}]
+set north_mouth_y [expr {$strip_y2 + 30.0}]
+set tap_nets [dict create]
+dict set tap_nets north [branch_buffer sg13g2_buf_16 $root_x [expr {$root_y - 10.0}] [$block findNet clk_pix] clk_pix_tap]
+foreach {tap gap_x} [list south_west $gap_west_x south_east $gap_east_x] {
+  dict set tap_nets $tap [branch_path [$block findNet clk_pix] [list [list $root_x $root_y] [list $root_x $north_y] \
+    [list $gap_x $north_y] [list $gap_x $north_mouth_y] [list $gap_x $strip_middle] [list $gap_x $south_mouth_y]] \
+    clk_pix_tap]
+}
+dict for {tap net} $tap_nets {
+  move_loads [dict get $tap_loads $tap] $net
+  puts "cts: clk_pix tap $tap drives [llength [dict get $tap_loads $tap]] loads"
+}
+
+# Lay the fabric clock trunk round the banks
+# The fabric stages stand in the two gaps, and clk_fab enters at the west edge inside the strip. Left to the
+# builder, its tree ran 800 um wires over bank 0 and bank 1, where no repeater can stand, at 0.17 ns of slew.
+# The trunk runs down the edge column, east along the middle street's top row, and up into each gap, where a
+# tap drives that gap's stage.
+set branch_count(clk_fab_tap) 0
+set fab_box [[lindex [[$block findBTerm clk_fab] getBPins] 0] getBBox]
+set fab_y [expr {([$fab_box yMin] + [$fab_box yMax]) / 2.0 / $dbu}]
+set edge_x [expr {([[$block getCoreArea] xMin] / double($dbu) + [lindex $red 0 0]) / 2}]
+set street_y [expr {$strip_y1 - 25.0}]
+set fab_port_net [branch_buffer sg13g2_buf_16 $edge_x $fab_y [$block findNet clk_fab] clk_fab_tap]
+set fab_west_street [branch_path $fab_port_net [list [list $edge_x $fab_y] [list $edge_x $street_y] \
+  [list $gap_west_x $street_y]] clk_fab_tap]
+set fab_taps [dict create]
+dict set fab_taps west [branch_path $fab_west_street [list [list $gap_west_x $street_y] [list $gap_west_x $fab_y]] \
+  clk_fab_tap]
+dict set fab_taps east [branch_path $fab_west_street [list [list $gap_west_x $street_y] [list $gap_east_x $street_y] \
+  [list $gap_east_x $fab_y]] clk_fab_tap]
+set fab_loads [dict create west {} east {}]
+foreach iterm [clock_loads clk_fab] {
+  if {[$iterm getInst] eq [[$fab_port_net getFirstOutput] getInst]} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  dict lappend fab_loads [expr {$x / double($dbu) < $centre_x ? "west" : "east"}] $iterm
+}
+dict for {tap net} $fab_taps {
+  move_loads [dict get $fab_loads $tap] $net
+  puts "cts: clk_fab tap $tap drives [llength [dict get $fab_loads $tap]] loads"
+}
+detailed_placement
+
+# Build the register trees
+# Liberty's fanout limit of 8 binds the clock nets too, so leaves take at most 8 sinks. The builder's own
+# buffer spacing is kept: with a buffer every 400 um and at each branch point, the register tree was 0.47 ns
+# deeper on run 3's placement (2.82 against 2.35 ns mean), and 5% derates charge that depth to every path
+# between distant registers.
+# The builder aims at 0.125 ns, which leaves room under the 0.150 ns limit for the routed wires and for the kit
+# update's 12% more capacitance, which the ECO's kept tree must absorb.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set_max_transition -clock_path 0.125 [all_clocks]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -apply_ndr none -repair_clock_nets
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+puts "cts: register trees built after [expr {[clock seconds] - $start}] s"
+
+# Collect the register clock pins below a net
+proc registers_below {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc pin_arrival {pin clock corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+proc mean_arrival {pins clock corner} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin $clock $corner]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Balance the three taps at the slow corner
+# The south taps sit behind their trunks. A tap that leads the latest by a whole buf_4 stage (about 0.14 ns
+# with its wire) gets that stage at its input, and smaller leads are left alone, since each stage adds its full
+# delay to every register below.
+set tap_registers [dict create]
+dict for {tap net} $tap_nets {
+  dict set tap_registers $tap [registers_below $net]
+}
+set tap_delay_count 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set means [dict map {tap pins} $tap_registers {mean_arrival $pins clk_pix $slow_corner}]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  puts "cts: pass $pass, tap means [dict map {tap mean} $means {format %.3f $mean}] ns"
+  set added 0
+  dict for {tap mean} $means {
+    set steps [expr {int(($latest - $mean) / 0.14)}]
+    if {$steps < 1} {
+      continue
+    }
+    set tap_input [[[[dict get $tap_nets $tap] getFirstOutput] getInst] findITerm A]
+    set box [[$tap_input getInst] getBBox]
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [[$tap_input getNet] getName] \
+        -load_pins [get_pins [[$tap_input getInst] getName]/A] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name clk_pix_tap_delay -net_name clk_pix_tap_delayed
+      incr tap_delay_count
+      incr added
+    }
+  }
+  if {!$added} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $tap_delay_count tap delay buffers"
+
+source [file join $project_dir flow clock_repair.tcl]
+# Repair to 0.115 ns on the estimate, which leaves room for the routed wires and the kit update
+set slew_buffers [repair_clock_slew 0.115]
 
 # Drive one SRAM clock pin from a leaf buffer beside it
 proc branch_leaf {input_net pattern} {
@@ -213,7 +451,7 @@ branch_leaf $middle_east *u_bank_g2*
 branch_leaf $middle_east *u_bank_b2*
 detailed_placement
 estimate_parasitics -placement
-puts "cts: SRAM branch of $branch_count buffers built"
+puts "cts: SRAM branch of $branch_count(clk_pix_sram_buf) buffers built"
 
 # Measure the SRAM clock pins and the registers at the slow corner
 proc sram_arrivals {} {
@@ -294,20 +532,6 @@ set fab_early [clock_pins [concat [get_fanout -from $fab_inputs -flat -endpoints
   [all_registers -level_sensitive -clock clk_fab -cells]]]
 set fab_late [clock_pins [get_fanin -to $fab_outputs -flat -startpoints_only -only_cells]]
 puts "cts: [llength $fab_early] early and [llength $fab_late] late fabric clock pins"
-
-proc pin_arrival {pin clock corner} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $times $clock $corner]]
-}
-
-proc mean_arrival {pins clock corner} {
-  sta::worst_slack_cmd max
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [pin_arrival $pin $clock $corner]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
 
 # Bring each leaf net of a group up to a target arrival
 # Each step is one buf_4 of about 0.1 ns at the slow corner, placed beside the first load.
@@ -399,7 +623,7 @@ foreach clock {clk_pix clk_ctl} {
 puts "cts: [expr {$fab_delay_count - $port_delay_count}] port register delay buffers"
 
 # Repair the slew of the branches added since the tree
-incr slew_buffers [repair_clock_slew 0.140]
+incr slew_buffers [repair_clock_slew 0.115]
 
 # Read the constraints again
 # The port budgets now count from the mean register arrival of each tree.
@@ -445,7 +669,8 @@ foreach corner [list $slow_corner $fast_corner] {
     $fab_mean]
 }
 lappend structure "slew repair buffers   $slew_buffers"
-lappend structure "SRAM branch buffers   $branch_count, and $sram_delay_count delay buffers"
+lappend structure "SRAM branch buffers   $branch_count(clk_pix_sram_buf), and $sram_delay_count delay buffers"
+lappend structure "register trunk buffers $branch_count(clk_pix_tap), and $tap_delay_count tap delay buffers"
 lappend structure "register root delay   $register_delay_count buffers"
 lappend structure "fabric delay buffers  $fab_delay_count"
 foreach line $structure {
