@@ -69,8 +69,8 @@ Steps of the ECO
 8. The fabric stage registers and latches (``u_fab.*``) and the SRAMs keep their masters and places. If repair resizes one of them, it gets its frozen master back after that step.
 9. Unchanged cells are locked while the new and resized cells are legalized. If a new cell still overlaps, the other cells are freed for a second pass, with the fabric registers, latches and SRAMs still locked.
 10. The wires of every net whose pins changed or moved are destroyed. The incremental global route then ends, which routes those nets again, and they are routed in detail with the database's signal layers. Antennas are repaired and routed again up to three times, and the nets of any cell that a diode pushes aside are routed again with them.
-11. The routed result is written, extracted with the updated rules and read back at every corner. Rounds on the extraction follow, at most two (``ECO_ROUNDS``): the drivers of pins over their slew or capacitance limit get the next stronger cell of their function, cells are sized up for setup with a margin of 0.25 ns, hold is repaired within the change limit, the nets of the changed cells are routed again as in step 10, and the result is extracted once more. The rounds stop when the extraction shows no miss, or when the only misses left are ones that sizing cannot mend. The margin answers the 0.15 to 0.2 ns of setup that each route of resized cells' nets cost at slow (``runs/kit_update_eco.rst``).
-12. A last step, repeated once if needed, buffers with ``sg13g2_buf_8`` next to the driver the loads of each pin that sizing left over its capacitance limit, of each net whose pin stays over its slew limit, of each signal net within 2% of its driver's capacitance limit (from the slow Liberty, for sign-off's extraction read 0.4 fF more than the ECO's on one net), and of each SRAM output over 60 fF. No timing repair follows it, because after ``insert_buffer`` the resizer times new nets by wire load models (EST-0027). The nets are routed and extracted again, and the misses left are counted in ``eco.rpt``.
+11. The routed result is written, extracted with the updated rules and read back at every corner. Rounds on the extraction follow, at most two (``ECO_ROUNDS``): the drivers of pins over their slew or capacitance limit at any corner get the next stronger cell of their function, cells are sized up for setup with a margin of 0.25 ns, hold is repaired within the change limit, the nets of the changed cells are routed again as in step 10, and the result is extracted once more. The rounds stop when the extraction shows no miss, or when the only misses left are ones that sizing cannot mend. The margin answers the 0.15 to 0.2 ns of setup that each route of resized cells' nets cost at slow (``runs/kit_update_eco.rst``).
+12. A last step, repeated once if needed, buffers with ``sg13g2_buf_8`` next to the driver the loads of each pin that sizing left over its capacitance limit, of each net whose pin stays over its slew limit, of each signal net within 2% of its driver's capacitance limit in the slow Liberty, and of each SRAM output over 60 fF. The 2% margin keeps nets near the limit clear of the last step's own reroutes, after which no step follows. No timing repair follows it, because after ``insert_buffer`` the resizer times new nets by wire load models (EST-0027). The nets are routed and extracted again, and the misses left are counted in ``eco.rpt``.
 13. The rows are filled again with the frozen design's fill masters, and the database, DEF, netlists and GDS are written. The GDS is streamed from the DEF with the kit's cell and SRAM layouts, as ``flow/finish.tcl`` does.
 14. The new database is extracted with the updated rules and timed at each corner in a session of its own.
 
@@ -144,6 +144,15 @@ Banned-cell replacement
 
 The run-3 database has delay cells only, so the AOI and OAI replacement is checked on a test netlist. ``make eco-banned-check`` reads ``tests/cases/eco_banned/banned.v``, which holds one ``sg13g2_a22oi_1``, one ``sg13g2_a221oi_1`` and one ``sg13g2_dlygate4sd3_1``, replaces them as the ECO does and then sets every one of the 32 input vectors by case analysis. The value at each replaced cell's load must equal the function written by hand in ``expected.tcl``. The same run with ``wrong.tcl``, whose AOI function pairs the wrong inputs, must fail on the ``sg13g2_a22oi_1`` output.
 
+Capacitance check
+-----------------
+
+The ECO lists the pins over their capacitance limit with ``report_check_types -max_capacitance`` without ``-violators``. With that option OpenSTA counts a slack within 1e-15 of zero as met, so a pin less than 1 fF over its limit is left out, as ``u_front.g_pack[2].pack_q[7]`` was at 300.38 fF (``runs/kit_update_eco.rst``). The case in ``tests/cases/eco_capacitance`` checks the list on three registers whose nets read 300.38 fF, 330.22 fF and 299.50 fF at slow. It takes ``corner_spefs`` and ``electrical_violators`` from ``eco/eco.tcl`` and loads the three corners as the ECO does. To run it, enter the following from the project's root::
+
+   openroad -no_init -exit -threads 2 tests/cases/eco_capacitance/check.tcl
+
+It prints each net's capacitance at every corner, one ``PASS`` or ``FAIL`` line for each register and a last line with its verdict, and it exits non-zero on any ``FAIL``. The first two registers must be listed and the third must not. Set ``ECO_SCRIPT`` to check another copy of the ECO script, and ``ECO_CASE_DIR`` to move the scaled SPEFs out of ``build/eco_capacitance``. With the script of commit ``97c78cf``, which read the report with ``-violators``, the case fails with ``FAIL  drv_near_over/Q not listed, expected listed``.
+
 Notes
 -----
 
@@ -153,4 +162,5 @@ Notes
 * The electrical passes build the ``report_check_types`` command as a list. ``with_output_to_variable`` evaluates its body in a scope of its own and catches errors, so a braced body that named ``$check`` read an empty report, and the ECO on run 7 saw none of its 59 misses.
 * Setup at the slow corner reads worse after routing than in the repair view, partly because some of the rerouted nets take long detours. On the run-3 database one net to an upsized cell went from 153 um to 480 um of wire. The sizing round on the routed result takes back most of the failing endpoints but not the worst path, and the misses are recorded in ``runs/kit_update_eco.rst``.
 * The frozen database's global routes miss pins on many nets (EST-0026 warnings), so the estimates of the nets that repair changes can be short of wire. The final timing is done on the new extraction.
+* The ECO is not exactly repeatable at a fixed thread count. On byte-equal copies of run 8's database two runs agreed in every slack of the repair view and the first route, and ended round 2 at 276 and 275 changes. The drivers that the rounds size are taken in the order of their names, and the likeliest source of the spread left is the ECO's own routing (``runs/kit_update_eco.rst``).
 * The final timing uses ``constraints/crg_flow.sdc``, which leaves ``scan_en`` and ``test_mode`` free. Sign-off times the functional and shift modes separately and is the judge of timing.
