@@ -95,7 +95,7 @@ Hold is met at every corner (+0.050 ns at fast), and ``clocks``, ``frozen``, ``i
 and its figures are recorded in ``runs/signoff.csv``. The setup figure equals the hand-off timing's and the ECO's own on this database. The electrical misses at slow are the same class as before, now with the corner's spread. The ECO's project checks on run 7's database give the same results as on run 7b: 151 changed instances, no banned cell, SRAMs, fabric stages and pins in place, hold-buffer share 2.68%, no TopMetal2, floorplan and scan shift pass, the clock report fails (24 clk_pix pins over 150 ps at slow, worst 0.305 ns), and the change check finds the 22 moved cells missing from ``changes.csv``.
 
 ECO rounds on the extraction
----------------------------
+----------------------------
 
 The electrical misses of the ECO on run 7 did not appear in its second route: they were on the first route's extraction already, and its electrical pass could not see them. ``size_electrical_drivers`` called ``with_output_to_variable report {report_check_types $check -violators}``; that command evaluates its body in a scope of its own, where ``$check`` is unset, and catches the error, so the report was empty. A session on the ECO's ``routed.odb`` with the slow corner's SPEF listed 59 misses with ``report_check_types -max_capacitance -max_slew -violators``, the same after ``set_layer_rc``, after ``global_route -start_incremental`` and with all three corners loaded. The worst, ``wire42500`` (``sg13g2_buf_1``, added by the ECO's ``repair_design``), drives 520 fF at a slew of 3.27 ns, and the first route's worst setup path (-2.245 ns, to ``u_fab.u_gate_east.u_cell/SCE``) runs through it.
 
@@ -239,6 +239,106 @@ The recorded run (``--record``, with the kit's extra rules in DRC) ended at 08:5
 
 with 88.59 mW on the workload; its figures are the ``crg_eco`` rows of ``runs/signoff.csv``.
 
+Capacitance misses under 1 fF
+-----------------------------
+
+Sign-off of the ECO inside run 8's ``make signoff`` read ``u_front.g_pack[2].pack_q[7]$_DFF_P_/Q`` at 300.4 fF against a limit of 300 fF. The ECO's own extraction gave the net 300.38 fF at slow, but its electrical pass did not list the pin. The cause is the ``-violators`` option of ``report_check_types``, not the corners or the Liberty. With that option OpenSTA keeps a capacitance check only when its slack is below zero by more than its float tolerance of 1e-15, which in farads is 1 fF, so a pin 0.38 fF over counts as met. Sign-off also writes the report without ``-violators``, where the pin is marked as violated.
+
+The cause was found on the case ``tests/cases/eco_capacitance``. It has three ``sg13g2_dfrbpq_1`` registers, each driving four register inputs, and it is loaded as ``eco/eco.tcl`` loads the block. That means ``define_corners`` with the three corners, ``read_liberty -corner`` for each file that ``flow/config.tcl`` names for the corner, and one SPEF a corner written by the ECO's ``corner_spefs`` (``C_UNIT`` 1.12, 1 and 0.88 PF). Each corner is judged against its own Liberty's limit, which is 0.3 pF on the register's ``Q`` at all three corners, and the check reads each corner's scaled SPEF. The verbose report names the slow corner, and ``sta::Net_capacitance`` gives 300.380, 269.076 and 237.848 fF at slow, typical and fast. A session with the slow corner alone, as sign-off runs it, and one with ``set_load`` in place of the SPEF gave the same lists. Lines from the three-corner session::
+
+   report_check_types -max_capacitance -violators -digits 4
+   drv_far_over/Q                          0.3000    0.3302   -0.0302 (VIOLATED)
+
+   report_check_types -max_capacitance -max_count 3 -digits 4
+   drv_far_over/Q                          0.3000    0.3302   -0.0302 (VIOLATED)
+   drv_near_over/Q                         0.3000    0.3004   -0.0004 (VIOLATED)
+   drv_near_under/Q                        0.3000    0.2995    0.0005 (MET)
+
+With the first net's load raised in steps, ``-violators`` still left the pin out at 300.90 fF and listed it at 301.10 fF. In OpenSTA's source (``search/CheckCapacitances.cc``) the ``-violators`` path keeps a pin only if ``fuzzyLess(slack, 0.0)``, and ``fuzzyEqual`` takes any value within 1e-15 of zero as zero. The slew check's ``-violators`` path compares the slack with zero directly, and in seconds the same tolerance would not matter.
+
+``electrical_violators`` now reads the capacitance report with ``-max_count`` and without ``-violators``. It keeps the rows marked as violated and reads the report again with ten times the rows while every row is a miss. The case, with the script before and after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register output
+     - Load at slow (fF)
+     - Listed before
+     - Listed after
+   * - ``drv_near_over/Q``
+     - 300.380
+     - no
+     - yes
+   * - ``drv_far_over/Q``
+     - 330.220
+     - yes
+     - yes
+   * - ``drv_near_under/Q``
+     - 299.500
+     - no
+     - no
+
+The last step keeps its 2% margin. It was added for this one pin, which the rounds and the last step now see as a miss. Each last step reroutes the nets that it buffers, and that loads the nets beside them, while no step follows the second. On run 8 the second step buffered 4 more nets. The change has not run on the block, so its effect on the change count and on the sign-off figures is not known.
+
+Repeatability of the ECO
+------------------------
+
+This finding comes from comparing the committed change lists and the run records and from reading ``eco/eco.tcl``. The ECO was not run again.
+
+Two ECOs ran on byte-equal copies of run 8's database with 8 threads. One was the ECO inside run 8's ``make signoff`` (``c943805``) and the other the ECO of ``8dd95e9``, whose script differs only in the last step. Their reports agree at every corner in the repair view and after the first route, to the picosecond, yet round 2 ended at 276 changes in the first and at 275 in the second. The ECO is therefore not repeatable on a fixed input at a fixed thread count. The difference begins after the first route, in the rounds on the extracted wires, or inside the first route without moving its worst slacks.
+
+Run 9's ECO (331 changes) against the ECO of ``8dd95e9`` on run 8 (333) is a weaker comparison. Run 9's frozen database has run 8's netlist and places, but the detailed router's wiring differs in a few nets (``runs/closure.rst``, Run 9), from the same flow scripts at 8 threads. The routing of the flow is therefore not repeatable either, and the two ECOs started from slightly different wires. Their change lists (``git show 58d120c:runs/eco_changes.csv`` and ``git show 728f582:runs/eco_changes.csv``) share 379 of their 413 and 410 rows. The name of an added cell tells the step that made it, and the counter in the name tells the order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Rows
+     - Run 8
+     - Run 9
+   * - ``repair_design`` before the first route
+     - ``fanout*`` and ``wire*``, 42490 to 42506, added
+     - 17
+     - 17
+   * - hold repair before the first route
+     - ``hold42507`` to ``hold42591``, added
+     - 85
+     - 85
+   * - hold repair in the rounds
+     - ``hold42592`` to ``hold42603``, added
+     - 11
+     - 0
+   * - sizing in the rounds
+     - resized
+     - 130
+     - 131
+   * - antenna repair after each route
+     - ``ANTENNA_365`` on, added
+     - 43
+     - 49
+   * - last step
+     - ``eco_capacitance_buf*``, added
+     - 47
+     - 49
+   * - legalization
+     - moved
+     - 80
+     - 79
+
+The cells added before the first route have the same names and masters in both lists, except ``fanout42496`` and ``fanout42499``, which end one size apart (``sg13g2_buf_4`` and ``sg13g2_buf_2`` in run 8, ``sg13g2_buf_2`` and ``sg13g2_buf_1`` in run 9) and may have been sized in the rounds. The repair view's slacks are equal as well. Every other difference is of a kind made on the extracted routes. Run 8 has the 11 hold buffers of the rounds. Five resized cells are only in run 8 (``_093585_``, ``_098868_``, ``place27083``, ``place28150``, ``place28154``) and six only in run 9 (``_083634_``, ``_097371_``, ``_119031_``, ``place22776``, ``place25370``, ``place27087``), and ``input30`` and ``place26673`` end at different sizes. The antenna diodes and the last step's buffers differ in count. Later names shift with each earlier insertion (the last step's buffers start at 42604 in run 8 and at 42592 in run 9), so only kinds and counts compare.
+
+The script was read for every source of spread:
+
+* No command takes a random seed. ``detailed_route`` leaves ``-or_seed`` at -1, which does not shuffle the nets, and the global router perturbs nothing unless ``set_global_routing_random`` is called, which the script does not do. The clock is read only for the run time in the log.
+* Every file read is written by the ECO itself or named by the configuration, and the order of reading is fixed.
+* The loops walk the database's lists and Tcl dictionaries, whose orders are fixed for a given database, with one exception. ``size_electrical_drivers`` sorted the drivers as handles such as ``_98907856c7550000_p_odb__dbInst``, and so in the order of their memory addresses. Every driver goes one size up whatever the order, so the sort did not change which cells were sized, only the order in which the timer and the incremental router saw the swaps. Commit ``3889615`` sorts them by name.
+* The names of added cells come from the resizer's counter, which follows the insertions made before them.
+* The session and the extraction sessions run with 8 threads. ``detailed_route`` spreads its workers over them (on the test design below it used 2 min 11 s of processor time in 1 min 0 s), and the timer and the antenna check can use them as well.
+
+The detailed routing of the changed nets takes most of the ECO's time (30 to 40 minutes with 4 threads for 9,000 nets on run 3, and 14 minutes for each antenna round), so running it on one thread is not cheap, and its only seed, ``-or_seed``, is already off. The flow's runs 8 and 9 show that routing at 8 threads gives slightly different wires from the same netlist and places. A different wire changes the extraction of its net and of the nets beside it, and a pin near its limit or a hold slack near its margin then decides differently in the rounds. The likeliest source of the ECO's spread is therefore its own routing, which the script cannot pin. Which command diverged first was not found.
+
+A 1,636-cell test design of random logic in ``/tmp`` did not show the spread. Placement and global and detailed routing with 7 threads gave the same DEF file three times, twice run at once and once beside another OpenROAD job. Three sessions at 8 threads on its routed database gave equal SPEF files from ``extract_parasitics`` and resized 415 cells each with the size-up sequence of ``repair_timing``. Their incremental reroute stopped on a ``DRT-1010`` error of the test set-up, so that step was not compared. A test design this small says little about the block.
+
 Not run or not checked
 ----------------------
 
@@ -246,3 +346,5 @@ Not run or not checked
 * The timing figures above come from the ECO's own sessions with ``constraints/crg_flow.sdc``, one corner a session, and not from the functional and shift modes of sign-off.
 * The replacement of banned AOI and OAI cells was checked only on the test netlist of ``tests/cases/eco_banned``, because the database has none.
 * The run-3 shake-outs read the platform Liberty through a local configuration; the committed ``flow/config.tcl`` names it since, and the run-7 ECOs read it from there.
+* The capacitance fix and the name order of the sized drivers have not run on the block. ``tests/cases/eco_capacitance`` passes with the present script and fails with the one of ``97c78cf``.
+* The repeatability finding rests on the committed change lists and run records. No ECO was run twice for it, and the run logs of the compared ECOs are gone, so the round in which each difference arose is inferred from the names.
