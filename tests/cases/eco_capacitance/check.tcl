@@ -4,7 +4,6 @@
 set case_dir [file dirname [file normalize [info script]]]
 source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : [file join $case_dir .. .. .. flow config.tcl]}]
 set eco_script [expr {[info exists ::env(ECO_SCRIPT)] ? $::env(ECO_SCRIPT) : [file join $project_dir eco eco.tcl]}]
-set scratch [expr {[info exists ::env(ECO_CASE_DIR)] ? $::env(ECO_CASE_DIR) : [file join $project_dir build eco_capacitance]}]
 puts "eco_capacitance: procedures from $eco_script"
 set handle [open $eco_script]
 set text [read $handle]
@@ -40,6 +39,7 @@ read_lef $cell_lef
 read_verilog [file join $case_dir near_limit.v]
 link_design near_limit
 read_sdc [file join $case_dir near_limit.sdc]
+set scratch [expr {[info exists ::env(ECO_CASE_DIR)] ? $::env(ECO_CASE_DIR) : [file join $project_dir build eco_capacitance]}]
 file mkdir $scratch
 file copy -force [file join $case_dir near_limit.spef] [file join $scratch near_limit.spef]
 dict for {corner path} [corner_spefs [file join $scratch near_limit.spef]] {
