@@ -25,3 +25,6 @@ step eco_changes_bad make -f eco/eco.mk eco-changes-bad
 
 # run record: the stage table and its bad inputs
 step run_record_bad_input bash tests/run_record/bad_input.sh
+
+# kit-update ECO: its capacitance list on pins just over their limit
+step eco_capacitance openroad -no_init -exit -threads 2 tests/cases/eco_capacitance/check.tcl

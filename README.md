@@ -55,7 +55,7 @@ The project needs the tools of the `chip` machine: Yosys (with `read_slang`), Op
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks (what `.ci/run` calls): model tests, case regeneration, bench, coverage and mutants under `signoff`, the four-state reset simulation and its bad input, the flow through placement, the floorplan check and its bad input, `signoff --early` on the placed design, the scan shift simulation and its bad input, the run table's bad inputs |
+| `make ci` | the CI checks (what `.ci/run` calls): model tests, case regeneration, bench, coverage and mutants under `signoff`, the four-state reset simulation and its bad input, the flow through placement, the floorplan check and its bad input, `signoff --early` on the placed design, the scan shift simulation and its bad input, the run table's bad inputs, the ECO's capacitance list on the case in `tests/cases/eco_capacitance` |
 | `make synth` | synthesis to `build/crg/synth.v` and its cell count |
 | `make place` | floorplan with port buffers, power grid, scan replacement and stitching, placement |
 | `make finish` | clock trees, global routing with setup repair, detailed routing, the routed repair (sizing, hold, clock fanout and slew) with a second full route, the closure rounds on the extraction (`make closure`), fill and the final database, netlist and GDS |
