@@ -249,60 +249,6 @@ proc buffer_capacitance_drivers {} {
   return $added
 }
 
-# Give the drivers of clock nets over the slew limit the next stronger cell
-# A buffer added to a routed clock net has no wire until it is routed again, so the clock arrivals that hold
-# repair then sees are early: on run 6, 39 such buffers turned into -0.25 ns of hold at slow and -1.96 ns of
-# clk_fab setup once routed. A stronger driver keeps the net and its extracted wire.
-proc size_clock_drivers {limit} {
-  global block db families slow_corner
-  set scene [list [sta::find_scene $slow_corner]]
-  set resized 0
-  for {set pass 0} {$pass < 3} {incr pass} {
-    sta::worst_slack_cmd max
-    set drivers {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-        continue
-      }
-      set slew 0.0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        foreach rf {rise fall} {
-          set slew [expr {max($slew, [[lindex [$pin vertices] 0] slew_scenes_string $rf $scene max 0 6])}]
-        }
-      }
-      if {$slew > $limit} {
-        lappend drivers [[$net getFirstOutput] getInst]
-      }
-    }
-    set changed 0
-    foreach inst $drivers {
-      set name [[$inst getMaster] getName]
-      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> family drive] || ![dict exists $families $family]} {
-        puts "closure: clock driver [$inst getName] ($name) has no stronger cell"
-        continue
-      }
-      set sizes [dict get $families $family]
-      set index [lsearch -exact $sizes $name]
-      if {$index < 0 || $index + 1 >= [llength $sizes]} {
-        puts "closure: clock driver [$inst getName] ($name) has no stronger cell"
-        continue
-      }
-      $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
-      incr changed
-    }
-    puts "closure: clock slew pass $pass, [llength $drivers] clock nets over $limit ns, $changed drivers resized"
-    incr resized $changed
-    if {!$changed} {
-      break
-    }
-  }
-  return $resized
-}
-
 # Legalize the new and resized cells only
 # Cells that kept their master are locked for the placer, so their wires stay as routed.
 proc legalize_changed {reference} {
@@ -416,9 +362,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set masters_before [masters $block]
   start_incremental_route
 
-  # Size clock drivers over the slew limit
-  set clock_resized [size_clock_drivers 0.140]
-
   # Size drivers over the capacitance limit
   set capacitance_resized [size_capacitance_drivers]
 
@@ -426,7 +369,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
-  puts "closure: round $round, $clock_resized clock drivers and $capacitance_resized others sized, after [elapsed]"
+  puts "closure: round $round, $capacitance_resized drivers sized, after [elapsed]"
 
   # Route the changes and extract the result
   incr rerouted_total [route_changed $pins_before $masters_before "round $round"]

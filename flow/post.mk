@@ -22,8 +22,7 @@ finish: $(CRG_BUILD)/final.odb $(CRG_BUILD)/final.gds
 STAMP_INPUTS_cts := $(STAMPS)/place.sha256 $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_repair.tcl $(FLOW_DIR)/clock_report.tcl \
 	$(POST_SCRIPTS)
 STAMP_INPUTS_route := $(STAMPS)/cts.sha256 $(FLOW_DIR)/route.tcl $(POST_SCRIPTS)
-STAMP_INPUTS_repair := $(STAMPS)/route.sha256 $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clock_repair.tcl \
-	$(POST_SCRIPTS)
+STAMP_INPUTS_repair := $(STAMPS)/route.sha256 $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/extract.tcl $(POST_SCRIPTS)
 STAMP_INPUTS_closure := $(STAMPS)/repair.sha256 $(FLOW_DIR)/closure.tcl $(FLOW_DIR)/extract.tcl $(POST_SCRIPTS)
 STAMP_INPUTS_finish := $(STAMPS)/closure.sha256 $(FLOW_DIR)/finish.tcl $(POST_SCRIPTS)
 $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256

@@ -161,12 +161,10 @@ foreach net [$block getNets] {
 }
 puts "repair: $fanout_splits clock fanout buffers"
 
-# Split clock wires that the extracted tree leaves over the slew limit
-source [file join $project_dir flow clock_repair.tcl]
+# Hold the clock pins to their limit
+# The clock stage builds every tree to its slew target away from the banks, and the routed repair's slew buffers
+# found no clock pin over 0.140 ns on the extracted tree, so they were retired.
 set_max_transition -clock_path 0.150 [all_clocks]
-# One pass only: a split net keeps its extracted wire until it is routed again, so a second pass would stack
-# buffers on the same pins.
-puts "repair: [repair_clock_slew 0.140 repair 1] clock slew buffers"
 
 # Repair slew and capacitance, then setup by sizing alone, then hold, on the extracted parasitics
 # Hold takes buffers only, as in the clock stage, because the announced kit update bans the delay cells. Setup
