@@ -6,7 +6,7 @@ OPENROAD ?= openroad
 OPENROAD_THREADS ?= 8
 POST_SCRIPTS := $(FLOW_DIR)/config.tcl $(FLOW_DIR)/stage_report.tcl constraints/crg_func.sdc constraints/crg_flow.sdc
 
-.PHONY: cts route repair closure finish clock_report eco-clock-report final_image
+.PHONY: cts route repair closure hold finish clock_report eco-clock-report final_image
 
 cts: $(CRG_BUILD)/3_cts.odb
 
@@ -16,6 +16,8 @@ repair: $(CRG_BUILD)/5_repair.odb
 
 closure: $(CRG_BUILD)/5_closure.odb
 
+hold: $(CRG_BUILD)/5_hold.odb
+
 finish: $(CRG_BUILD)/final.odb $(CRG_BUILD)/final.gds
 
 # Each stage depends on the content stamp of its inputs (see the Makefile) and on the stage before it.
@@ -23,13 +25,17 @@ STAMP_INPUTS_cts := $(STAMPS)/place.sha256 $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock
 	$(POST_SCRIPTS)
 STAMP_INPUTS_route := $(STAMPS)/cts.sha256 $(FLOW_DIR)/route.tcl $(POST_SCRIPTS)
 STAMP_INPUTS_repair := $(STAMPS)/route.sha256 $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/extract.tcl $(POST_SCRIPTS)
-STAMP_INPUTS_closure := $(STAMPS)/repair.sha256 $(FLOW_DIR)/closure.tcl $(FLOW_DIR)/extract.tcl $(POST_SCRIPTS)
-STAMP_INPUTS_finish := $(STAMPS)/closure.sha256 $(FLOW_DIR)/finish.tcl $(POST_SCRIPTS)
+STAMP_INPUTS_closure := $(STAMPS)/repair.sha256 $(FLOW_DIR)/closure.tcl $(FLOW_DIR)/reroute.tcl $(FLOW_DIR)/extract.tcl \
+	$(POST_SCRIPTS)
+STAMP_INPUTS_hold := $(STAMPS)/closure.sha256 $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/reroute.tcl $(FLOW_DIR)/extract.tcl \
+	$(POST_SCRIPTS)
+STAMP_INPUTS_finish := $(STAMPS)/hold.sha256 $(FLOW_DIR)/finish.tcl $(POST_SCRIPTS)
 $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256
 $(STAMPS)/route.sha256: $(STAMPS)/cts.sha256
 $(STAMPS)/repair.sha256: $(STAMPS)/route.sha256
 $(STAMPS)/closure.sha256: $(STAMPS)/repair.sha256
-$(STAMPS)/finish.sha256: $(STAMPS)/closure.sha256
+$(STAMPS)/hold.sha256: $(STAMPS)/closure.sha256
+$(STAMPS)/finish.sha256: $(STAMPS)/hold.sha256
 
 # Build the trees and repair timing, then check the trees in both modes
 $(CRG_BUILD)/3_cts.odb: $(STAMPS)/cts.sha256 $(CRG_BUILD)/2_place.odb
@@ -63,8 +69,14 @@ $(CRG_BUILD)/5_closure.odb: $(STAMPS)/closure.sha256 $(CRG_BUILD)/5_repair.odb
 	$(call RUN_TIME,closure) $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) \
 	  -log $(CRG_BUILD)/logs/5_closure.log $(FLOW_DIR)/closure.tcl
 
+# Repair hold at the fast corner alone, as sign-off times it, and route the buffers in
+$(CRG_BUILD)/5_hold.odb: $(STAMPS)/hold.sha256 $(CRG_BUILD)/5_closure.odb
+	mkdir -p $(CRG_BUILD)/logs
+	$(call RUN_TIME,hold) $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/5_hold.log \
+	  $(FLOW_DIR)/hold.tcl
+
 # Fill, check and write the final database, DEF, netlist and GDS
-$(CRG_BUILD)/final.odb: $(STAMPS)/finish.sha256 $(CRG_BUILD)/5_closure.odb
+$(CRG_BUILD)/final.odb: $(STAMPS)/finish.sha256 $(CRG_BUILD)/5_hold.odb
 	mkdir -p $(CRG_BUILD)/logs
 	$(call RUN_TIME,finish) $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/6_finish.log \
 	  $(FLOW_DIR)/finish.tcl
