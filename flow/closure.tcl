@@ -8,7 +8,10 @@ file mkdir $reports
 set_thread_count $threads
 set start [clock seconds]
 
-set stage_name closure
+# Name the stage and its files
+# The stage also runs after the hold stage, with no rounds, as the electrical stage (CLOSURE_OUTPUT=5_electrical).
+set output [expr {[info exists ::env(CLOSURE_OUTPUT)] ? $::env(CLOSURE_OUTPUT) : "5_closure"}]
+set stage_name [string range $output 2 end]
 source [file join $project_dir flow reroute.tcl]
 
 # Read the repaired design at every corner
@@ -55,15 +58,24 @@ dict for {family sizes} $families {
 }
 
 # List the driver pins over their capacitance limit at any corner
+# The report is read without -violators, because that option drops a pin less than 1 fF over its limit (OpenSTA
+# counts a slack within 1e-15 of zero as met), as it dropped sharp_limit[3] at 300.2 fF in run 10b. The worst pins
+# come first, so the report is read again with ten times the rows while every row printed is a miss.
 proc capacitance_violators {} {
-  with_output_to_variable report {report_check_types -max_capacitance -violators}
-  set pins {}
-  foreach line [split $report \n] {
-    if {[regexp {^\s*(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> inst_name pin slack]} {
-      lappend pins [list $inst_name $pin $slack]
+  set rows 1000
+  while 1 {
+    with_output_to_variable report [list report_check_types -max_capacitance -max_count $rows]
+    set pins {}
+    foreach line [split $report \n] {
+      if {[regexp {^\s*(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> inst_name pin slack]} {
+        lappend pins [list $inst_name $pin [expr {-abs($slack)}]]
+      }
     }
+    if {[llength $pins] < $rows} {
+      return $pins
+    }
+    set rows [expr {$rows * 10}]
   }
-  return $pins
 }
 
 # Give every driver over its capacitance limit the next stronger cell of its function
@@ -85,7 +97,7 @@ proc size_capacitance_drivers {} {
         set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
       }
       if {$inst eq "NULL"} {
-        puts "closure: no instance $inst_name"
+        puts "$stage_name: no instance $inst_name"
         continue
       }
       set name [[$inst getMaster] getName]
@@ -100,7 +112,7 @@ proc size_capacitance_drivers {} {
       $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
       incr changed
     }
-    puts "closure: capacitance pass $pass, [llength $drivers] drivers over, $changed resized"
+    puts "$stage_name: capacitance pass $pass, [llength $drivers] drivers over, $changed resized"
     incr resized $changed
     if {!$changed} {
       break
@@ -151,7 +163,7 @@ proc size_slew_drivers {} {
         incr changed
       }
     }
-    puts "closure: slew pass $pass, [llength [lsort -unique $drivers]] drivers over, $changed resized"
+    puts "$stage_name: slew pass $pass, [llength [lsort -unique $drivers]] drivers over, $changed resized"
     incr resized $changed
     if {!$changed} {
       break
@@ -199,12 +211,12 @@ proc buffer_capacitance_drivers {} {
       set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
     }
     if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
-      puts "closure: no pin $inst_name/$pin_name"
+      puts "$stage_name: no pin $inst_name/$pin_name"
       continue
     }
     set net [$iterm getNet]
     if {[llength [$net getBTerms]]} {
-      puts "closure: $inst_name/$pin_name drives a port, left as it is"
+      puts "$stage_name: $inst_name/$pin_name drives a port, left as it is"
       continue
     }
     set loads {}
@@ -227,12 +239,12 @@ proc buffer_capacitance_drivers {} {
 # hold buffers are judged on the extraction; a hold buffer's new net has no wire there, so its delay is
 # underestimated, which errs on the safe side for hold.
 set rounds [expr {[info exists ::env(CLOSURE_ROUNDS)] ? $::env(CLOSURE_ROUNDS) : 2}]
-set drc_report $reports/closure_drc.rpt
+set drc_report $reports/${stage_name}_drc.rpt
 set antenna_nets 0
 set rerouted_total 0
-read_extracted 5_closure_0
-write_stage_report closure_before $reports/closure_before.rpt [list "capacitance over   [llength [capacitance_violators]]"]
-puts "closure: extracted after [elapsed]"
+read_extracted ${output}_0
+write_stage_report ${stage_name}_before $reports/${stage_name}_before.rpt [list "capacitance over   [llength [capacitance_violators]]"]
+puts "$stage_name: extracted after [elapsed]"
 for {set round 1} {$round <= $rounds} {incr round} {
   set pins_before [net_pins $block]
   set masters_before [masters $block]
@@ -245,15 +257,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
-  puts "closure: round $round, $capacitance_resized drivers sized, after [elapsed]"
+  puts "$stage_name: round $round, $capacitance_resized drivers sized, after [elapsed]"
 
   # Route the changes and extract the result
   incr rerouted_total [route_changed $pins_before $masters_before "round $round"]
-  write_db $build_dir/5_closure_${round}_routed.odb
+  write_db $build_dir/${output}_${round}_routed.odb
   set antenna_nets [route_antennas $drc_report]
-  puts "closure: round $round routed after [elapsed]"
-  read_extracted 5_closure_$round
-  write_stage_report closure_round$round $reports/closure_round$round.rpt \
+  puts "$stage_name: round $round routed after [elapsed]"
+  read_extracted ${output}_$round
+  write_stage_report ${stage_name}_round$round $reports/${stage_name}_round$round.rpt \
     [list "capacitance over   [llength [capacitance_violators]]"]
 }
 
@@ -274,14 +286,14 @@ for {set step 1} {$step <= $electrical_steps} {incr step} {
   start_incremental_route
   set slew_resized [size_slew_drivers]
   set buffered [buffer_capacitance_drivers]
-  puts "closure: step $step, $slew_resized drivers sized for slew, $buffered capacitance buffers, after [elapsed]"
+  puts "$stage_name: step $step, $slew_resized drivers sized for slew, $buffered capacitance buffers, after [elapsed]"
   incr rerouted_total [route_changed $pins_before $masters_before "electrical step $step"]
   set antenna_nets [route_antennas $drc_report]
-  read_extracted 5_closure_electrical$step
-  puts "closure: electrical step $step routed after [elapsed]"
+  read_extracted ${output}_electrical$step
+  puts "$stage_name: electrical step $step routed after [elapsed]"
 }
-write_db $build_dir/5_closure.odb
-puts "closure: written after [elapsed]"
+write_db $build_dir/$output.odb
+puts "$stage_name: written after [elapsed]"
 
 # Report the closed design with extracted parasitics
 set violations 0
@@ -289,7 +301,7 @@ if {[file exists $drc_report]} {
   set violations [regexp -all {violation type} [read [open $drc_report]]]
 }
 with_output_to_variable slew_report {report_check_types -max_slew -violators}
-write_stage_report closure $reports/closure.rpt [list \
+write_stage_report $stage_name $reports/$stage_name.rpt [list \
   "capacitance over   [llength [capacitance_violators]]" \
   "slew over          [regexp -all {VIOLATED} $slew_report]" \
   "rerouted nets      $rerouted_total" \

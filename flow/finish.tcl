@@ -14,7 +14,7 @@ foreach corner [list $slow_corner $fast_corner] {
     read_liberty -corner $corner $lib
   }
 }
-read_db $build_dir/5_hold.odb
+read_db $build_dir/5_electrical.odb
 set ::clock_tree_built 1
 read_sdc $sdc(flow)
 source $platform_dir/setRC.tcl

@@ -6,7 +6,7 @@ OPENROAD ?= openroad
 OPENROAD_THREADS ?= 8
 POST_SCRIPTS := $(FLOW_DIR)/config.tcl $(FLOW_DIR)/stage_report.tcl constraints/crg_func.sdc constraints/crg_flow.sdc
 
-.PHONY: cts route repair closure hold finish clock_report eco-clock-report final_image
+.PHONY: cts route repair closure hold electrical finish clock_report eco-clock-report final_image
 
 cts: $(CRG_BUILD)/3_cts.odb
 
@@ -17,6 +17,8 @@ repair: $(CRG_BUILD)/5_repair.odb
 closure: $(CRG_BUILD)/5_closure.odb
 
 hold: $(CRG_BUILD)/5_hold.odb
+
+electrical: $(CRG_BUILD)/5_electrical.odb
 
 finish: $(CRG_BUILD)/final.odb $(CRG_BUILD)/final.gds
 
@@ -29,13 +31,16 @@ STAMP_INPUTS_closure := $(STAMPS)/repair.sha256 $(FLOW_DIR)/closure.tcl $(FLOW_D
 	$(POST_SCRIPTS)
 STAMP_INPUTS_hold := $(STAMPS)/closure.sha256 $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/reroute.tcl $(FLOW_DIR)/extract.tcl \
 	$(POST_SCRIPTS)
-STAMP_INPUTS_finish := $(STAMPS)/hold.sha256 $(FLOW_DIR)/finish.tcl $(POST_SCRIPTS)
+STAMP_INPUTS_electrical := $(STAMPS)/hold.sha256 $(FLOW_DIR)/closure.tcl $(FLOW_DIR)/reroute.tcl $(FLOW_DIR)/extract.tcl \
+	$(POST_SCRIPTS)
+STAMP_INPUTS_finish := $(STAMPS)/electrical.sha256 $(FLOW_DIR)/finish.tcl $(POST_SCRIPTS)
 $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256
 $(STAMPS)/route.sha256: $(STAMPS)/cts.sha256
 $(STAMPS)/repair.sha256: $(STAMPS)/route.sha256
 $(STAMPS)/closure.sha256: $(STAMPS)/repair.sha256
 $(STAMPS)/hold.sha256: $(STAMPS)/closure.sha256
-$(STAMPS)/finish.sha256: $(STAMPS)/hold.sha256
+$(STAMPS)/electrical.sha256: $(STAMPS)/hold.sha256
+$(STAMPS)/finish.sha256: $(STAMPS)/electrical.sha256
 
 # Build the trees and repair timing, then check the trees in both modes
 $(CRG_BUILD)/3_cts.odb: $(STAMPS)/cts.sha256 $(CRG_BUILD)/2_place.odb
@@ -64,9 +69,10 @@ $(CRG_BUILD)/5_repair.odb: $(STAMPS)/repair.sha256 $(CRG_BUILD)/5_route.odb
 	  $(FLOW_DIR)/repair.tcl
 
 # Fix what the extraction of the repaired layout still shows, and route the changed nets again
+# The last electrical steps wait for the electrical stage, after the hold stage.
 $(CRG_BUILD)/5_closure.odb: $(STAMPS)/closure.sha256 $(CRG_BUILD)/5_repair.odb
 	mkdir -p $(CRG_BUILD)/logs
-	$(call RUN_TIME,closure) $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) \
+	CLOSURE_ELECTRICAL_STEPS=0 $(call RUN_TIME,closure) $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) \
 	  -log $(CRG_BUILD)/logs/5_closure.log $(FLOW_DIR)/closure.tcl
 
 # Repair hold at the fast corner alone, as sign-off times it, and route the buffers in
@@ -75,8 +81,15 @@ $(CRG_BUILD)/5_hold.odb: $(STAMPS)/hold.sha256 $(CRG_BUILD)/5_closure.odb
 	$(call RUN_TIME,hold) $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/5_hold.log \
 	  $(FLOW_DIR)/hold.tcl
 
+# Size and buffer what the hold buffers left over a slew or capacitance limit, with the closure's last steps
+$(CRG_BUILD)/5_electrical.odb: $(STAMPS)/electrical.sha256 $(CRG_BUILD)/5_hold.odb
+	mkdir -p $(CRG_BUILD)/logs
+	CLOSURE_START=$(CRG_BUILD)/5_hold.odb CLOSURE_ROUNDS=0 CLOSURE_OUTPUT=5_electrical \
+	  $(call RUN_TIME,electrical) $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) \
+	  -log $(CRG_BUILD)/logs/5_electrical.log $(FLOW_DIR)/closure.tcl
+
 # Fill, check and write the final database, DEF, netlist and GDS
-$(CRG_BUILD)/final.odb: $(STAMPS)/finish.sha256 $(CRG_BUILD)/5_hold.odb
+$(CRG_BUILD)/final.odb: $(STAMPS)/finish.sha256 $(CRG_BUILD)/5_electrical.odb
 	mkdir -p $(CRG_BUILD)/logs
 	$(call RUN_TIME,finish) $(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log $(CRG_BUILD)/logs/6_finish.log \
 	  $(FLOW_DIR)/finish.tcl
