@@ -84,6 +84,8 @@ def write_table(runs, record, title):
              title, "=" * len(title), ""]
     for run in runs:
         if not run["stages"]:
+            lines += [f"``{run['command']}`` started at {run['start']:%Y-%m-%d %H:%M} on commit ``{run['commit']}`` "
+                      "and recorded no finished stage: it was stopped, or it is still running.", ""]
             continue
         lines += [f"``{run['command']}`` started at {run['start']:%Y-%m-%d %H:%M} on commit ``{run['commit']}``, "
                   f"with {run['settings']}.", "",
