@@ -96,4 +96,45 @@ Setup before repair read -3.381 ns at slow in trial C against -2.326 ns for the 
 
 Hold demand before repair fell at fast for clk_pix (92 endpoints against 191) and stayed about the same for clk_fab, whose port registers are set apart by design (early and late groups).
 
-Not measured in the trials: extracted figures. The clock stage has no routed clock nets, so the judgement on routed wires comes from the candidate run's clock reports.
+The trials themselves have no routed clock nets, so their judgement on routed wires comes from the candidate run.
+
+Routed result
+-------------
+
+Run 10 (``runs/closure.rst``) built these trees with 14 threads and routed them. ``make clock_report`` on its final layout, extracted with the project's rules, passed in both modes, and so did the same report on run 10b, whose hold stage adds no clock cell:
+
+.. list-table:: Clock report of run 10b, func mode, extracted
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 9)
+     - Run 10b
+   * - Worst clock pin at slow (ns)
+     - 0.273
+     - 0.129
+   * - Pins over 150 ps, slow / typ / fast
+     - 17 / 13 / 11
+     - 0 / 0 / 0
+   * - Worst clock pin, typ / fast (ns)
+     - not recorded
+     - 0.094 / 0.076
+   * - clk_pix insertion, slow / typ / fast (ns)
+     - 2.719 / 1.742 / 1.195 (run 8)
+     - 2.780 / 1.760 / 1.205
+   * - clk_pix skew at slow (ns)
+     - not recorded
+     - 0.905
+   * - clk_fab insertion, slow (ns)
+     - 2.467 (run 8)
+     - 2.690
+   * - clk_ctl insertion, slow (ns)
+     - 1.263 (run 8)
+     - 1.193
+   * - SRAM lead at slow (ns)
+     - 1.252 to 1.316
+     - 1.186 to 1.289
+   * - Fabric port registers from the mean at slow (ns)
+     - within 0.5 (sign-off)
+     - -0.327 to +0.286
+
+The routed repair's clock slew buffers and the closure's clock-driver sizing acted on no pin in run 10, so both were retired. The kit-update ECO keeps the tree and adds 12% capacitance on Metal1 to Metal5, which raised the worst pin of release 1.0 by about 10%. From 0.129 ns that gives about 0.142 ns, which the ECO's own clock report must confirm.

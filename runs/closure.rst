@@ -274,3 +274,49 @@ with 86.65 mW on the workload; its figures are the ``crg`` rows of ``runs/signof
    SIGNOFF PASS crg: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 with setup +0.064758 ns and hold +0.02425 ns as in the recorded run.
+
+Run 10: candidate of release 1.1
+--------------------------------
+
+Run 10 builds the clock trees of ``runs/clock_tree.rst``. It is ``make signoff`` in a fresh clone at commit ``eeaed65`` (flow), with 14 threads a stage. Its synthesis, floorplan and placement ran first at ``97c78cf``, whose scripts for those stages are the same, and its placement is byte-equal to the one made at 8 threads. The ECO's script was brought to commit ``627b67c`` before the ECO started. GNU time recorded each stage (``runs/run_record.rst``)::
+
+   stage                 start    minutes   peak memory
+   clock trees           18:25       9.1       1.3 GB
+   route                 18:36      31.4       8.2 GB
+   routed repair         19:07      49.6       9.9 GB
+   closure               19:57      53.9      13.5 GB
+   finish                20:51       2.4       2.3 GB
+
+The routed repair found no clock pin over 0.140 ns on the extracted tree and added no clock slew buffer (run 9: 34), and the closure found no clock net over it in either round and sized no clock driver (run 7's first round sized 11). Both steps were retired after this run (commit ``cda29a1``). The closure report gave setup +0.056 ns at slow and hold +0.053 ns at fast, with 93,536 standard cells.
+
+The project's clock report on the final layout passed in both modes (worst pin 0.129 ns at slow, 0.094 ns at typical, 0.076 ns at fast, all clk_pix; clk_fab 0.080 ns; clk_ctl 0.128 ns).
+
+Sign-off (``--record``) then failed one check::
+
+   FAIL  slack   hold/func/fast_1p32V_m40C: -0.079589 ns (at least 0), fab_in_data[109] to u_fab.g_beat_latch[109].u_latch.d$_DFF_P_/D; 56 of 20178 endpoints miss, by 1.519 ns in all
+                 hold/shift/fast_1p32V_m40C: the same 56 endpoints
+
+The port budgets count from the register nearest the clock's mean arrival (``at_mean_arrival``). Sign-off loads one corner a run and takes the register nearest that corner's mean, while the closure loads all three and takes the register nearest the mean at every corner. For clk_fab, whose port registers stand 0.1 to 0.3 ns either side of the mean by design, the two choices differ. Read on run 10's closure database with its own extraction, the fast corner alone took ``u_fab.g_beat_latch[4]`` (1.051 ns) and gave -0.080 ns on ``fab_in_data[109]``, the same as sign-off, and the three corners together took ``u_fab.east_valid`` and gave +0.070 ns. Release 1.0 passed with the same method by a margin of 0.024 ns. ``make signoff`` was stopped there, with the ECO and the frozen sign-off's DRC still running, since both served a database that had to change.
+
+Run 10b: hold in sign-off's view
+--------------------------------
+
+A hold stage now follows the closure (``flow/hold.tcl``, commit ``c599042``). It repairs hold once more in a session with the fast corner alone, on its own extraction, with the closure's margin of 0.05 ns and buffers only, and routes the buffers in. Run 10b is that stage and the finish stage, run by hand with the committed scripts on run 10's closure database::
+
+   group        corner              hold WNS  failing      (the stage's report, fast corner alone)
+   clk_fab      fast_1p32V_m40C       -0.080       56      before
+   clk_fab      fast_1p32V_m40C       +0.053        0      after, 111 buffers, 352 nets rerouted, no router violation or antenna net
+   clk_pix      fast_1p32V_m40C       +0.053        0      after
+   clk_ctl      fast_1p32V_m40C       +0.098        0      after
+
+The stage took 2,269 s with 6 threads, two rounds of antenna repair included. The project's clock report on the final layout passed again with the same figures (worst pin 0.129 ns at slow).
+
+``runs/run_record.tsv`` joins the run records of the two build folders, and ``runs/run_record.rst`` is its table. The stages of run 10b that were started by hand (the hold stage, finish, the clock reports and the final checks) have no line, and neither have the runs that were stopped (run 10's ECO and frozen sign-off, run 10b's ECO), because GNU time stops with its command.
+
+Sign-off of run 10b (``signoff run signoff/crg.toml -j 7 --record``, started at 21:52) passed ``slack`` at every corner and mode and failed ``electrical`` on one pin::
+
+   FAIL  electrical   capacitance/func/slow_1p08V_125C: 1 pins over; worst sharp_limit[3]$_DFF_PN0_/Q 300.2 fF (at most 300)
+                      capacitance/shift/slow_1p08V_125C: the same pin
+   PASS  slack        39 of 39 items passed
+
+The hold stage's reroute loaded the net, and neither the hold stage, which loads the fast corner alone, nor the closure's capacitance check could see it: that check read ``report_check_types -max_capacitance -violators``, which drops a pin less than 1 fF over its limit, the blind spot that the ECO's check had too. The closure's check now reads the report without ``-violators``, the closure's last electrical steps move into an electrical stage after the hold stage (``flow/closure.tcl`` with ``CLOSURE_OUTPUT=5_electrical``), and finish reads its database. On run 10b's hold database, the electrical stage found the pin and buffered three capacitance drivers.

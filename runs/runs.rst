@@ -240,3 +240,21 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - 0 (sign-off DRC)
      - 1.6172e6 (sign-off figure)
      - ``kit_update_eco.rst``
+   * - run 10: new clock trees, candidate of release 1.1 (make signoff, stopped after the frozen sign-off)
+     - ``eeaed65``
+     - final; clock report PASS; sign-off (recorded): SIGNOFF FAIL on ``slack`` alone (hold at fast on 56 fabric input paths)
+     - +0.056 (closure report)
+     - -0.080 at fast (sign-off)
+     - 0
+     - 0 (router)
+     - 1,608,415
+     - ``closure.rst``, ``clock_tree.rst``
+   * - run 10b: run 10 with the hold stage
+     - ``c599042``
+     - final; clock report and every project check pass; sign-off (recorded): ``slack`` passes, ``electrical`` fails on one pin at 300.2 fF
+     - met (sign-off ``slack``)
+     - met at every corner (sign-off ``slack``); +0.053 at fast in the stage's report
+     - 0
+     - 0 (router)
+     - 1,609,779
+     - ``closure.rst``

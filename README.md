@@ -8,18 +8,20 @@ The picture is the final layout of run 9, the release run: the frozen block rebu
 
 ## Status
 
-**Release 1.0 is commit `fc4e3a0`**: the design, flow, ECO and checks of that commit, built and signed off by run 9, the release run. Its sign-off record is in `runs/signoff.csv`, and this README, with the records of its figures in `runs/`, came in with the commits after it that record run 9. **The design is not signed off as a whole**: the project's clock-pin slew check, which takes every pin of the clock trees at every corner, fails on both levels after three attempts (`signoff/pending`, rows `clock_pin_slew` and `eco_clock_pin_slew`; Open items below).
+**Release 1.0 is commit `fc4e3a0`**: the design, flow, ECO and checks of that commit, built and signed off by run 9, the release run. Both levels give SIGNOFF PASS, recorded and with the release bars (`runs/signoff.csv` holds run 9's figures), but the project's clock-pin slew check failed on both, so release 1.0 is not signed off as a whole. The table below gives its figures.
 
-**Run 9, the release run**: `make THREADS=8 signoff` in a fresh clone of `fc4e3a0` with an empty build folder rebuilt the frozen block (netlist and placement equal to run 8's) and the kit-update ECO on it, and ran every project check. Its own sign-off runs stopped at once with SIGNOFF ERROR, because the command refuses `--record` together with `--release` (its flags were set to both), and its first ECO was killed for memory while extra sign-off runs shared the machine, so that the same `make signoff` started the ECO again. On that build folder:
+**Release 1.1 is in progress and not signed off.** It rebuilds the clock trees so that no tree net crosses the SRAM strip over a bank (`runs/clock_tree.rst`), repairs hold once more at the fast corner alone as sign-off times it, and makes the release run one command of its own (`make release-run`). Its candidate so far is run 10 and run 10b (`runs/closure.rst`):
 
-| Level | `signoff run --record` | `signoff run --release` | Project checks |
-|---|---|---|---|
-| Frozen block, `signoff/crg.toml` | **SIGNOFF PASS crg** (29 checks; by `make signoff-frozen`) | **SIGNOFF PASS crg** (30 checks) | all pass but the clock report |
-| Kit-update ECO, `signoff/crg_eco.toml` | **SIGNOFF PASS crg_eco** (30 checks) | **SIGNOFF PASS crg_eco** (31 checks) | all pass but the clock report |
+| Item | Result | Source |
+|---|---|---|
+| Clock-pin slew, every tree pin, every corner and mode, frozen block | **closed**: 0 pins over 150 ps; worst 0.129 ns at slow, 0.094 ns at typical, 0.076 ns at fast (run 9: 17, 13 and 11 pins over, worst 0.273 ns) | `make clock_report` on runs 10 and 10b |
+| Setup and hold, frozen block | run 10 failed sign-off hold at fast on 56 fabric input paths (-0.080 ns), because the flow's three-corner sessions count the port budgets from another register than sign-off's; run 10b, with the new hold stage, passes sign-off's setup and hold at every corner and mode | `signoff run signoff/crg.toml --record` on runs 10 and 10b |
+| Capacitance, frozen block | **open**: run 10b fails on one pin, `sharp_limit[3]` at 300.2 fF against 300 fF at slow, which the hold stage's reroute loaded and the closure's check could not see (it dropped pins less than 1 fF over). The closure's check is fixed and an electrical stage now follows the hold stage; the next candidate run has not been made | sign-off `electrical` on run 10b |
+| Project checks, frozen block of run 10b | pass: hold-buffer share 2.50%, TopMetal2, floorplan and pins, scan shift through all 10 chains, four-state reset, latency 12 cycles | run by hand on run 10b's final layout (the make targets would have rebuilt the stamped stages) |
+| Kit-update ECO on the new trees | **open**: not run to its end (the runs on runs 10 and 10b were stopped once their frozen databases had to change) | - |
+| Release run (`make release-run` from a clean checkout) | **open**: not run; no release 1.1 commit is marked | - |
 
-The recorded and release runs of both levels are described in `runs/closure.rst` (Run 9) and `runs/kit_update_eco.rst` (ECO of run 9). A release run is now one command of its own, `make release-run`, whose sign-off runs take `--release` alone (Use, below).
-
-Setup, hold, slew, capacitance, fanout, port buffers, clock-pin slew at typical and port skew pass at every corner and in both modes on both levels, as do DRC, LVS, antenna, IR drop, equivalence, the RTL comparison, gate-level simulation, bench, coverage and mutants; the ECO also passes the `frozen` check. Run 9 has no banned cell, so the ECO answers the 12% of added capacitance on Metal1 to Metal5: after its first route it runs rounds on the extraction that size drivers over their slew or capacitance limit and cells for setup with a 0.25 ns margin, repairs hold without delay cells, and ends with steps that buffer what sizing left and every net within 2% of its driver's capacitance limit. 331 instances changed (0.35% of 94,170 against 10%), 79 moved cells are listed beside them (`runs/eco_changes.csv`), and the SRAMs, fabric stages, pins and clock tree keep their places. The outline is frozen at 2923.20 x 1837.08 um (`doc/plan.rst`, Floorplan).
+The figures of release 1.1 come from runs 10 and 10b (flow commits `eeaed65` and `c599042`, with 14 threads a stage); `runs/run_record.rst` records each stage's time and peak memory. `runs/signoff.csv` still holds run 9's figures.
 
 | Target | Limit | Frozen block, run 9 (release run, `fc4e3a0`) | Kit-update ECO, run 9 | Source |
 |---|---|---|---|---|
@@ -93,8 +95,9 @@ Each make command that you start adds a line with its date, commit and thread se
 
 ## Open items
 
-* The project's clock-pin slew check (`make clock_report`), which takes every pin of the trees at every corner, fails on run 9 with 17 clk_pix pins at slow (worst 0.273 ns), 13 at typical and 11 at fast (run 8: worst 0.274 ns), and on run 9's ECO with 21 clk_pix pins at slow (worst 0.300 ns), 14 at typical and 13 at fast, and 1 clk_fab and 2 clk_ctl pins at slow. All are inputs of the routed repair's clock slew buffers on clock nets that cross the SRAM strip over a bank, about 460 um with no place for a repeater, behind `sg13g2_buf_16` drivers. Three attempts have missed it (`signoff/pending`, rows `clock_pin_slew` and `eco_clock_pin_slew`): clock slew buffers in the routed repair, clock-wire splits inside the closure rounds (dropped: they moved the clock arrivals that hold repair had seen) and clock-driver sizing on the extraction. What is left needs the clock stage to keep tree nets from crossing the strip except through the gaps between banks. The release therefore goes on from run 9's routed databases, and the design is not signed off as a whole.
-* Run 9's `make signoff` did not give the sign-off verdicts by itself: its sign-off runs stopped on `--record` with `--release` (SIGNOFF ERROR), and its first ECO was killed for memory by extra runs beside it. The recorded and release runs were then made on its build folder, with no stage rebuilt; `make release-run`, which gives every verdict in one command, has not run yet.
-* The ECO inside run 8's `make signoff` (`c943805`) failed sign-off on one slew net and one pin 0.4 fF over its capacitance limit, which the ECO now buffers; the ECO of `8dd95e9` on run 8, run by `make eco` outside a `make signoff`, passed (`runs/kit_update_eco.rst`).
+* Release 1.1's frozen block fails sign-off's capacitance check on one pin (run 10b, `sharp_limit[3]` at 300.2 fF against 300 fF at slow). The flow now has the electrical stage after the hold stage and a capacitance check without OpenSTA's 1 fF blind spot; a candidate run with them (`make signoff`, then `runs/signoff.csv` committed) has not been made.
+* The kit-update ECO has not run to its end on the new trees, so its sign-off, its own checks and its clock report (`signoff/pending`, row `eco_clock_pin_slew`) are open for release 1.1. The ECO keeps the frozen tree and adds 12% capacitance, which would take the worst clock pin from 0.129 ns to about 0.142 ns if it scales as in release 1.0.
+* The release run, `make release-run` from a clean checkout of a release commit, has not run. Run 10 took 2 h 28 min from the clock stage to the final layout with 14 threads (detailed routing 26 minutes, where 8 threads took 27), and the hold stage took 38 minutes more with 6 threads, before the electrical stage; the ECO and the sign-off runs come on top, so whether the release run ends inside six hours is not yet measured.
+* The ECO does not repeat exactly at a pinned thread count; the evidence and what was pinned are in `runs/kit_update_eco.rst`.
 * The cell count is about twice the estimate of 33,000 (`signoff/pending`, row `planned_cells`); the plan takes the measured count as its size.
 * Mutants 7, 22 and 26 survive with their reasons in `runs/mutants.rst`, and mutant 13 is seen only in timing.
