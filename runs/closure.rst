@@ -320,3 +320,18 @@ Sign-off of run 10b (``signoff run signoff/crg.toml -j 7 --record``, started at 
    PASS  slack        39 of 39 items passed
 
 The hold stage's reroute loaded the net, and neither the hold stage, which loads the fast corner alone, nor the closure's capacitance check could see it: that check read ``report_check_types -max_capacitance -violators``, which drops a pin less than 1 fF over its limit, the blind spot that the ECO's check had too. The closure's check now reads the report without ``-violators``, the closure's last electrical steps move into an electrical stage after the hold stage (``flow/closure.tcl`` with ``CLOSURE_OUTPUT=5_electrical``), and finish reads its database. On run 10b's hold database, the electrical stage found the pin and buffered three capacitance drivers.
+
+Run 10c: the electrical stage
+-----------------------------
+
+Run 10c is the electrical stage (commit ``73569c8``) and finish, run by hand on run 10b's hold database. The stage extracted the layout, found three drivers over their capacitance limit, buffered them, routed 6 nets and extracted again. Its report (three corners, extracted) gave setup +0.056 ns at slow, hold +0.053 ns at fast, no pin over its capacitance or slew limit, no router violation, and 93,731 standard cells. It took 895 s with 8 threads.
+
+Sign-off was run on the checks that these stages change, in a run of its own (``signoff run signoff/crg.toml --only lock,design,parasitics,electrical,slack,corners --out build/signoff-10c -j 8``)::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  slack        39 of 39 items passed
+   SIGNOFF PARTIAL crg (not signed off): 6 passed; not run: bench, coverage, mutants, gatesim, ... drc, lvs, ... record
+   figures: period_ns=8.695 setup_slack_ns=0.054854 hold_slack_ns=0.053197
+
+The project's clock report passed again in both modes with the figures of run 10 (worst pin 0.129 ns at slow). The full recorded sign-off of run 10c, the project's other checks on it and the ECO were not run, so run 10c is not a signed-off candidate.

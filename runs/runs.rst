@@ -258,3 +258,12 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - 0 (router)
      - 1,609,779
      - ``closure.rst``
+   * - run 10c: run 10b with the electrical stage
+     - ``73569c8``
+     - final; clock report PASS; sign-off on electrical, slack and corners alone: all pass (SIGNOFF PARTIAL, full sign-off not run)
+     - +0.055 (sign-off)
+     - +0.053 at fast (sign-off)
+     - 0
+     - 0 (router)
+     - 1,609,850
+     - ``closure.rst``

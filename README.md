@@ -10,18 +10,18 @@ The picture is the final layout of run 9, the release run: the frozen block rebu
 
 **Release 1.0 is commit `fc4e3a0`**: the design, flow, ECO and checks of that commit, built and signed off by run 9, the release run. Both levels give SIGNOFF PASS, recorded and with the release bars (`runs/signoff.csv` holds run 9's figures), but the project's clock-pin slew check failed on both, so release 1.0 is not signed off as a whole. The table below gives its figures.
 
-**Release 1.1 is in progress and not signed off.** It rebuilds the clock trees so that no tree net crosses the SRAM strip over a bank (`runs/clock_tree.rst`), repairs hold once more at the fast corner alone as sign-off times it, and makes the release run one command of its own (`make release-run`). Its candidate so far is run 10 and run 10b (`runs/closure.rst`):
+**Release 1.1 is in progress and not signed off.** It rebuilds the clock trees so that no tree net crosses the SRAM strip over a bank (`runs/clock_tree.rst`), repairs hold once more at the fast corner alone as sign-off times it, and makes the release run one command of its own (`make release-run`). Its candidate so far is runs 10, 10b and 10c (`runs/closure.rst`):
 
 | Item | Result | Source |
 |---|---|---|
 | Clock-pin slew, every tree pin, every corner and mode, frozen block | **closed**: 0 pins over 150 ps; worst 0.129 ns at slow, 0.094 ns at typical, 0.076 ns at fast (run 9: 17, 13 and 11 pins over, worst 0.273 ns) | `make clock_report` on runs 10 and 10b |
 | Setup and hold, frozen block | run 10 failed sign-off hold at fast on 56 fabric input paths (-0.080 ns), because the flow's three-corner sessions count the port budgets from another register than sign-off's; run 10b, with the new hold stage, passes sign-off's setup and hold at every corner and mode | `signoff run signoff/crg.toml --record` on runs 10 and 10b |
-| Capacitance, frozen block | **open**: run 10b fails on one pin, `sharp_limit[3]` at 300.2 fF against 300 fF at slow, which the hold stage's reroute loaded and the closure's check could not see (it dropped pins less than 1 fF over). The closure's check is fixed and an electrical stage now follows the hold stage; the next candidate run has not been made | sign-off `electrical` on run 10b |
+| Capacitance, frozen block | run 10b failed on one pin, `sharp_limit[3]` at 300.2 fF against 300 fF at slow, which the hold stage's reroute loaded and the closure's check could not see (it dropped pins less than 1 fF over). With the fixed check and the new electrical stage, run 10c passes sign-off's electrical, slack and corners checks (setup +0.055 ns, hold +0.053 ns), in a run of those checks alone; its full recorded sign-off has not run | sign-off on runs 10b and 10c |
 | Project checks, frozen block of run 10b | pass: hold-buffer share 2.50%, TopMetal2, floorplan and pins, scan shift through all 10 chains, four-state reset, latency 12 cycles | run by hand on run 10b's final layout (the make targets would have rebuilt the stamped stages) |
 | Kit-update ECO on the new trees | **open**: not run to its end (the runs on runs 10 and 10b were stopped once their frozen databases had to change) | - |
 | Release run (`make release-run` from a clean checkout) | **open**: not run; no release 1.1 commit is marked | - |
 
-The figures of release 1.1 come from runs 10 and 10b (flow commits `eeaed65` and `c599042`, with 14 threads a stage); `runs/run_record.rst` records each stage's time and peak memory. `runs/signoff.csv` still holds run 9's figures.
+The figures of release 1.1 come from runs 10, 10b and 10c (flow commits `eeaed65`, `c599042` and `73569c8`, with 14 threads a stage for run 10); `runs/run_record.rst` records each stage's time and peak memory. `runs/signoff.csv` still holds run 9's figures.
 
 | Target | Limit | Frozen block, run 9 (release run, `fc4e3a0`) | Kit-update ECO, run 9 | Source |
 |---|---|---|---|---|
@@ -95,7 +95,7 @@ Each make command that you start adds a line with its date, commit and thread se
 
 ## Open items
 
-* Release 1.1's frozen block fails sign-off's capacitance check on one pin (run 10b, `sharp_limit[3]` at 300.2 fF against 300 fF at slow). The flow now has the electrical stage after the hold stage and a capacitance check without OpenSTA's 1 fF blind spot; a candidate run with them (`make signoff`, then `runs/signoff.csv` committed) has not been made.
+* Release 1.1 has no recorded candidate yet. Run 10c, whose last two stages were run by hand with the committed scripts, passes sign-off's electrical, slack and corners checks and the clock report, but its full sign-off (DRC, LVS, IR drop and the rest) has not run. A candidate run from one commit (`make signoff`, then `runs/signoff.csv` committed) is next.
 * The kit-update ECO has not run to its end on the new trees, so its sign-off, its own checks and its clock report (`signoff/pending`, row `eco_clock_pin_slew`) are open for release 1.1. The ECO keeps the frozen tree and adds 12% capacitance, which would take the worst clock pin from 0.129 ns to about 0.142 ns if it scales as in release 1.0.
 * The release run, `make release-run` from a clean checkout of a release commit, has not run. Run 10 took 2 h 28 min from the clock stage to the final layout with 14 threads (detailed routing 26 minutes, where 8 threads took 27), and the hold stage took 38 minutes more with 6 threads, before the electrical stage; the ECO and the sign-off runs come on top, so whether the release run ends inside six hours is not yet measured.
 * The ECO does not repeat exactly at a pinned thread count; the evidence and what was pinned are in `runs/kit_update_eco.rst`.
