@@ -14,7 +14,7 @@ The picture is the final layout of run 9, the release run: the frozen block rebu
 
 | Item | Result | Source |
 |---|---|---|
-| Clock-pin slew, every tree pin, every corner and mode, frozen block | **closed**: 0 pins over 150 ps; worst 0.129 ns at slow, 0.094 ns at typical, 0.076 ns at fast (run 9: 17, 13 and 11 pins over, worst 0.273 ns) | `make clock_report` on runs 10 and 10b |
+| Clock-pin slew, every tree pin, every corner and mode, frozen block | **closed**: 0 pins over 150 ps; worst 0.129 ns at slow, 0.094 ns at typical, 0.076 ns at fast (run 9: 17, 13 and 11 pins over, worst 0.273 ns) | `make clock_report` on runs 10, 10b and 10c |
 | Setup and hold, frozen block | run 10 failed sign-off hold at fast on 56 fabric input paths (-0.080 ns), because the flow's three-corner sessions count the port budgets from another register than sign-off's; run 10b, with the new hold stage, passes sign-off's setup and hold at every corner and mode | `signoff run signoff/crg.toml --record` on runs 10 and 10b |
 | Capacitance, frozen block | run 10b failed on one pin, `sharp_limit[3]` at 300.2 fF against 300 fF at slow, which the hold stage's reroute loaded and the closure's check could not see (it dropped pins less than 1 fF over). With the fixed check and the new electrical stage, run 10c passes sign-off's electrical, slack and corners checks (setup +0.055 ns, hold +0.053 ns), in a run of those checks alone; its full recorded sign-off has not run | sign-off on runs 10b and 10c |
 | Project checks, frozen block of run 10b | pass: hold-buffer share 2.50%, TopMetal2, floorplan and pins, scan shift through all 10 chains, four-state reset, latency 12 cycles | run by hand on run 10b's final layout (the make targets would have rebuilt the stamped stages) |
