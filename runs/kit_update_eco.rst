@@ -295,6 +295,17 @@ Each of the 13 detailed routes took 6 to 10 minutes whatever the number of nets,
 
 The ECO level's project checks in the same ``make signoff-eco`` passed: the ECO's checks (no banned cell; 290 changes, 0.31%, with the 92 moved cells listed; the SRAMs, fabric registers and latches and pins unmoved), the clock report with the updated rules in both modes (worst tree pin 0.140 ns at slow, 0.102 ns at typical, 0.081 ns at fast, all clk_pix; clk_fab 0.109 ns and clk_ctl 0.123 ns at slow; SRAM clock lead 1.202 to 1.296 ns at slow), the hold-buffer share (2.53%), TopMetal2, and the floorplan and pin check.
 
+The ECO level's recorded sign-off, ``signoff run signoff/crg_eco.toml -j 14 --record`` in the same ``make signoff-eco`` (09:51 to 11:12), gave ``SIGNOFF PASS crg_eco: 30 passed; not applicable: rebuilt, levels, faults, record``. Its figures are in ``runs/signoff.csv``; from its summary and reports::
+
+   setup_slack_ns   0.044918   slow; u_front.u_fetch_r.sel_pos_lo[0] to tap_pix[110]
+   hold_slack_ns    0.036356   fast; fab_out_data[8] to the scan input (SCD) of fab_out_data[12]
+   power_mw         84.368
+   drc              3 of 3 items passed, 4903 s
+   lvs              11 of 11 items passed, 1254 s
+   ir               2 of 2 items passed (worst 0.174%)
+
+Every other check of the run had ended by 1,254 s; the DRC alone took the remaining hour, as on the frozen level (4,770 s at ``-j 7``), so its time does not follow the thread count.
+
 Capacitance misses under 1 fF
 -----------------------------
 

@@ -296,10 +296,10 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - ``closure.rst``
    * - kit-update ECO on run 12 (``make signoff-eco``, third start)
      - ``d176520``
-     - ECO database; 290 changes (0.31%); the ECO's checks and every project check pass, clock report included (worst tree pin 0.140 ns at slow)
-     - +0.045 (ECO's own timing)
-     - +0.036 at fast (ECO's own timing)
-     - -
-     - 0 (router)
+     - ECO database; SIGNOFF PASS crg_eco (recorded); 290 changes (0.31%); the ECO's checks and every project check pass, clock report included (worst tree pin 0.140 ns at slow)
+     - +0.045 (sign-off)
+     - +0.036 at fast (sign-off)
+     - 0
+     - 0 (sign-off)
      - 1,613,047
      - ``kit_update_eco.rst``
