@@ -3,7 +3,7 @@ Ashburton-CRG integration
 
 Ashburton-CRG is delivered to the chip as a hard block, top cell ``crg``, with ten SRAM macros inside. The outline of run 3 (flow ``486f338``) is 2923.20 x 1837.08 um with a core of 2903.04 x 1814.40 um. Signals are routed on Metal1 to Metal5, the supply pins are vertical TopMetal1 straps, and TopMetal2 is left to you. The ports and registers are specified in ``interface.rst`` and the design in ``plan.rst``.
 
-The frozen block of run 9, the release run (``make signoff`` from a clean checkout of ``fc4e3a0``, RTL ``613a0d6``), passes ``signoff run signoff/crg.toml`` and its release bars; its netlist and placement equal run 8's. It is release 1.0 (commit ``fc4e3a0``); the design is not signed off as a whole, because the project's clock-pin slew check fails (see ``README.md``). The block keeps run 3's outline, pins and straps, has a buffer at every switching port and no delay cell. The pin table and the port budgets below date from run 3 and hold for runs 8 and 9, whose pins did not move; the IR drop below was measured on run 8 and read the same on run 9 (``runs/closure.rst``, Run 9), and ``runs/handoff_crg.rst`` holds run 9's timing and IR excerpt. Take the final views from the release run (``make handoff``). The clock trees of release 1.1, which is not yet signed off, replace release 1.0's, and the insertion delays below are already theirs (run 12, whose frozen block gives SIGNOFF PASS).
+The frozen block of run 13, the release run of release 1.1 (``make release-run`` from a clean checkout of ``24b2cd8``, RTL ``613a0d6``), passes ``signoff run signoff/crg.toml --release`` (SIGNOFF PASS), and every project check, the clock-pin slew check at every corner included; its figures equal those of run 12, the candidate. It is release 1.1 (commit ``24b2cd8``), which replaces release 1.0 (``fc4e3a0``, run 9), whose clock-pin slew check failed. The block keeps run 3's outline, pins and straps, has a buffer at every switching port and no delay cell. The pin table and the port budgets below date from run 3 and hold for every later run, whose pins did not move; the IR drop below was measured on run 13, and ``runs/handoff_crg.rst`` holds the hand-off timing and IR excerpt of run 13. Take the final views from the release run (``make handoff``).
 
 Outline and pins
 ----------------
@@ -19,7 +19,7 @@ The fabric pins have one order on both edges, so ``fab_in_data[i]`` and ``fab_ou
 Clocks and resets
 -----------------
 
-The three clocks are asynchronous to one another, and every crossing inside the block is synchronized. The insertion delay below is the mean clock arrival at the block's registers, measured from the clock pin in func mode on the extracted layout of run 12, the candidate of release 1.1 (``make clock_report``; sign-off's ``clocks`` check gives the same means). The SRAM clock pins are left out of the mean, because they hang on their own branch 1.0 to 1.4 ns ahead at the slow corner (1.186 to 1.278 ns on run 12). Every clock tree stays on one side of the SRAM strip and crosses it only inside the gaps between the banks, so each tree pin stays under 150 ps of slew at every corner (0.134 ns at worst, at slow). The control port's registers that capture on the falling edge of ``clk_ctl`` are clocked at the clock stage as late as its latest rising-edge register, and on the final layout they are its latest registers (up to 1.433 ns at slow, 0.21 ns after the mean).
+The three clocks are asynchronous to one another, and every crossing inside the block is synchronized. The insertion delay below is the mean clock arrival at the block's registers, measured from the clock pin in func mode on the extracted layout of run 13, the release run of release 1.1 (``make clock_report``; sign-off's ``clocks`` check gives the same means, and run 12 gave the same figures). The SRAM clock pins are left out of the mean, because they hang on their own branch 1.0 to 1.4 ns ahead at the slow corner (1.186 to 1.278 ns on run 13). Every clock tree stays on one side of the SRAM strip and crosses it only inside the gaps between the banks, so each tree pin stays under 150 ps of slew at every corner (0.134 ns at worst, at slow). The control port's registers that capture on the falling edge of ``clk_ctl`` are clocked at the clock stage as late as its latest rising-edge register, and on the final layout they are its latest registers (up to 1.433 ns at slow, 0.21 ns after the mean).
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,7 @@ The block's supply pins are its TopMetal1 straps. They come in 29 pairs, one ``V
 
 The pitch is chosen so that one pair runs down the middle of each gap between the SRAM columns, because the gaps' Metal1 rails end at the macros. The block draws no TopMetal2 shape (``make final-checks`` on run 3). Run your TopMetal2 straps across the block and connect them to the TopMetal1 straps with TopVia2. Note that the LEF abstract blocks Metal1 to TopMetal1 over the whole outline, so TopMetal2 is the only layer on which you can route over the block.
 
-The block takes 3% of the supply on each rail as its share of the static IR drop (``ir_drop_pct`` in ``signoff/crg.limits.toml``). The share is measured from the TopMetal1 pins to the cells, with the supplies held ideal at the pins, so the drop of your own grid up to the pins comes on top of it. The sign-off run of run 8 measured the following at the typical corner (1.20 V) with the workload's 86.6 mW, which is about 72 mA.
+The block takes 3% of the supply on each rail as its share of the static IR drop (``ir_drop_pct`` in ``signoff/crg.limits.toml``). The share is measured from the TopMetal1 pins to the cells, with the supplies held ideal at the pins, so the drop of your own grid up to the pins comes on top of it. The sign-off run of run 13 measured the following at the typical corner (1.20 V) with the workload's 82.6 mW, which is about 69 mA.
 
 .. list-table::
    :header-rows: 1
@@ -191,15 +191,15 @@ The block takes 3% of the supply on each rail as its share of the static IR drop
      - Of supply
      - Limit
    * - ``VDD``
-     - 3.13
-     - 0.26%
+     - 2.04
+     - 0.17%
      - 3%
    * - ``VSS``
-     - 3.42
-     - 0.29%
+     - 1.98
+     - 0.165%
      - 3%
 
-``make handoff`` also writes an IR report (``reports/ir.rpt``), but with vectorless power at OpenSTA's default activity, because the hand-off has no workload activity. On run 8 this gives a worst drop of 92.0 mV on ``VDD`` (7.67%) and 68.9 mV on ``VSS`` (5.74%), against 683 mW and 165 mV on run 3. Use that report to find the weak points of the grid, not as the block's drop.
+``make handoff`` also writes an IR report (``reports/ir.rpt``), but with vectorless power at OpenSTA's default activity, because the hand-off has no workload activity. On run 13 this gives 614 mW and a worst drop of 91.5 mV on ``VDD`` (7.62%) and 68.2 mV on ``VSS`` (5.68%) (``runs/handoff_crg.rst``), against 92.0 mV and 68.9 mV on run 8 and 683 mW and 165 mV on run 3. Use that report to find the weak points of the grid, not as the block's drop.
 
 Test
 ----
@@ -211,39 +211,42 @@ Kit-update ECO
 
 The late kit update bans the drive-1 AOI and OAI cells with four or more inputs, and every delay cell, and raises the capacitance of Metal1 to Metal5 by 12%. The ECO works on the routed database and writes ``build/crg_eco/``. It changes the block as follows.
 
-* Banned cells are replaced. ``sg13g2_a22oi_1`` and ``sg13g2_a221oi_1`` have been kept out since the first synthesis, and the frozen hold repair uses buffers only, so runs 8 and 9 have no banned cell.
+* Banned cells are replaced. ``sg13g2_a22oi_1`` and ``sg13g2_a221oi_1`` have been kept out since the first synthesis, and the frozen hold repair uses buffers only, so the frozen blocks of runs 8 to 13 have no banned cell.
 * The extraction rules carry 12% more capacitance on Metal1 to Metal5 (``build/crg_eco/rcx_update.rules``). The ECO's SPEF and Liberty views are extracted with them.
 * Hold is repaired without delay cells, and slew, capacitance and setup are repaired for the added capacitance.
 * At most 10% of the standard cells change. The SRAMs, the fabric stage registers and latches, the pins, the outline and the clock tree keep their places.
 
 Expect new Liberty, SPEF, netlists and GDS from the ECO. For the pins, write the ECO's table with ``make pin-table HANDOFF_DB=build/crg_eco/final.odb PIN_TABLE=build/handoff/crg_eco/pins.rst RUN_LABEL='...'`` and compare it with ``pins.rst``.
 
-The ECO of the release is the one of run 9, the release run (``make signoff`` from a clean checkout of ``fc4e3a0``, whose ECO scripts are those of ``8dd95e9``; ``runs/kit_update_eco.rst``, ECO of run 9). ``signoff run signoff/crg_eco.toml --release`` on it gives SIGNOFF PASS crg_eco (31 checks, setup +0.146 ns at slow, hold +0.037 ns at fast, 0 DRC violations); the ECO of ``8dd95e9`` on run 8 passed as well, with 333 changes. Its hand-off excerpt is ``runs/handoff_crg_eco.rst`` and its change list ``git show 728f582:runs/eco_changes.csv``; ``runs/eco_changes.csv`` now holds the change list of the ECO on run 12, the candidate of release 1.1.
+The ECO of the release is the one of run 13, the release run (``make release-run`` from a clean checkout of ``24b2cd8``; ``runs/kit_update_eco.rst``, ECO on run 13). ``signoff run signoff/crg_eco.toml --release`` on it gives SIGNOFF PASS crg_eco (31 checks, setup +0.045 ns at slow, hold +0.036 ns at fast, 0 DRC violations), and the ECO's checks and the ECO level's project checks pass, the clock report with the updated rules included (worst tree pin 0.140 ns at slow). Its change list is ``runs/eco_changes.csv``, equal row for row to that of the ECO on run 12, and its hand-off excerpt is ``runs/handoff_crg_eco.rst``. Release 1.0's ECO, on run 9, is in ``git show fc4e3a0:doc/integration.rst``.
 
-.. list-table:: ECO of run 9
+.. list-table:: ECO of run 13
    :header-rows: 1
 
    * - Figure
-     - Frozen block, run 9
-     - ECO on run 9
-   * - Instances changed, of at most 9,417
+     - Frozen block, run 13
+     - ECO on run 13
+   * - Instances changed, of at most 9,381
      - (reference)
-     - 331 (200 added, 131 resized), and 79 moved cells listed beside them
+     - 290 (127 added, 163 resized), and 92 moved cells listed beside them
    * - Banned cells
      - 0
      - 0
    * - Setup WNS, func, slow (ns)
-     - +0.065 (sign-off)
-     - +0.146 with the updated rules and the corner spread (sign-off and hand-off timing)
+     - +0.057 (sign-off)
+     - +0.045 with the updated rules and the corner spread (sign-off)
    * - Hold WNS, fast (ns)
-     - +0.024 (sign-off)
-     - +0.037 (sign-off and hand-off timing)
+     - +0.040 (sign-off)
+     - +0.036 (sign-off)
    * - Slew and capacitance
      - pass (sign-off)
      - pass (sign-off)
+   * - Clock-pin slew, worst tree pin, slow (ns)
+     - 0.134
+     - 0.140 (the tree is the frozen one, with 12% more wire capacitance)
    * - Insertion delay, clk_pix / clk_fab / clk_ctl, slow (ns)
-     - 2.719 / 2.467 / 1.263
-     - 2.800 / 2.542 / 1.298 (hand-off timing; the tree is the frozen one, with 12% more wire capacitance)
+     - 2.786 / 2.717 / 1.222
+     - 2.842 / 2.757 / 1.245 (``make eco-clock-report``)
    * - SRAMs, fabric stages, pins
      - as in ``pins.rst``
      - same places and orientations (``make eco-checks``)

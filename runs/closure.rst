@@ -311,7 +311,7 @@ A hold stage now follows the closure (``flow/hold.tcl``, commit ``c599042``). It
 
 The stage took 2,269 s with 6 threads, two rounds of antenna repair included. The project's clock report on the final layout passed again with the same figures (worst pin 0.129 ns at slow).
 
-``runs/run_record.tsv`` then joined the run records of the two build folders (``git show 889f280:runs/run_record.tsv``), and ``runs/run_record.rst`` was its table; both now hold run 12's record. The stages of run 10b that were started by hand (the hold stage, finish, the clock reports and the final checks) have no line, and neither have the runs that were stopped (run 10's ECO and frozen sign-off, run 10b's ECO), because GNU time stops with its command.
+``runs/run_record.tsv`` then joined the run records of the two build folders (``git show 889f280:runs/run_record.tsv``), and ``runs/run_record.rst`` was its table; both now hold run 13's record, the release run (run 12's is ``git show fc35384:runs/run_record.tsv``). The stages of run 10b that were started by hand (the hold stage, finish, the clock reports and the final checks) have no line, and neither have the runs that were stopped (run 10's ECO and frozen sign-off, run 10b's ECO), because GNU time stops with its command.
 
 Sign-off of run 10b (``signoff run signoff/crg.toml -j 7 --record``, started at 21:52) passed ``slack`` at every corner and mode and failed ``electrical`` on one pin::
 
@@ -393,3 +393,44 @@ Recorded sign-off (``signoff run signoff/crg.toml -j 7 --record``, 4,784 s, DRC 
 ``runs/signoff.csv`` holds these figures for ``crg``; ``runs/layout.png`` is run 12's final layout, drawn with the recipe of ``make final_image`` (run by hand on the build folder, so that make would not judge the stamps).
 
 The ECO inside the same ``make signoff`` stopped after its first reroute, in its first antenna round: the detailed router refused the guides that ``repair_antennas`` had written on its own (``[ERROR DRT-0352] Input route guides are congested``). The frozen flow's antenna rounds already route the diodes inside an incremental global route that allows congestion (``flow/reroute.tcl``); the ECO's rounds did not, and the ECOs on runs 9 and 10c had needed no diode at that point. Commit ``f9172de`` gives the ECO the flow's method. Since the make went on to the ECO level's other targets, which would have started the ECO again, the ECO level of that make was stopped, the clone was brought to ``f9172de`` (which changes only ``eco/eco.tcl``, so every frozen stage's content stamp stayed as it was), and ``make signoff-eco`` ran the ECO level alone on run 12's frozen database. Its second start stopped in round 2 on a fault of the global router's congestion report name, fixed in ``d176520``, and the third ran to its end: 290 changes (0.31%), setup +0.045 ns at slow and hold +0.036 ns at fast in its own timing, and every project check of the ECO level passed, the clock report included (worst tree pin 0.140 ns at slow) (``runs/kit_update_eco.rst``, ECO on run 12).
+
+Run 13: the release run of release 1.1
+--------------------------------------
+
+Run 13 is the release run of release 1.1: ``make release-run`` in a fresh clone of commit ``24b2cd8`` with an empty build folder, started at 11:42:43 on the 15-core, 47 GB machine with nothing else running. It is one command from start to verdicts: the frozen flow from synthesis on, then the two levels side by side (``flow/signoff_level.sh frozen eco``), each sign-off run with ``--release`` alone, comparing its figures with run 12's record in ``runs/signoff.csv``. Its settings line in the run record: ``THREADS=14 OPENROAD_THREADS=14 SIGNOFF_THREADS=7 ECO_THREADS=8 SCAN_THREADS=4 PHASES=8``. GNU time recorded each step (``runs/run_record.rst``; peak memory in GB of 10^9 bytes, as in that table)::
+
+   stage                 start    minutes   peak memory
+   synthesis             11:42       2.4       1.33 GB   (with cell count and timing)
+   floorplan             11:45       0.2       0.40 GB
+   placement             11:45      11.9       1.56 GB
+   clock trees           11:57      10.7       1.41 GB   (with two clock reports, 1.9 min)
+   route                 12:07      26.6       7.56 GB
+   routed repair         12:34      41.1       9.35 GB   3,484 nets changed
+   closure               13:15      23.3      10.86 GB   37 capacitance drivers sized, 167 nets rerouted
+   hold                  13:38      34.9       9.30 GB   368 nets rerouted, three antenna rounds
+   electrical            14:13      16.2      10.76 GB   3 slew drivers sized, 14 capacitance buffers, 36 nets rerouted
+   finish                14:29       2.0       2.34 GB
+
+The frozen layout was ready at 14:31:56, 2 h 49 min after the start (run 12: 2 h 43 min). Every stage made the decisions that run 12 made (the counts above, the clock stage's passes, the repair's and closure's antenna rounds), and the electrical stage's report gives the figures recorded for run 12: setup +0.057 ns at slow (clk_pix; clk_fab +0.217 ns, clk_ctl +0.200 ns), hold +0.051 ns at fast, no pin over its capacitance or slew limit, no router violation or antenna net, 93,810 standard cells (58.0%).
+
+The frozen level's project checks, run beside its sign-off, all passed: the clock report in both modes (worst tree pin 0.134 ns at slow, 0.097 ns at typical, 0.077 ns at fast, all clk_pix; clk_fab 0.099 ns, clk_ctl 0.121 ns at slow; SRAM clock lead 1.186 to 1.278 ns at slow; insertion delay 2.786 / 2.717 / 1.222 ns for clk_pix / clk_fab / clk_ctl at slow), hold-buffer share 2.53%, TopMetal2, floorplan and pins, scan shift through the 10 chains, four-state reset and latency (12 cycles).
+
+The frozen sign-off, ``signoff run signoff/crg.toml -j 7 --release`` (14:31:56 to 14:53, 1,277 s, 8.98 GB peak)::
+
+   SIGNOFF PASS crg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   setup/func/slow_1p08V_125C   0.056873 ns, u_front.u_fetch_b.sel_pos_lo[1] to tap_pix[467]
+   hold/func/fast_1p32V_m40C    0.039617 ns, fab_in_ctl[25] to u_fab.g_beat_latch[153].u_latch.d
+   capacitance, slow            worst place25370/X 298.8 fF (at most 300)
+   slew, slow                   worst u_front.u_bank_b1.u_macro/A_DIN[12] 0.5786 ns (at most 0.5952)
+   clock slew, typical          67.9 ps at register pins; port register skew 0.474 ns (clk_pix, slow)
+   ir                           0.17% on VDD, 0.165% on VSS
+   lvs                          11 of 11 items passed, 1,039 s
+   drc                          3 of 3 items passed, 1,145 s; the kit's extra rules were not run (a release of over 10,000 cells)
+   record                       18 of 18 items passed: every figure equals run 12's record
+   power                        82.62 mW
+
+With ``--release`` the DRC leaves out the kit's extra rules on a block of over 10,000 cells, so it took 19 minutes against 80 in the recorded runs; the mutants (1,268 s) ended last.
+
+The ECO level ran beside the frozen sign-off from 14:31:57 (``runs/kit_update_eco.rst``, ECO on run 13): the ECO until 16:09:08, then its sign-off with ``--release`` (SIGNOFF PASS crg_eco, 31 checks) beside its project checks, which all passed. ``make release-run`` ended at 16:27:25, 4 h 44 min 42 s after its start, with ``signoff_level: frozen, every step passed`` and ``signoff_level: eco, every step passed`` and no make error. The largest peak of one step was the ECO's 14.6 GB. GNU time gives the largest single process of a step, not the sum of a sign-off run's parallel jobs, so the machine's total is not in the record; ``free`` read 12 GB used and 34 GB available at 15:39, while the ECO ran alone after the frozen sign-off.
+
+After the run, outside its time: ``runs/layout.png`` was drawn from its final DEF with the recipe of ``make final_image`` (run by hand, so that make would not judge the stamps), and it is byte for byte run 12's picture; ``make handoff-excerpt`` wrote ``runs/handoff_crg.rst`` and ``runs/handoff_crg_eco.rst`` from copies of the two final databases (7 jobs of one thread each), with the setup and hold of sign-off at every corner and mode.

@@ -303,3 +303,21 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - 0 (sign-off)
      - 1,613,047
      - ``kit_update_eco.rst``
+   * - run 13: the release run of release 1.1 (make release-run from a clean checkout, 14 threads)
+     - ``24b2cd8``
+     - final; SIGNOFF PASS crg with --release (30 checks, record compared); every project check passes, clock report included (worst tree pin 0.134 ns at slow); figures equal run 12's
+     - +0.057 (sign-off)
+     - +0.040 at fast (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 1,610,445
+     - ``closure.rst``
+   * - kit-update ECO on run 13 (inside the release run)
+     - ``24b2cd8``
+     - ECO database; SIGNOFF PASS crg_eco with --release (31 checks, record compared); 290 changes (0.31%), the change list of run 12's ECO; the ECO's checks and every project check pass (worst tree pin 0.140 ns at slow)
+     - +0.045 (sign-off)
+     - +0.036 at fast (sign-off)
+     - -
+     - 0 (sign-off)
+     - 1,613,047
+     - ``kit_update_eco.rst``

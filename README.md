@@ -4,49 +4,47 @@ Ashburton-CRG is the chroma-registration corrector of a three-panel LCoS e-shift
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final layout of run 12, the candidate of release 1.1: the frozen block built by `make signoff` from a clean checkout of commit `a6478ca` (RTL freeze `613a0d6`): the red and green banks form the strip across the middle, the blue banks stand along the south edge and the grid memory at the top left; the rows are shown filled.
+The picture is the final layout of release 1.1: the frozen block built by run 13, the release run (`make release-run` from a clean checkout of commit `24b2cd8`, RTL freeze `613a0d6`), drawn with the recipe of `make final_image`; it is byte for byte the picture of run 12, the candidate. The red and green banks form the strip across the middle, the blue banks stand along the south edge and the grid memory at the top left; the rows are shown filled.
 
 ## Status
 
-**Release 1.0 is commit `fc4e3a0`**: the design, flow, ECO and checks of that commit, built and signed off by run 9, the release run. Both levels give SIGNOFF PASS, recorded and with the release bars (`runs/signoff.csv` holds run 9's figures), but the project's clock-pin slew check failed on both, so release 1.0 is not signed off as a whole. The table below gives its figures.
-
-**Release 1.1 is in progress and not signed off.** It rebuilds the clock trees so that no tree net crosses the SRAM strip over a bank (`runs/clock_tree.rst`), repairs hold once more at the fast corner alone as sign-off times it, and makes the release run one command of its own (`make release-run`). Its candidate is run 12, `make signoff` from a clean checkout of commit `a6478ca` with 14 threads a stage; its ECO level runs at commit `d176520`, whose changes after `a6478ca` touch only the ECO's script (`runs/closure.rst`, Run 12):
+**Release 1.1 is commit `24b2cd8`, signed off on both levels by run 13, the release run.** Run 13 is `make release-run` in a fresh clone of `24b2cd8` with an empty build folder, on the 15-core, 47 GB machine with nothing else running. It ran from 11:42:43 to 16:27:25 (4 h 45 min) and gave every verdict itself: sign-off of both levels with `--release` (each compared with the candidate's record in `runs/signoff.csv`), every project check on both levels and the ECO's own checks. Release 1.1 rebuilds the clock trees so that no tree net crosses the SRAM strip over a bank (`runs/clock_tree.rst`), repairs hold once more at the fast corner alone as sign-off times it, and makes the release run one command of its own. Commits after `24b2cd8` change records and documents only.
 
 | Item | Result | Source |
 |---|---|---|
-| Frozen block, sign-off | **SIGNOFF PASS crg** (29 checks, recorded in `runs/signoff.csv`): setup +0.057 ns at slow, hold +0.040 ns at fast, 0 DRC violations, IR drop 0.17% / 0.165%, 82.62 mW | `signoff run signoff/crg.toml --record` in run 12's `make signoff` |
-| Clock-pin slew, every tree pin, every corner and mode, frozen block | **closed**: 0 pins over 150 ps; worst 0.134 ns at slow, 0.097 ns at typical, 0.077 ns at fast (run 9: 17, 13 and 11 pins over, worst 0.273 ns) | `make clock_report` in run 12's `make signoff` |
-| Project checks, frozen block | pass: clock report, hold-buffer share 2.53%, TopMetal2, floorplan and pins, scan shift through all 10 chains, four-state reset, latency 12 cycles | run 12's `make signoff` (`flow/signoff_level.sh frozen`) |
-| Kit-update ECO on the new trees | **signed off**: the third start of the ECO level (`make signoff-eco` at `d176520`) changed 290 instances (0.31%, 92 moved cells listed) with setup +0.045 ns at slow and hold +0.036 ns at fast in its own timing; the ECO's checks, the clock report with the updated rules (worst tree pin 0.140 ns at slow), hold-buffer share 2.53%, TopMetal2, the floorplan check and scan shift through the 10 chains pass. The first two starts stopped on faults of the ECO script (DRT-0352 in an antenna round, fixed in `f9172de`; a garbled congestion report name, ODB-0269, fixed in `d176520`). Recorded sign-off: **SIGNOFF PASS crg_eco** (30 checks; setup +0.045 ns at slow, hold +0.036 ns at fast, in `runs/signoff.csv`) | `runs/kit_update_eco.rst`, ECO on run 12 |
-| Release run (`make release-run` from a clean checkout) | **open**: not run; no release 1.1 commit is marked | - |
+| Frozen block, sign-off | **SIGNOFF PASS crg** with `--release` (30 checks; the record check finds every figure equal to the candidate's): setup +0.057 ns at slow, hold +0.040 ns at fast, 0 DRC violations, IR drop 0.17% / 0.165%, 82.62 mW | `signoff run signoff/crg.toml --release` in run 13 |
+| Clock-pin slew, every tree pin, every corner and mode, frozen block | **closed**: 0 pins over 150 ps; worst 0.134 ns at slow, 0.097 ns at typical, 0.077 ns at fast (release 1.0: 17, 13 and 11 pins over, worst 0.273 ns) | `make clock_report` in run 13 |
+| Project checks, frozen block | pass: clock report, hold-buffer share 2.53%, TopMetal2, floorplan and pins, scan shift through all 10 chains, four-state reset, latency 12 cycles | run 13 (`flow/signoff_level.sh frozen`) |
+| Kit-update ECO | **SIGNOFF PASS crg_eco** with `--release` (31 checks, record compared): setup +0.045 ns at slow, hold +0.036 ns at fast, 0 DRC violations, IR drop 0.171% / 0.174%, 84.37 mW. The ECO changed 290 instances (0.31%, 92 moved cells listed), the same change list as the candidate's ECO; its checks (no banned cell, SRAMs, fabric stages and pins unmoved), the clock report with the updated rules (0 pins over, worst 0.140 ns at slow), hold-buffer share 2.53%, TopMetal2, the floorplan check and scan shift pass | run 13 (`flow/signoff_level.sh eco`), `runs/kit_update_eco.rst`, ECO on run 13 |
+| Release run, inside six hours | **closed**: 4 h 45 min. Frozen layout at 2 h 49 min; the frozen sign-off (21 min) and project checks ran beside the ECO (5,831 s, 14.6 GB peak), whose sign-off (18 min) and project checks ended the run. Every step's start, minutes, peak memory and exit status, and both verdict lines, are in `runs/run_record.rst` | `runs/closure.rst`, Run 13 |
 
-The figures of release 1.1 come from run 12; `runs/run_record.rst` records each stage's time and peak memory. `runs/signoff.csv` holds run 12's figures for both levels.
+**Release 1.0 is commit `fc4e3a0`** (run 9): both levels gave SIGNOFF PASS, but the project's clock-pin slew check failed on both, so it was not signed off as a whole. Release 1.1 replaces it.
 
-| Target | Limit | Frozen block, run 9 (release run, `fc4e3a0`) | Kit-update ECO, run 9 | Source |
+| Target | Limit | Frozen block, run 13 (release run, `24b2cd8`) | Kit-update ECO, run 13 | Source |
 |---|---|---|---|---|
-| Pixel clock, setup, slow corner | 8.695 ns | +0.065 ns | +0.146 ns | sign-off `slack` |
-| Fabric and control clocks, setup | 7.518 ns, 40 ns | met (clk_fab +0.734 ns, clk_ctl +0.178 ns in the closure report) | met | sign-off `slack`, `runs/closure.rst` |
-| Hold, every corner and mode | >= 0 | +0.024 ns at fast, +0.081 ns at typical, +0.189 ns at slow | +0.037 ns at fast, +0.106 ns at typical, +0.189 ns at slow | sign-off `slack` |
-| Slew, capacitance, fanout, port buffers | Liberty's limits | pass (worst 297.3 fF of 300 fF; worst SRAM input slew 0.579 ns of 0.595 ns) | pass (worst SRAM input slew 0.585 ns of 0.595 ns, worst SRAM output 60.0 fF of 64 fF) | sign-off `electrical` |
-| Clock slew, sign-off (typical, register pins) | 150 ps | pass (85.9 ps) | pass (92.5 ps) | sign-off `clocks` |
-| Clock slew, project (every corner, every tree pin) | 150 ps | 17 clk_pix pins over at slow (worst 0.273 ns), 13 at typical, 11 at fast | 21 clk_pix pins over at slow (worst 0.300 ns), 14 at typical, 13 at fast; 1 clk_fab and 2 clk_ctl pins at slow | `make clock_report`, `make eco-clock-report` |
-| Port register skew | 0.5 ns | pass (worst 0.367 ns, clk_pix at slow) | pass (worst 0.408 ns, clk_pix at slow) | sign-off `clocks` |
-| SRAM clock lead, slow corner | 1.0 to 1.4 ns | 1.252 to 1.316 ns | - | `make clock_report` |
+| Pixel clock, setup, slow corner | 8.695 ns | +0.057 ns | +0.045 ns | sign-off `slack` |
+| Fabric and control clocks, setup | 7.518 ns, 40 ns | met (clk_fab +0.217 ns, clk_ctl +0.200 ns in the electrical stage's report) | met (clk_fab +0.258 ns, clk_ctl +0.201 ns in the ECO's final timing) | sign-off `slack`, `runs/closure.rst`, `runs/kit_update_eco.rst` |
+| Hold, every corner and mode | >= 0 | +0.040 ns at fast, +0.140 ns at typical, +0.254 ns at slow | +0.036 ns at fast, +0.141 ns at typical, +0.247 ns at slow | sign-off `slack` |
+| Slew, capacitance, fanout, port buffers | Liberty's limits | pass (worst 298.8 fF of 300 fF; worst SRAM input slew 0.579 ns of 0.595 ns) | pass (worst SRAM input slew 0.561 ns of 0.595 ns, worst SRAM output 59.0 fF of 64 fF) | sign-off `electrical` |
+| Clock slew, sign-off (typical, register pins) | 150 ps | pass (67.9 ps) | pass (71.0 ps) | sign-off `clocks` |
+| Clock slew, project (every corner, every tree pin) | 150 ps | pass: 0 pins over; worst 0.134 ns at slow | pass: 0 pins over; worst 0.140 ns at slow | `make clock_report`, `make eco-clock-report` |
+| Port register skew | 0.5 ns | pass (worst 0.474 ns, clk_pix at slow) | pass (worst 0.482 ns, clk_pix at slow) | sign-off `clocks` |
+| SRAM clock lead, slow corner | 1.0 to 1.4 ns | 1.186 to 1.278 ns | 1.202 to 1.296 ns | `make clock_report`, `make eco-clock-report` |
 | DRC, LVS, antenna | clean | pass (0 DRC violations) | pass (0 DRC violations) | sign-off `drc`, `lvs`, `antenna` |
-| Static IR drop | 3% per rail | pass (0.26% on VDD, 0.29% on VSS, supplies ideal at the TopMetal1 pins) | pass (0.27% on VDD, 0.30% on VSS) | sign-off `ir` |
+| Static IR drop | 3% per rail | pass (0.17% on VDD, 0.165% on VSS, supplies ideal at the TopMetal1 pins) | pass (0.171% on VDD, 0.174% on VSS) | sign-off `ir` |
 | Throughput, cycles per output line | <= 672 | 672 on every bench case, `tests/cases/crossing` included | 672 (the RTL is the frozen one) | sign-off `bench` |
 | Latency, line-buffer read to output | <= 12 cycles | 12 | 12 (on the RTL, which the ECO keeps) | `make latency` |
-| Mutants caught, coverage | 85%, 90% | 26 of 30 (86.7%) and 20 of 20 control mutants; coverage passes | pass (the RTL is the frozen one) | sign-off `mutants`, `coverage` |
-| Outline and utilization | 1.6:1, 52%, die at most 5,370,200 um2 | 2923.20 x 1837.08 um (5,370,150 um2), 52.0% at the floorplan, 58.1% final | same outline, 58.1% final | `make floorplan_check`, sign-off `goals` |
+| Mutants caught, coverage | 85%, 90% | 26 of 30 (86.7%) and 20 of 20 control mutants; lines 99.7%, branches 99.6% | pass (the RTL is the frozen one) | sign-off `mutants`, `coverage` |
+| Outline and utilization | 1.6:1, 52%, die at most 5,370,200 um2 | 2923.20 x 1837.08 um (5,370,150 um2), 52.0% at the floorplan, 58.0% final | same outline, 58.0% final | `make floorplan_check`, sign-off `goals` |
 | Pin sides, fabric pin order, fabric stages | as planned | all 502 pins on their edges, 164 of 164 fabric pairs level, both fabric stages in their gaps | pass; the 10 SRAMs, 329 fabric registers and latches and 504 pins keep their places | `make floorplan_check`, `make eco-checks` |
 | Cells | about 33,000 (estimate) | 66,177 logic cells at PHASES = 8, the planned size since the first synthesis | - | `runs/synthesis.rst`, `doc/plan.rst` |
-| Hold buffers | under 8% of cell area | 2.65% | 2.68% | `make final-checks`, `make eco-final-checks` |
+| Hold buffers | under 8% of cell area | 2.53% | 2.53% | `make final-checks`, `make eco-final-checks` |
 | TopMetal2 | no shape | none | none | `make final-checks` |
 | Scan shift and four-state reset | pass | both pass | scan shift passes on the ECO's netlist (10 chains); four-state runs on the RTL, which the ECO keeps | `make scan-sim`, `make four-state` |
-| Kit update: banned cells, changed instances | none, at most 10% | none in the frozen layout (hold is repaired with buffers only) | none left; 331 changed (0.35%), 79 moved cells listed | `make eco`, `make eco-checks` |
-| Power, workload | - | 86.65 mW | 88.59 mW | sign-off `power` |
+| Kit update: banned cells, changed instances | none, at most 10% | none in the frozen layout (hold is repaired with buffers only) | none left; 290 changed (0.31%), 92 moved cells listed | `make eco`, `make eco-checks` |
+| Power, workload | - | 82.62 mW | 84.37 mW | sign-off `power` |
 
-Figures of the frozen block come from run 9, the release run (`make signoff` from a clean checkout of `fc4e3a0`, RTL freeze `613a0d6`; `runs/closure.rst`, Run 9) and those of the ECO from run 9's ECO and its sign-off (`runs/kit_update_eco.rst`, ECO of run 9), unless the table names another run. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 9 and `runs/kit_update_eco.rst` the ECO runs.
+Figures come from run 13, the release run (`runs/closure.rst`, Run 13, and `runs/kit_update_eco.rst`, ECO on run 13). `runs/signoff.csv` holds the candidate's recorded figures (run 12, ECO level at `d176520`), which both of run 13's sign-off runs compared with their own and found equal. With `--release`, sign-off leaves the kit's extra DRC rules out on a block of over 10,000 cells; run 12's recorded runs ran them, on layouts whose every sign-off figure equals run 13's, and passed. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 13 and `runs/kit_update_eco.rst` the ECO runs.
 
 ## Tools
 
@@ -94,8 +92,8 @@ Each make command that you start adds a line with its date, commit and thread se
 
 ## Open items
 
-* The release run, `make release-run` from a clean checkout of a release commit, has not run. From run 12's record (14 threads, nothing else on the machine): the frozen block took 2 h 43 min from the start to the final layout (detailed routing 23 minutes, routed repair 40, closure 20, hold 33, electrical 20), and the ECO 1 h 59 min (7,138 s, 8 threads), of which its 13 detailed routes took about 100 minutes, 8 of them antenna rounds. The frozen sign-off and project checks run beside the ECO, and the ECO's project checks beside its sign-off, so the release run's path is the frozen flow, the ECO and the ECO's sign-off with `--release`: about 4 h 42 min plus that sign-off, whose time with `--release` has not been measured on release 1.1 (release 1.0's DRC with `--release` took 1,150 to 1,800 s). That estimate is inside six hours; the run itself is what decides it.
-* The frozen flow's scripts call `global_route` with inline report names or none (`flow/reroute.tcl`), the same pattern that stopped the ECO's second start on run 12 (`runs/kit_update_eco.rst`, ECO on run 12). Run 12's frozen routes ended without congestion, so no report was written and the fault was not met; a change there would change the content stamps of the signed-off frozen stages, and it is left for a later release.
-* The ECO does not repeat exactly at a pinned thread count; the evidence and what was pinned are in `runs/kit_update_eco.rst`.
+* The release run's time, 4 h 45 min, is inside six hours with 1 h 15 min to spare. Where it goes (`runs/closure.rst`, Run 13): the frozen flow's route, routed repair, closure and hold stages take 2 h 06 min of the 2 h 49 min to the frozen layout, and the ECO 1 h 37 min, of which its 13 detailed routes take most; 8 of them are antenna rounds, which repairing antennas ahead of each detailed route might save, but that changes results and was not tried.
+* The frozen flow's scripts call `global_route` with inline report names or none (`flow/reroute.tcl`), the same pattern that stopped the ECO's second start on run 12 (`runs/kit_update_eco.rst`, ECO on run 12). The frozen routes of runs 12 and 13 ended without congestion, so no report was written and the fault was not met; a change there would change the content stamps of the signed-off frozen stages, and it is left for a later release.
+* The ECO did not repeat exactly between runs 8 and 9 at a pinned thread count; the ECOs of runs 12 and 13 at the ECO script of `d176520` gave equal change lists. The evidence and what was pinned are in `runs/kit_update_eco.rst`.
 * The cell count is about twice the estimate of 33,000 (`signoff/pending`, row `planned_cells`); the plan takes the measured count as its size.
 * Mutants 7, 22 and 26 survive with their reasons in `runs/mutants.rst`, and mutant 13 is seen only in timing.
