@@ -53,6 +53,11 @@ module crg_linebuf #(
 
   logic [31:0] skid_head;
   logic [31:0] skid_spare;
+  logic [10:0] head_lines;
+  logic [10:0] spare_lines;
+  logic        head_parity;
+  logic        spare_parity;
+  logic        push_frame;
   logic [1:0]  skid_count;
   logic [1:0]  skid_count_next;
   logic        in_push;
@@ -60,6 +65,7 @@ module crg_linebuf #(
   logic        running;
 
   assign in_push = in_tvalid && in_tready;
+  assign push_frame = in_push && in_tdata[31];
   assign skid_count_next = skid_count + 2'(in_push) - 2'(in_pop);
 
   // hold the port off until the rest of the domain is out of reset
@@ -81,18 +87,31 @@ module crg_linebuf #(
     end
   end
 
+  // Store FRAME_LINES and PARITY with each pixel as it enters
+  // A frame start is accepted at its transfer on the port, so the settings of its subframe are taken there
+  // and wait in the skid with it until the previous subframe's output is complete.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_head <= '0;
       skid_spare <= '0;
+      head_lines <= '0;
+      spare_lines <= '0;
+      head_parity <= 1'b0;
+      spare_parity <= 1'b0;
     end else begin
       if (in_pop && skid_count == 2'd2) begin
         skid_head <= skid_spare;
+        head_lines <= spare_lines;
+        head_parity <= spare_parity;
       end else if (in_push && (skid_count == 2'd0 || in_pop)) begin
         skid_head <= in_tdata;
+        head_lines <= frame_lines;
+        head_parity <= parity_next;
       end
       if (in_push && skid_count == 2'd1 && !in_pop) begin
         skid_spare <= in_tdata;
+        spare_lines <= frame_lines;
+        spare_parity <= parity_next;
       end
     end
   end
@@ -107,6 +126,7 @@ module crg_linebuf #(
   logic [10:0] in_done;
   logic [3:0]  in_m12;
   logic [10:0] sub_lines;
+  logic        sub_parity;
   logic        in_ended;
   logic        late_armed;
   logic        sub_active;
@@ -230,6 +250,7 @@ module crg_linebuf #(
       in_ended <= 1'b0;
       late_armed <= 1'b0;
       sub_active <= 1'b0;
+      sub_parity <= 1'b0;
       parity_cur <= 1'b0;
       parity_next <= 1'b0;
       ev_early_frame <= 1'b0;
@@ -264,11 +285,11 @@ module crg_linebuf #(
       if (frame_begin) begin
         in_done <= '0;
         in_m12 <= '0;
-        sub_lines <= frame_lines;
+        sub_lines <= head_lines;
         in_ended <= 1'b0;
         late_armed <= 1'b0;
         sub_active <= 1'b1;
-        parity_cur <= parity_next;
+        sub_parity <= head_parity;
       end else if (line_done) begin
         in_done <= in_done + 11'd1;
         in_m12 <= (in_m12 == 4'd11) ? 4'd0 : in_m12 + 4'd1;
@@ -280,10 +301,13 @@ module crg_linebuf #(
         in_ended <= 1'b1;
       end
 
-      // a host write wins over the toggle of the same cycle
+      // Take the parity at the frame start's transfer; a host write wins over the toggle of the same cycle
+      if (push_frame) begin
+        parity_cur <= parity_next;
+      end
       if (parity_we) begin
         parity_next <= parity_wdata;
-      end else if (frame_begin) begin
+      end else if (push_frame) begin
         parity_next <= !parity_next;
       end
     end
@@ -426,7 +450,7 @@ module crg_linebuf #(
         load_busy <= 1'b1;
         new_line <= 1'b1;
         line_y <= out_done;
-        line_parity <= parity_cur;
+        line_parity <= sub_parity;
         ref_m12 <= start_ref_m12;
         ref_top <= start_ref_top;
         ref_bot <= start_ref_bot;

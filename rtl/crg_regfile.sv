@@ -210,12 +210,12 @@ module crg_regfile #(
   assign coef_wdata = pix_wdata[9:0];
 
   // GRID_LO staging; a GRID_HI write stores the whole point
+  // The staging register has no reset, like the port's held transfer, because a GRID_HI write that a pixel
+  // reset interrupts is performed again after the release and must store the low word of the same point.
   logic [29:0] grid_low;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      grid_low <= '0;
-    end else if (pix_req && pix_we && hit_grid && !pix_addr[0]) begin
+  always_ff @(posedge clk) begin
+    if (pix_req && pix_we && hit_grid && !pix_addr[0]) begin
       grid_low <= pix_wdata[29:0];
     end
   end

@@ -38,6 +38,8 @@ module crg_sharpen (
   logic [9:0]      detail_luma;
   logic [11:0]     centre_low;
   logic [12:0]     centre_high;
+  logic [7:0]      detail_gain;
+  logic [9:0]      detail_limit;
 
   logic [9:0]      right;
   logic [12:0]     above;
@@ -52,6 +54,7 @@ module crg_sharpen (
   logic            gain_last;
   logic [19:0]     scaled_sum;
   logic [19:0]     scaled_carry;
+  logic [9:0]      gain_limit;
   logic [19:0]     scaled;
   logic [15:0]     boost;
   logic [10:0]     bounded_next;
@@ -94,6 +97,8 @@ module crg_sharpen (
   // Form 2 * Y(x) - Y(x - 1) ahead of the right neighbour, with the coring threshold
   // already applied: centre_low = that - T in [-1278, 2046], centre_high = that + T in
   // [-1023, 2301]. Y(-1) = Y(0) at the start of a line.
+  // GAIN and LIMIT are taken at the same edge as T and travel with the pixel, so a SHARPEN
+  // write between the stages cannot give one pixel parts of two settings.
   assign left = luma_start ? luma : detail_luma;
   assign centre = {1'b0, luma, 1'b0} - {2'b00, left};
 
@@ -106,6 +111,8 @@ module crg_sharpen (
       detail_luma <= '0;
       centre_low <= '0;
       centre_high <= '0;
+      detail_gain <= '0;
+      detail_limit <= '0;
     end else begin
       detail_valid <= advance;
       detail_pix <= luma_pix;
@@ -113,6 +120,8 @@ module crg_sharpen (
       detail_last <= luma_last;
       centre_low <= centre - {4'h0, coring};
       centre_high <= {centre[11], centre} + {5'h00, coring};
+      detail_gain <= gain;
+      detail_limit <= limit;
       if (advance) begin
         detail_luma <= luma;
       end
@@ -143,7 +152,7 @@ module crg_sharpen (
     .OW    (20),
     .ROUND (8)
   ) u_gain (
-    .coef  ({2'b00, gain}),
+    .coef  ({2'b00, detail_gain}),
     .x     (cored),
     .sum   (scaled_sum_next),
     .carry (scaled_carry_next)
@@ -157,6 +166,7 @@ module crg_sharpen (
       gain_last <= 1'b0;
       scaled_sum <= '0;
       scaled_carry <= '0;
+      gain_limit <= '0;
     end else begin
       gain_valid <= detail_valid;
       gain_pix <= detail_pix;
@@ -164,6 +174,7 @@ module crg_sharpen (
       gain_last <= detail_last;
       scaled_sum <= scaled_sum_next;
       scaled_carry <= scaled_carry_next;
+      gain_limit <= detail_limit;
     end
   end
 
@@ -172,10 +183,10 @@ module crg_sharpen (
   assign boost = 16'(scaled >> 4);
 
   always_comb begin
-    if (!boost[15] && (boost > 16'({6'h00, limit}))) begin
-      bounded_next = {1'b0, limit};
-    end else if (boost[15] && ($signed(boost) < -$signed({6'h00, limit}))) begin
-      bounded_next = -{1'b0, limit};
+    if (!boost[15] && (boost > 16'({6'h00, gain_limit}))) begin
+      bounded_next = {1'b0, gain_limit};
+    end else if (boost[15] && ($signed(boost) < -$signed({6'h00, gain_limit}))) begin
+      bounded_next = -{1'b0, gain_limit};
     end else begin
       bounded_next = boost[10:0];
     end
