@@ -83,18 +83,29 @@ set root_box [[lindex [[$block findBTerm clk_pix] getBPins] 0] getBBox]
 set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
 set root_y [expr {[$root_box yMin] / double([$block getDbUnitsPerMicron]) - 20.0}]
 set root_delay_count 0
+set last_lead {}
 for {set pass 0} {$pass < 16} {incr pass} {
   lassign [sram_lead] registers earliest latest
+  set lead [expr {$registers - $latest}]
   puts [format "repair: pass %d, registers at %.3f ns, SRAMs at %.3f to %.3f ns" $pass $registers $earliest $latest]
-  if {$registers - $latest >= $lead_target - $lead_tolerance} {
+  if {$lead >= $lead_target - $lead_tolerance} {
     break
   }
+
+  # Stop if the last buffer delayed the SRAMs with the registers
+  # A root buffer that leaves the lead unchanged sits ahead of both branches, and a chain of them only delays
+  # the whole tree against the ports and the other clocks.
+  if {$last_lead ne {} && $lead - $last_lead < 0.02} {
+    error [format "repair: a buffer at the register root moved the SRAM lead by %.3f ns" [expr {$lead - $last_lead}]]
+  }
+  set last_lead $lead
   set register_loads {}
   foreach iterm [[$block findNet clk_pix] getITerms] {
     if {![string match clk_pix_sram_buf_* [[$iterm getInst] getName]]} {
       lappend register_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
+  puts "repair: delaying [llength $register_loads] loads of clk_pix: [lrange [get_full_name $register_loads] 0 5]"
   insert_buffer -buffer_cell sg13g2_buf_4 -net clk_pix -load_pins $register_loads \
     -location [list $root_x $root_y] -buffer_name clk_pix_repair_delay -net_name clk_pix_repair_delayed
   incr root_delay_count
@@ -208,6 +219,19 @@ if {[catch {check_placement -verbose} message]} {
 }
 global_connect
 puts "repair: repaired after [expr {[clock seconds] - $start}] s"
+
+# Stop before the reroute if the repair left a large miss
+# Rerouting the block takes about half an hour, and closure rounds only size cells. The estimate is taken
+# again, so that cells that legalization moved far from their loads count with their new wires.
+estimate_parasitics -placement
+set estimated_setup [get_property [lindex [find_timing_paths -path_delay max -corner $slow_corner] 0] slack]
+set estimated_hold [get_property [lindex [find_timing_paths -path_delay min -corner $fast_corner] 0] slack]
+puts [format "repair: on the estimate, setup %.3f ns at slow, hold %.3f ns at fast" $estimated_setup $estimated_hold]
+if {$estimated_setup < -1.0 || $estimated_hold < -0.3} {
+  report_checks -path_delay max -corner $slow_corner -group_path_count 3 -format full_clock_expanded
+  report_checks -path_delay min -corner $fast_corner -group_path_count 3 -format full_clock_expanded
+  error "repair: the repair left setup or hold far off on the estimate"
+}
 
 # Count the nets whose pins changed or moved
 set pins_after [net_pins $block]
