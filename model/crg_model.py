@@ -90,6 +90,8 @@ class CrgModel:
         # grid has no reset
         self.grid = np.zeros((GRID_ROWS, GRID_COLUMNS, 6), dtype=np.int64)
         self.grid_written = np.zeros((GRID_ROWS, GRID_COLUMNS), dtype=bool)
+        # GRID_LO staging has no reset either
+        self.grid_staged = 0
         self.output = []
         self.field_stats = np.zeros((3, 2), dtype=np.int64)
         self.lines_computed = 0
@@ -107,7 +109,6 @@ class CrgModel:
         self.limit = 0
         self.hcoef = np.zeros((self.phases, 4), dtype=np.int64)
         self.vcoef = np.zeros((self.phases, 4), dtype=np.int64)
-        self.grid_staged = 0
 
         # stream parser
         self.state = "wait_frame"

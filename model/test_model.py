@@ -383,9 +383,10 @@ def test_grid_low_word_is_staged():
     # store point 0 with the low word staged for point 233
     model.write(0x401, 0)
     assert model.read(0x400) == 0x12345678 & 0x3FFFFFFF
+    # a pixel reset keeps the staged low word
     model.reset_pix()
     model.write(0x403, 0)
-    assert model.read(0x402) == 0
+    assert model.read(0x402) == 0x12345678 & 0x3FFFFFFF
 
 
 def test_script_read_mismatch_fails():
