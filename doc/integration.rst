@@ -51,7 +51,7 @@ The three clocks are asynchronous to one another, and every crossing inside the 
 
 Balance your clock tree so that the registers that talk to the block are clocked about as late as the block's own registers, that is, one insertion delay after the block's clock pin. The port budgets below then apply as they are written. The Liberty models carry the insertion delay in their arcs, so a chip-level timing run with them shows any imbalance directly.
 
-The resets are asserted asynchronously and released through synchronizers inside the block. Their minimum lengths are given in ``interface.rst``. The fabric channel has no reset and is flushed by the idle values at its ends.
+``rst_ctl_n`` is asserted asynchronously. ``clk_pix`` must run for at least 8 rising edges while ``rst_pix_n`` is low, because the pixel domain enters reset on the fourth of them; only ``pix_in_tready`` and ``pix_out_tvalid`` clear at once. Both resets are released through synchronizers inside the block. Their minimum lengths are given in ``interface.rst``. The fabric channel has no reset and is flushed by the idle values at its ends.
 
 Port timing
 -----------

@@ -105,7 +105,7 @@ Ports
      -
      - scan chains 0 to 7 on clk_pix, 8 on clk_fab, 9 on clk_ctl
 
-The three clocks are asynchronous to one another.
+The three clocks are asynchronous to one another. Each clock may run at any frequency up to its rated one; the transfer times hold at the rated clocks.
 
 Pixel stream
 ------------
@@ -136,7 +136,7 @@ The coefficients are signed 10-bit values with 8 fractional bits. Tap j of the h
 Throughput and line timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block accepts and delivers one pixel per clock. Output line y is started once input line ``y + 5`` is complete (or the input of the subframe has ended), and uses input lines ``y - 4`` to ``y + 5``. The input is held off (``pix_in_tready`` low) while the next line would overwrite a line that an unfinished output line still needs. Twelve lines of each colour are stored. After the last input line of a subframe the remaining output lines are produced without further input.
+The block accepts and delivers one pixel per clock. Output line y is started once input line ``y + 5`` is complete (or the input of the subframe has ended), and uses input lines ``y - 4`` to ``y + 5``. The input is held off (``pix_in_tready`` low) while the next line would overwrite a line that an unfinished output line still needs. The input buffer takes up to two pixels after a hold-off begins. Twelve lines of each colour are stored. After the last input line of a subframe the remaining output lines are produced without further input.
 
 With ``pix_out_tready`` always high, every output line leaves in 672 consecutive cycles, provided the offset field meets both of these bounds for each colour:
 
@@ -145,9 +145,9 @@ With ``pix_out_tready`` always high, every output line leaves in 672 consecutive
 
 Both bounds apply to the offsets after the e-shift and the clamp.
 
-Beyond these bounds the block can pause inside a line (``pix_out_tvalid`` low), and the output values stay as computed above. Between lines there is a gap of a few tens of cycles, well inside the line period of 852 cycles.
+Beyond these bounds the block can pause inside a line (``pix_out_tvalid`` low), and the output values stay as computed above. Between lines there is a gap of at most 100 cycles.
 
-A frame start is accepted only when the output of the previous subframe is complete, so the input is held off at a subframe boundary until the last output lines of the previous subframe have been produced (about 3,500 cycles). A source with at least six lines of vertical blanking never sees this.
+A frame start is accepted when it is transferred at the port, and ``FRAME_LINES`` and ``PARITY`` are taken for its subframe there. Its subframe begins once the output of the previous subframe is complete. Until then the input buffer takes at most one pixel after the frame start and the input is held off, for about 3,500 cycles after a full subframe. A source with at least six lines of vertical blanking never sees this. An early frame start in mid-subframe is accepted in the same way.
 
 Errors in the input stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,7 +173,7 @@ Each error sets a sticky bit in ``STATUS``.
      - the pixel is discarded, as are all others up to the next frame start
      - LATE_FRAME
 
-After a pixel reset, every pixel before the first frame start is accepted and discarded, and no bit is set. A frame start in mid-line counts as an early frame start and ends the line. A pixel with both flags is a one-pixel short line. The tail of a long last line counts only as LONG_LINE, and LATE_FRAME starts after its line end.
+After a pixel reset, every pixel before the first frame start is accepted and discarded, and no bit is set. A frame start in mid-line counts as an early frame start and ends the line. A pixel with both flags is a one-pixel short line. The tail of a long last line counts only as LONG_LINE, and LATE_FRAME starts after its line end. A pixel with both flags ends a tail or a run of late pixels as a frame start.
 
 Offset field
 ------------
@@ -205,7 +205,7 @@ The port uses a four-phase handshake on ``clk_ctl``.
 #. Lower ``ctl_req``. The block lowers ``ctl_ack``.
 #. Raise ``ctl_req`` for the next transfer only after ``ctl_ack`` is low.
 
-Inputs are sampled on the falling edge of ``clk_ctl``. A transfer takes about 12 ``clk_ctl`` cycles, and longer while a grid access waits for the interpolator. Every address is acknowledged; unmapped addresses read 0 and ignore writes. ``ctl_ack`` and ``ctl_rdata`` are 0 after a control reset.
+Inputs are sampled on the falling edge of ``clk_ctl``. At the rated clocks ``ctl_ack`` rises within 10 ``clk_ctl`` cycles of ``ctl_req``, and a grid access can wait up to 64 ``clk_pix`` cycles more. Every address is acknowledged; unmapped addresses read 0 and ignore writes. ``ctl_ack`` and ``ctl_rdata`` are 0 from a control reset until the next transfer.
 
 Register map
 ~~~~~~~~~~~~
@@ -276,14 +276,15 @@ Addresses are word addresses on ``ctl_addr``. Signed fields are two's complement
      - none
      - grid point n: [9:0] green vertical, [19:10] blue horizontal, [29:20] blue vertical
 
-Unused bits read 0. A write to GRID_LO only loads a staging register; a write to GRID_HI of point n stores point n with the staging register as its low word. Write GRID_LO of a point, then its GRID_HI. Reads do not change the staging register, and a pixel reset clears it. Reads of either word return the stored point. The grid is not cleared by any reset. Grid addresses of points 234 and above (0x5D4 to 0x7FF) and coefficient addresses at or above PHASES read 0 and ignore writes.
+Unused bits read 0. A write to GRID_LO only loads a staging register; a write to GRID_HI of point n stores point n with the staging register as its low word. Write GRID_LO of a point, then its GRID_HI. Neither reads nor resets change the staging register. Reads of either word return the stored point. The grid is not cleared by any reset. Grid addresses of points 234 and above (0x5D4 to 0x7FF) and coefficient addresses at or above PHASES read 0 and ignore writes.
 
 Concurrent use
 ~~~~~~~~~~~~~~
 
-* A grid write or read waits for a cycle in which the interpolator does not read the grid. Lines interpolated after the write use the new point. Which line of the current subframe is the first to do so is not specified, so change the grid during vertical blanking, or accept one mixed subframe.
-* A coefficient write takes effect from one pixel onwards; which pixel is not specified. The same holds for ``SHARPEN``.
-* ``GRID_ORIGIN`` and ``ESHIFT`` are sampled at the start of each output line, and ``FRAME_LINES`` at each accepted frame start.
+* A grid write or read waits for a cycle in which the interpolator does not read the grid. Lines interpolated after the write use the new point. The change can take effect inside a line, at a grid column boundary. Which line of the current subframe is the first to do so is not specified, so change the grid during vertical blanking, or accept one mixed subframe.
+* A coefficient write takes effect from one pixel onwards; which pixel is not specified. The same holds for ``SHARPEN``, and every pixel is computed with one ``SHARPEN`` value. At most 16 pixels that leave after ``ctl_ack`` rises still use the old value.
+* ``GRID_ORIGIN`` and ``ESHIFT`` are sampled at the start of each output line. A write applies at the latest from the second output line that begins after ``ctl_ack`` rises.
+* ``FRAME_LINES`` and ``PARITY`` are sampled at each accepted frame start. A ``FRAME_LINES`` or ``PARITY`` write acknowledged before a frame start is accepted applies to its subframe, one whose ``ctl_req`` rises after it applies to the next, and one in between to either, the same for the whole subframe and for ``STATUS[8]``.
 * A write to STATUS clears the bits written as 1. A sticky event in the same cycle wins, so the bit stays set.
 
 Resets
@@ -296,8 +297,8 @@ Resets
      - Minimum length
      - Effect
    * - ``rst_pix_n``
-     - 8 cycles of ``clk_pix``
-     - clears the pixel pipeline, the line-buffer bookkeeping (stored lines are marked empty), the interpolator, all registers but the grid, and both coefficient tables. ``pix_in_tready`` and ``pix_out_tvalid`` are low from the assertion until a few cycles after the release. A control transfer is acknowledged only once the pixel domain is out of reset. If the pixel reset falls between the rise of ``ctl_ack`` and the fall of ``ctl_req``, the pixel domain sees the request again after the release and performs the write once more, without a second acknowledge, so the register then holds the written value rather than its reset value. This holds while ``ctl_req`` stays high until the pixel domain is out of reset; if it falls while the pixel domain is still in reset, the write is not performed again and the register keeps its reset value.
+     - 8 rising edges of ``clk_pix``, which must run
+     - clears the pixel pipeline, the line-buffer bookkeeping (stored lines are marked empty), the interpolator, all registers but the grid, and both coefficient tables. ``pix_in_tready`` and ``pix_out_tvalid`` are low from the assertion until a few cycles after the release. A control transfer is acknowledged only once the pixel domain is out of reset. An access that the pixel domain completed before it entered reset can still be acknowledged up to four ``clk_pix`` and five ``clk_ctl`` cycles after ``rst_pix_n`` falls; a read then returns the value from before the reset. If the pixel reset falls between the rise of ``ctl_ack`` and the fall of ``ctl_req``, the pixel domain sees the request again after the release and performs the write once more, without a second acknowledge, so the register then holds the written value rather than its reset value. This holds while ``ctl_req`` stays high until the pixel domain is out of reset; if it falls while the pixel domain is still in reset, the write is not performed again and the register keeps its reset value.
    * - ``rst_ctl_n``
      - 4 cycles of ``clk_ctl``
      - ends a transfer in progress and clears ``ctl_ack`` and ``ctl_rdata``. A write that the pixel domain had already taken is completed there; otherwise it is not performed. The next transfer starts only once both sides are idle.

@@ -58,7 +58,7 @@ Line buffers and fetch
 
 Line L of a subframe is stored in bank ``L mod 3`` of its colour, in slot ``(L div 3) mod 4``, at word addresses ``slot * 128`` to ``slot * 128 + 111``. A word holds six pixels of one colour, column ``6w + i`` in bits ``[10i+9:10i]``. Twelve lines of each colour are stored: the ten that output line y uses (y - 4 to y + 5), the line being written and one line of slack.
 
-Input line L may be written once ``L <= 11 + max(0, out_done - 4)``, where ``out_done`` counts the output lines whose pixels have all been fetched, because line L replaces line L - 12, and the oldest line still needed by output line ``out_done`` is ``out_done - 4``. Output line y starts once input line ``y + 5`` is complete. A frame start is accepted only when the previous subframe has been fetched completely, so two subframes never share the buffers.
+Input line L may be written once ``L <= 11 + max(0, out_done - 4)``, where ``out_done`` counts the output lines whose pixels have all been fetched, because line L replaces line L - 12, and the oldest line still needed by output line ``out_done`` is ``out_done - 4``. Output line y starts once input line ``y + 5`` is complete. A frame start is accepted at its transfer on the port, where ``FRAME_LINES`` and ``PARITY`` are taken and carried with it in the input buffer, but its subframe begins only when the previous subframe has been fetched completely, so two subframes never share the buffers.
 
 Each fetch scheduler keeps six line windows. Slot s holds the line congruent to s modulo 6 among ``iy - 2`` to ``iy + 3``, and each window holds three consecutive words, enough for the four tap columns and the next word. The four tap lines ``iy - 1`` to ``iy + 2`` are always among the six, so when the vertical offset crosses a line only the outermost slot reloads, and it is not yet a tap line. A window slides by one word as the horizontal position moves on. Each bank serves two windows and the packer's writes, which take priority; refills need ``2 * (1 + g) / 6`` reads per clock for a horizontal gradient g, plus ``1 / 6`` writes, so a bank is at most about 60% busy within the throughput bounds of ``interface.rst``.
 
@@ -185,7 +185,7 @@ The control port captures its inputs on the falling edge of ``clk_ctl``, which l
 
 The fabric's registers that capture from a port are clocked early and those that launch to a port late, within 500 ps of the mean. A lockup latch, transparent while the clock is low, sits between the two stages of each direction, so the middle segment has half a period of hold margin whatever the skew.
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. In the pixel domain the assertion is also synchronized: the flops that drive the SRAM enables are cleared synchronously first, and the rest of the domain two cycles later, so no address or data flop of a macro changes while its enable is still active. Only the port handshake flops clear at once, so no transfer is accepted during a reset. The fabric domain has no reset.
+Each reset is released through a two-stage synchronizer in its own domain. ``rst_ctl_n`` is asserted asynchronously, while in the pixel domain the assertion is also synchronized: the flops that drive the SRAM enables are cleared synchronously first, and the rest of the domain two cycles later, so no address or data flop of a macro changes while its enable is still active. Only the port handshake flops clear at once, so no transfer is accepted during a reset. ``clk_pix`` must therefore run while ``rst_pix_n`` is low. The fabric domain has no reset.
 
 Size
 ----

@@ -27,7 +27,7 @@ sdc = ["constraints/crg_shift.sdc"]
 scheme = "reset"
 from = ["rst_pix_n", "rst_ctl_n"]
 modes = ["func"]
-reason = "each reset is asserted at once and released through the two-stage synchronizer of its own domain (crg_reset_sync)"
+reason = "rst_ctl_n is asserted at once and released through two flops of clk_ctl; rst_pix_n clears the two stream handshake flops at once and the rest of the pixel domain through the synchronizer of clk_pix, on assertion and on release, the memory enables two edges before the rest (crg_reset_sync)"
 
 [[crossing]]
 scheme = "other"
