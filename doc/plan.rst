@@ -222,7 +222,7 @@ The power grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
 Changes after freeze
 --------------------
 
-Release 1.2 recovers power with the function, pins, outline, SRAM places and fabric stages of release 1.1. Each change below keeps the locked testbench passing bit for bit, 672 cycles a line and the 12-cycle latency, and is called for by a line of the breakdown in ``runs/power.rst`` (release 1.1, frozen block).
+Release 1.2 recovers power with the pins, outline, SRAM places and fabric stages of release 1.1, and repairs three faults of its RTL. Each change keeps every bench case passing bit for bit, 672 cycles a line and the 12-cycle latency. Each power change below is called for by a line of the breakdown in ``runs/power.rst`` (release 1.1, frozen block).
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +252,25 @@ Release 1.2 recovers power with the function, pins, outline, SRAM places and fab
    * - Each filter keeps its own ``flags`` and each fetch scheduler its own ``bank_wen`` (``(* keep *)`` on their blocks)
      - the three filters' equal valid flags and the three colours' equal bank write enables, which synthesis merged into one copy each; 24 more registers than the merged netlist (9,541 against 9,517 at synthesis)
      - not a power line: sign-off's ``rtl`` check on run 15 found no partner for the merged copies that the new pipeline and capture gates' enables read (``fail registers: 572 of 9752 registers' next states differ from the RTL``, ``runs/closure.rst``, Run 15); with the keeps it passes on the placed database
+
+The repairs each come with a bench test that fails on release 1.1's RTL and passes on release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Fault of release 1.1
+     - Repair
+     - Bench test
+   * - A pixel reset between the GRID_LO and GRID_HI transfers, or across a GRID_HI transfer that is performed again after the release, stored the point with a zero low word
+     - ``grid_low`` in ``crg_regfile`` has no reset, like the port's held transfer
+     - ``grid_reset``, and ``reset_pix`` and ``reset_ctl`` now require the point whole
+   * - A SHARPEN write between the sharpener's stages gave a pixel T, GAIN and LIMIT from two settings
+     - GAIN and LIMIT are registered with T at the detail stage and carried with the pixel (28 registers, no stage added)
+     - ``sharpen_write``
+   * - The input skid took a frame start and one more pixel at once, while FRAME_LINES and PARITY were taken only when the previous subframe's output was complete, so a write in between landed in the wrong subframe
+     - each skid entry carries FRAME_LINES and PARITY from its transfer at the port, where PARITY toggles and STATUS[8] changes (25 registers)
+     - ``frame_settings``
 
 Every new gate is a ``crg_clock_gate`` (``sg13g2_slgcp_1``) with its test enable on ``scan_en``, so it passes the clock while ``scan_en`` is high and its registers stay on the scan chains. A register behind a gate that loads only when its content is used holds a stale value in the other cycles, and no output reads it there: the capture word is taken into a window only with ``cap_valid``, the tap pixels only with ``tap_valid``, and every filter stage carries its valid flag beside its data.
 

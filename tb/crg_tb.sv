@@ -4,6 +4,7 @@ module crg_tb;
 
   localparam int LINE_PIXELS = 672;
   localparam int GRID_POINTS = 234;
+  localparam int GRID_COLUMNS = 13;
   localparam int SCRIPT_DEPTH = 1 << 18;
   localparam int OUT_DEPTH = 1 << 18;
   localparam int FRAME_SLOTS = 64;
@@ -20,6 +21,7 @@ module crg_tb;
   localparam logic [11:0] ADDR_PARITY = 12'h005;
   localparam logic [11:0] ADDR_SHARPEN = 12'h006;
   localparam logic [11:0] ADDR_HCOEF = 12'h100;
+  localparam logic [11:0] ADDR_VCOEF = 12'h200;
   localparam logic [11:0] ADDR_GRID = 12'h400;
 
   localparam int MAX_ERRORS = 20;
@@ -675,7 +677,6 @@ module crg_tb;
     rst_pix_n = 1'b1;
     pix_reset_done = 1'b1;
     parity_next = 1'b0;
-    grid_low_point = -1;
   endfunction
 
   task automatic pix_reset(input int cycles);
@@ -1231,8 +1232,7 @@ module crg_tb;
       end
     end
 
-    // Contents afterwards are the old or the new value. A pixel reset also clears the GRID_LO staging
-    // register, so a GRID_HI write that the pixel side performs after the release stores a low word of 0.
+    // the point holds its old or its new words
     if (write_grid_point) begin
       if (write && done) begin
         grid_value[point] = new_point;
@@ -1241,8 +1241,7 @@ module crg_tb;
       end
       ctl_read(ADDR_GRID + 12'(2 * point), data);
       ctl_read(ADDR_GRID + 12'(2 * point + 1), new_value);
-      if (!({new_value[29:0], data[29:0]} === old_point || (write && {new_value[29:0], data[29:0]} === new_point)
-            || (write && pixel_side && {new_value[29:0], data[29:0]} === {new_point[59:30], 30'd0}))
+      if (!({new_value[29:0], data[29:0]} === old_point || (write && {new_value[29:0], data[29:0]} === new_point))
           || data[31:30] != 0 || new_value[31:30] != 0) begin
         fail($sformatf("%s reset %0d cycles into a grid %s: point %0d reads %08h %08h, old %015h, new %015h",
                        choose(pixel_side, "pixel", "control"), offset / 2, choose(write, "write", "read"), point, new_value, data,
@@ -1446,17 +1445,17 @@ module crg_tb;
     write_grid(point, value);
     check_grid(point, "grid point written without a reset");
 
-    // the reset clears the staging register, so the point takes a low word of 0
+    // the staging register keeps its word through the reset, so the point takes both new words
     value = 60'({$urandom, $urandom}) | 60'd1;
     ctl_write(ADDR_GRID + 12'(2 * point), {2'b00, value[29:0]});
     jitter(pix_period);
     pix_reset(round == 0 ? PIX_RESET_CYCLES : $urandom_range(24, PIX_RESET_CYCLES));
     ctl_write(ADDR_GRID + 12'(2 * point + 1), {2'b00, value[59:30]});
-    ctl_check(ADDR_GRID + 12'(2 * point), '0,
+    ctl_check(ADDR_GRID + 12'(2 * point), {2'b00, value[29:0]},
               $sformatf("GRID_LO of point %0d after GRID_LO %08h, rst_pix_n, GRID_HI", point, value[29:0]));
     ctl_check(ADDR_GRID + 12'(2 * point + 1), {2'b00, value[59:30]},
               $sformatf("GRID_HI of point %0d after GRID_LO, rst_pix_n, GRID_HI", point));
-    grid_value[point] = {value[59:30], 30'd0};
+    grid_value[point] = value;
     grid_known[point] = 1'b1;
   endtask
 
@@ -1513,6 +1512,533 @@ module crg_tb;
     pix_reset(PIX_RESET_CYCLES);
     repeat (10) @(posedge clk_pix);
     replay_case(case_option == "" ? "regs" : case_option);
+  endtask
+
+  // identity filters and a zero offset field for subframes of up to 64 lines
+  task automatic identity_setup(input int lines);
+    // Write tap 1 of all 32 phases that the address map holds, because phases at or above PHASES ignore writes.
+    for (int phase = 0; phase < 32; phase++) begin
+      ctl_write(ADDR_HCOEF + 12'(4 * phase + 1), 32'd256);
+      ctl_write(ADDR_VCOEF + 12'(4 * phase + 1), 32'd256);
+    end
+    for (int point = 0; point < 2 * GRID_COLUMNS; point++) begin
+      write_grid(point, '0);
+    end
+    ctl_write(ADDR_FRAME_LINES, 32'(lines));
+  endtask
+
+  // GRID_HI write with a pixel reset between the words, in the request or in the acknowledge
+  localparam int RESET_BETWEEN = 0;
+  localparam int RESET_IN_REQUEST = 1;
+  localparam int RESET_IN_ACKNOWLEDGE = 2;
+  localparam int GRID_RESET_POINT = 8;
+  localparam int GRID_RESET_ROUNDS = 24;
+
+  int grid_reset_new = 0;
+  int grid_reset_old = 0;
+
+  task automatic grid_high_across_pixel_reset(input int round, input int point, input logic [59:0] old_point,
+                                              input logic [59:0] new_point, input int place, input int delay);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [59:0] seen;
+    realtime release_time;
+    bit reset_over;
+    bit no_ack;
+    int reset_cycles;
+    int waited;
+    longint raise_cycle;
+    longint ack_cycle;
+    string where;
+    string outcome;
+
+    reset_cycles = round % 3 == 0 ? PIX_RESET_CYCLES : $urandom_range(24, PIX_RESET_CYCLES + 1);
+    case (place)
+      RESET_BETWEEN: where = $sformatf("%0d clk_ctl cycles after the GRID_LO transfer", delay);
+      RESET_IN_REQUEST: where = $sformatf("%0d clk_pix cycles after ctl_req of GRID_HI rose", delay);
+      default: where = $sformatf("%0d clk_ctl cycles into ctl_ack of GRID_HI, ctl_req held", delay);
+    endcase
+    write_grid(point, old_point);
+    ctl_write(ADDR_GRID + 12'(2 * point), {2'b00, new_point[29:0]});
+
+    // reset between the two words
+    reset_over = 1'b0;
+    release_time = 0.0;
+    if (place == RESET_BETWEEN) begin
+      repeat (delay) @(posedge clk_ctl);
+      jitter(pix_period);
+      pix_reset(reset_cycles);
+      release_time = $realtime;
+      reset_over = 1'b1;
+    end
+
+    // raise GRID_HI
+    ctl_step();
+    while (!rst_ctl_n || ctl_ack) ctl_step();
+    ctl_we = 1'b1;
+    ctl_addr = ADDR_GRID + 12'(2 * point + 1);
+    ctl_wdata = {2'b00, new_point[59:30]};
+    ctl_req = 1'b1;
+    raise_cycle = pix_cycle;
+    ack_cycle = -1;
+    no_ack = 1'b0;
+
+    fork
+      begin
+        if (place == RESET_IN_REQUEST) begin
+          repeat (delay) @(posedge clk_pix);
+          jitter(pix_period);
+        end else if (place == RESET_IN_ACKNOWLEDGE) begin
+          do @(posedge clk_ctl); while (ctl_ack !== 1'b1 && !no_ack);
+          repeat (delay) @(posedge clk_ctl);
+          jitter(CTL_PERIOD);
+        end
+        if (place != RESET_BETWEEN && !no_ack) begin
+          pix_reset(reset_cycles);
+          release_time = $realtime;
+        end
+        reset_over = 1'b1;
+      end
+      begin
+        waited = 0;
+        do begin
+          ctl_step();
+          waited++;
+        end while (ctl_ack !== 1'b1 && waited <= CTL_TIMEOUT);
+        if (ctl_ack !== 1'b1) begin
+          no_ack = 1'b1;
+          fail($sformatf("grid_reset round %0d: no ctl_ack for GRID_HI of point %0d with rst_pix_n %s", round, point, where));
+        end else begin
+          ack_cycle = pix_cycle;
+
+          // Hold the request for a transfer time after the release, so that the pixel side sees it again.
+          while (ctl_ack === 1'b1 && !(reset_over && $realtime - release_time >= 12 * CTL_PERIOD)) ctl_step();
+          if (ctl_ack !== 1'b1) begin
+            fail($sformatf("grid_reset round %0d: ctl_ack of GRID_HI fell while ctl_req was held, rst_pix_n %s", round, where));
+          end
+        end
+      end
+    join
+
+    // end the handshake
+    ctl_req = 1'b0;
+    ctl_we = 1'($urandom);
+    ctl_addr = 12'($urandom);
+    ctl_wdata = $urandom;
+    waited = 0;
+    while (rst_ctl_n && ctl_ack && waited <= CTL_TIMEOUT) begin
+      ctl_step();
+      waited++;
+    end
+    if (ctl_ack) fail($sformatf("grid_reset round %0d: ctl_ack stays high after the GRID_HI write", round));
+    ctl_idle_time = $realtime;
+    ctl_transfers++;
+    progress();
+
+    // the point holds the old words or both new words
+    ctl_read(ADDR_GRID + 12'(2 * point), low);
+    ctl_read(ADDR_GRID + 12'(2 * point + 1), high);
+    seen = {high[29:0], low[29:0]};
+    outcome = "a mixture";
+    if (seen === old_point) begin
+      outcome = "the old words";
+      grid_reset_old++;
+    end
+    if (seen === new_point) begin
+      outcome = "the new words";
+      grid_reset_new++;
+    end
+    $display("  round %0d: rst_pix_n %s, ctl_ack %0d clk_pix cycles after ctl_req, point %0d holds %s", round, where,
+             ack_cycle - raise_cycle, point, outcome);
+    if (!(seen === new_point || (place != RESET_BETWEEN && seen === old_point)) || low[31:30] != 0 || high[31:30] != 0) begin
+      fail($sformatf("grid_reset round %0d, rst_pix_n %s: point %0d reads GRID_LO %08h GRID_HI %08h, old %08h %08h, new %08h %08h%s",
+                     round, where, point, low, high, old_point[29:0], old_point[59:30], new_point[29:0], new_point[59:30],
+                     choose(place == RESET_BETWEEN, ", expected the new words", ", expected the old or the new words")));
+    end
+    grid_value[point] = seen;
+    grid_known[point] = 1'b1;
+  endtask
+
+  task automatic test_grid_reset();
+    logic [59:0] old_point;
+    logic [59:0] new_point;
+    int place;
+    int delay;
+    $display("phase grid reset: GRID_HI of point %0d with rst_pix_n in %0d places", GRID_RESET_POINT, GRID_RESET_ROUNDS);
+    for (int round = 0; round < GRID_RESET_ROUNDS; round++) begin
+      if (round == 0) begin
+        old_point = {30'h1d1294fe, 30'h1be56e82};
+        new_point = {30'h35ac50a2, 30'h0688e66d};
+      end else begin
+        old_point = 60'({$urandom, $urandom});
+        new_point = 60'({$urandom, $urandom}) | 60'd1;
+      end
+
+      // the first round asserts the reset in the clk_pix cycle after the request
+      if (round == 0) begin
+        place = RESET_IN_REQUEST;
+        delay = 1;
+      end else if (round < 4) begin
+        place = RESET_BETWEEN;
+        delay = round - 1;
+      end else if (round < 20) begin
+        place = RESET_IN_REQUEST;
+        delay = 2 * (round - 4) + 2;
+      end else begin
+        place = RESET_IN_ACKNOWLEDGE;
+        delay = round - 20;
+      end
+      grid_high_across_pixel_reset(round, GRID_RESET_POINT, old_point, new_point, place, delay);
+    end
+    $display("phase grid reset: %0d rounds stored the new words, %0d kept the old words", grid_reset_new, grid_reset_old);
+  endtask
+
+  // sharpen_write: stripes of 450 and 550 give a detail of +100 or -100, and SHARPEN alternates under the stream
+  localparam int SHARPEN_LINES = 16;
+  localparam int SHARPEN_SETTLE = 32;
+  // +sharpen_limit=N gives the first setting a LIMIT that binds, so that a LIMIT taken from the other setting shows
+  logic [31:0] sharpen_setting [2] = '{{6'd0, 10'd1023, 8'd0, 8'd32}, {6'd0, 10'd1023, 8'd40, 8'd48}};
+
+  bit sharpen_watch = 1'b0;
+  int sharpen_x = 0;
+  int sharpen_y = 0;
+  int sharpen_lines = 0;
+  int sharpen_used = 0;
+  int sharpen_raised = 0;
+  bit sharpen_change_open = 1'b0;
+  longint sharpen_settle_cycle = -1;
+  int sharpen_pixels = 0;
+  int sharpen_mixed = 0;
+  int sharpen_changes = 0;
+  int sharpen_reverts = 0;
+  int sharpen_late = 0;
+  int sharpen_late_stale = 0;
+
+  function automatic string sharpen_name(int index);
+    return $sformatf("GAIN %0d T %0d LIMIT %0d", sharpen_setting[index][7:0], sharpen_setting[index][15:8],
+                     sharpen_setting[index][25:16]);
+  endfunction
+
+  function automatic int stripe_level(int x, int y);
+    return ((x / 2 + y) % 2 == 0) ? 450 : 550;
+  endfunction
+
+  function automatic logic [31:0] sharpened_pixel(int x, int y, logic [31:0] setting);
+    int level;
+    int detail;
+    int cored;
+    int boost;
+    int limit;
+    int coring;
+    level = stripe_level(x, y);
+    detail = 2 * level - stripe_level(x > 0 ? x - 1 : 0, y) - stripe_level(x < LINE_PIXELS - 1 ? x + 1 : x, y);
+    coring = int'(setting[15:8]);
+    limit = int'(setting[25:16]);
+    if (detail > coring) cored = detail - coring;
+    else if (detail < -coring) cored = detail + coring;
+    else cored = 0;
+    boost = (cored * int'(setting[7:0]) + 8) >>> 4;
+    if (boost > limit) boost = limit;
+    if (boost < -limit) boost = -limit;
+    level = level + boost;
+    if (level < 0) level = 0;
+    if (level > 1023) level = 1023;
+    return {x == 0 && y == 0, x == LINE_PIXELS - 1, 10'(level), 10'(level), 10'(level)};
+  endfunction
+
+  // classify each output pixel by the settings that it fits
+  always @(posedge clk_pix) begin
+    bit fits_first;
+    bit fits_second;
+    int used;
+    if (sharpen_watch && rst_pix_n && pix_out_tvalid && pix_out_tready) begin
+      if (pix_out_tdata[31]) begin
+        sharpen_x = 0;
+        sharpen_y = 0;
+      end
+      fits_first = pix_out_tdata === sharpened_pixel(sharpen_x, sharpen_y, sharpen_setting[0]);
+      fits_second = pix_out_tdata === sharpened_pixel(sharpen_x, sharpen_y, sharpen_setting[1]);
+      sharpen_pixels++;
+      if (!fits_first && !fits_second) begin
+        sharpen_mixed++;
+        if (sharpen_mixed <= 5) begin
+          $display("  mixed pixel at line %0d x %0d: %08h, %s gives %08h, %s gives %08h", sharpen_y, sharpen_x, pix_out_tdata,
+                   sharpen_name(0), sharpened_pixel(sharpen_x, sharpen_y, sharpen_setting[0]),
+                   sharpen_name(1), sharpened_pixel(sharpen_x, sharpen_y, sharpen_setting[1]));
+        end
+      end else if (fits_first != fits_second) begin
+        used = fits_second ? 1 : 0;
+
+        // a change of setting needs a write of that setting since the last change
+        if (used != sharpen_used) begin
+          if (sharpen_change_open && used == sharpen_raised) begin
+            sharpen_changes++;
+            sharpen_change_open = 1'b0;
+          end else begin
+            sharpen_reverts++;
+            if (sharpen_reverts <= 5) begin
+              $display("  line %0d x %0d goes back to %s with no write of it", sharpen_y, sharpen_x, sharpen_name(used));
+            end
+          end
+          sharpen_used = used;
+        end
+        if (sharpen_settle_cycle >= 0 && pix_cycle > sharpen_settle_cycle) begin
+          sharpen_late++;
+          if (used != sharpen_raised) sharpen_late_stale++;
+        end
+      end
+      if (pix_out_tdata[30]) begin
+        sharpen_x = 0;
+        sharpen_y++;
+        sharpen_lines++;
+      end else begin
+        sharpen_x++;
+      end
+    end
+  end
+
+  task automatic test_sharpen_write();
+    int writes;
+    int limit;
+    if ($value$plusargs("sharpen_limit=%d", limit)) begin
+      sharpen_setting[0][25:16] = 10'(limit);
+    end
+    $display("phase sharpen write: identity filters, stripes of 450 and 550, SHARPEN alternating between %s and %s",
+             sharpen_name(0), sharpen_name(1));
+    identity_setup(SHARPEN_LINES);
+    ctl_write(ADDR_SHARPEN, sharpen_setting[0]);
+    sharpen_watch = 1'b1;
+    writes = 0;
+    fork
+      begin
+        for (int y = 0; y < SHARPEN_LINES; y++) begin
+          for (int x = 0; x < LINE_PIXELS; x++) begin
+            send_pixel({x == 0 && y == 0, x == LINE_PIXELS - 1, {3{10'(stripe_level(x, y))}}});
+          end
+        end
+      end
+      begin
+        // write while the output runs, and stop two lines before its end
+        while (sharpen_pixels == 0) @(posedge clk_pix);
+        while (sharpen_pixels < (SHARPEN_LINES - 2) * LINE_PIXELS) begin
+          repeat ($urandom_range(400, 200)) @(posedge clk_pix);
+          sharpen_raised = 1 - sharpen_raised;
+          sharpen_change_open = 1'b1;
+          ctl_write(ADDR_SHARPEN, sharpen_setting[sharpen_raised]);
+          writes++;
+        end
+        sharpen_settle_cycle = pix_cycle + longint'(SHARPEN_SETTLE);
+        $display("  %0d writes of SHARPEN, the last (%s) acknowledged at cycle %0d", writes, sharpen_name(sharpen_raised),
+                 pix_cycle);
+      end
+    join
+    drain();
+    sharpen_watch = 1'b0;
+
+    $display("sharpen_write: %0d pixels in %0d lines, %0d mixed, %0d changes of setting for %0d writes, %0d pixels after the last write",
+             sharpen_pixels, sharpen_lines, sharpen_mixed, sharpen_changes, writes, sharpen_late);
+    if (sharpen_lines != SHARPEN_LINES) begin
+      fail($sformatf("sharpen_write: %0d output lines, expected %0d", sharpen_lines, SHARPEN_LINES));
+    end
+    if (sharpen_mixed > 0) begin
+      fail($sformatf("sharpen_write: %0d of %0d pixels fit neither SHARPEN value", sharpen_mixed, sharpen_pixels));
+    end
+    if (sharpen_reverts > 0) begin
+      fail($sformatf("sharpen_write: %0d pixels go back to a SHARPEN value with no write of it", sharpen_reverts));
+    end
+    if (sharpen_late == 0) begin
+      fail("sharpen_write: no pixel left after the last write settled");
+    end
+    if (sharpen_late_stale > 0) begin
+      fail($sformatf("sharpen_write: %0d of %0d pixels after the last write settled use %s, not %s", sharpen_late_stale,
+                     sharpen_late, sharpen_name(1 - sharpen_raised), sharpen_name(sharpen_raised)));
+    end
+  endtask
+
+  // frame_settings: subframes A to E, each of whose pixels names its own column, line and subframe
+  localparam int FRAME_SUBFRAMES = 5;
+  localparam logic [31:0] ESHIFT_ONE_PIXEL = 32'h0000_2020;
+
+  int frame_parity [FRAME_SUBFRAMES];
+  int frame_lines [FRAME_SUBFRAMES];
+  int frame_last_input [FRAME_SUBFRAMES];
+  int frame_starts_sent = 0;
+  bit frame_watch = 1'b0;
+  int frame_out = -1;
+  int frame_x = 0;
+  int frame_y = 0;
+  int frame_extra = 0;
+  int frame_lines_out [FRAME_SUBFRAMES];
+  int frame_words_out [FRAME_SUBFRAMES];
+  int frame_wrong [FRAME_SUBFRAMES];
+  logic [31:0] frame_head [FRAME_SUBFRAMES];
+  string frame_first_wrong [FRAME_SUBFRAMES];
+
+  function automatic string frame_name(int index);
+    case (index)
+      0: return "A";
+      1: return "B";
+      2: return "C";
+      3: return "D";
+      4: return "E";
+      default: return "?";
+    endcase
+  endfunction
+
+  function automatic logic [29:0] frame_colours(int index, int x, int y);
+    return {10'(x), 10'(32 * y + index), 10'(37 * x + 101 * y + 211 * index)};
+  endfunction
+
+  // With identity filters, a zero grid and ESHIFT of one pixel each way, parity 1 reads input pixel (x + 1, y + 1).
+  function automatic logic [31:0] frame_expected(int index, int x, int y);
+    int source_x;
+    int source_y;
+    source_x = x + frame_parity[index];
+    source_y = y + frame_parity[index];
+    if (source_x > LINE_PIXELS - 1) source_x = LINE_PIXELS - 1;
+    if (source_y > frame_last_input[index]) source_y = frame_last_input[index];
+    return {x == 0 && y == 0, x == LINE_PIXELS - 1, frame_colours(index, source_x, source_y)};
+  endfunction
+
+  function automatic string frame_source(logic [31:0] word);
+    int x;
+    int y;
+    int index;
+    x = int'(word[29:20]);
+    y = int'(word[19:15]);
+    index = int'(word[14:10]);
+    if (x < LINE_PIXELS && index < FRAME_SUBFRAMES && word[29:0] == frame_colours(index, x, y)) begin
+      return $sformatf("input pixel (%0d,%0d) of %s", x, y, frame_name(index));
+    end
+    return "no input pixel";
+  endfunction
+
+  initial begin
+    for (int index = 0; index < FRAME_SUBFRAMES; index++) begin
+      frame_lines_out[index] = 0;
+      frame_words_out[index] = 0;
+      frame_wrong[index] = 0;
+      frame_head[index] = '1;
+      frame_first_wrong[index] = "";
+    end
+  end
+
+  // check every output word against its subframe's expected parity and last input line
+  always @(posedge clk_pix) begin
+    if (frame_watch && rst_pix_n && pix_out_tvalid && pix_out_tready) begin
+      if (pix_out_tdata[31]) begin
+        frame_out++;
+        frame_x = 0;
+        frame_y = 0;
+        if (frame_out < FRAME_SUBFRAMES) begin
+          $display("  output subframe %s starts at cycle %0d with %s", frame_name(frame_out), pix_cycle,
+                   frame_source(pix_out_tdata));
+        end
+      end
+      if (frame_out >= 0 && frame_out < FRAME_SUBFRAMES) begin
+        if (frame_x == 0 && frame_y == 0) frame_head[frame_out] = pix_out_tdata;
+        frame_words_out[frame_out]++;
+        if (pix_out_tdata !== frame_expected(frame_out, frame_x, frame_y)) begin
+          if (frame_wrong[frame_out] == 0) begin
+            frame_first_wrong[frame_out] = $sformatf("line %0d pixel %0d is %08h (%s), expected %08h (%s)", frame_y, frame_x,
+                                                     pix_out_tdata, frame_source(pix_out_tdata),
+                                                     frame_expected(frame_out, frame_x, frame_y),
+                                                     frame_source(frame_expected(frame_out, frame_x, frame_y)));
+          end
+          frame_wrong[frame_out]++;
+        end
+        if (pix_out_tdata[30]) frame_lines_out[frame_out]++;
+      end else begin
+        frame_extra++;
+      end
+      if (pix_out_tdata[30]) begin
+        frame_x = 0;
+        frame_y++;
+      end else begin
+        frame_x++;
+      end
+    end
+  end
+
+  // send whole lines and then a partial line, the first pixel with the frame start
+  task automatic send_subframe(input int index, input int lines, input int partial);
+    int x;
+    int y;
+    for (int i = 0; i < lines * LINE_PIXELS + partial; i++) begin
+      x = i % LINE_PIXELS;
+      y = i / LINE_PIXELS;
+      send_pixel({i == 0, x == LINE_PIXELS - 1, frame_colours(index, x, y)});
+      if (i == 0) begin
+        frame_starts_sent++;
+        $display("  frame start of %s taken at the port at cycle %0d, pix_in_tready %b", frame_name(index), pix_cycle,
+                 pix_in_tready);
+      end
+    end
+  endtask
+
+  task automatic write_next_frame(input string after, input int lines);
+    logic [31:0] status;
+    ctl_write(ADDR_FRAME_LINES, 32'(lines));
+    ctl_write(ADDR_PARITY, 32'd0);
+    ctl_read(ADDR_STATUS, status);
+    $display("  FRAME_LINES %0d and PARITY 0 written after the frame start of %s, STATUS %08h at cycle %0d", lines, after,
+             status, pix_cycle);
+    if (status[8] !== 1'b1) begin
+      fail($sformatf("frame_settings: STATUS reads %08h after the frame start of %s, STATUS[8] should be 1", status, after));
+    end
+  endtask
+
+  task automatic test_frame_settings();
+    $display("phase frame settings: FRAME_LINES and PARITY written after a frame start has passed the port");
+    identity_setup(16);
+    ctl_write(ADDR_ESHIFT, ESHIFT_ONE_PIXEL);
+    ctl_write(ADDR_PARITY, 32'd0);
+
+    // A and B of 16 lines, C of 24 ended early after 6 lines by D, D of 24 ended after 6 lines by E
+    frame_parity = '{0, 1, 0, 1, 0};
+    frame_lines = '{16, 16, 24, 24, 0};
+    frame_last_input = '{15, 15, 5, 5, 0};
+    frame_watch = 1'b1;
+    fork
+      begin
+        send_subframe(0, 16, 0);
+        send_subframe(1, 16, 0);
+        send_subframe(2, 6, 300);
+        send_subframe(3, 6, 0);
+        send_subframe(4, 0, 1);
+      end
+      begin
+        while (frame_starts_sent < 2) @(posedge clk_pix);
+        write_next_frame("B", 24);
+        while (frame_starts_sent < 4) @(posedge clk_pix);
+        write_next_frame("D", 16);
+      end
+    join
+    drain();
+    frame_watch = 1'b0;
+
+    // lines, parity and words of each subframe
+    for (int index = 0; index < FRAME_SUBFRAMES - 1; index++) begin
+      $display("subframe %s: %0d lines out, line 0 pixel 0 from %s, %0d of %0d words differ", frame_name(index),
+               frame_lines_out[index], frame_source(frame_head[index]), frame_wrong[index], frame_words_out[index]);
+      if (frame_lines_out[index] != frame_lines[index]) begin
+        fail($sformatf("frame_settings: subframe %s has %0d output lines, expected %0d", frame_name(index),
+                       frame_lines_out[index], frame_lines[index]));
+      end
+      if (frame_head[index] !== frame_expected(index, 0, 0)) begin
+        fail($sformatf("frame_settings: line 0 pixel 0 of subframe %s is %s (%08h), expected %s for parity %0d",
+                       frame_name(index), frame_source(frame_head[index]), frame_head[index],
+                       frame_source(frame_expected(index, 0, 0)), frame_parity[index]));
+      end
+      if (frame_wrong[index] > 0) begin
+        fail($sformatf("frame_settings: %0d of %0d words of subframe %s differ, first at %s", frame_wrong[index],
+                       frame_words_out[index], frame_name(index), frame_first_wrong[index]));
+      end
+    end
+    if (frame_words_out[FRAME_SUBFRAMES - 1] > 0 || frame_extra > 0) begin
+      fail($sformatf("frame_settings: %0d output words after subframe D, expected none",
+                     frame_words_out[FRAME_SUBFRAMES - 1] + frame_extra));
+    end
   endtask
 
   // summary and verdict
@@ -1573,6 +2099,9 @@ module crg_tb;
         sweep_transfer_resets(1'b0);
       end
       "reset_min": test_resets();
+      "grid_reset": test_grid_reset();
+      "sharpen_write": test_sharpen_write();
+      "frame_settings": test_frame_settings();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
