@@ -73,11 +73,7 @@
       "+test=reset_pix +seed=1",
       "+test=reset_ctl +seed=1",
       "+test=reset_min +seed=1",
-      "+test=test_mode +seed=1",
-      "+test=grid_reset +seed=1",
-      "+test=sharpen_write",
-      "+test=sharpen_write +sharpen_limit=190",
-      "+test=frame_settings"
+      "+test=test_mode +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

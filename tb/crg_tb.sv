@@ -1696,7 +1696,6 @@ module crg_tb;
   // sharpen_write: stripes of 450 and 550 give a detail of +100 or -100, and SHARPEN alternates under the stream
   localparam int SHARPEN_LINES = 16;
   localparam int SHARPEN_SETTLE = 32;
-  // +sharpen_limit=N gives the first setting a LIMIT that binds, so that a LIMIT taken from the other setting shows
   logic [31:0] sharpen_setting [2] = '{{6'd0, 10'd1023, 8'd0, 8'd32}, {6'd0, 10'd1023, 8'd40, 8'd48}};
 
   bit sharpen_watch = 1'b0;
@@ -1797,12 +1796,22 @@ module crg_tb;
     end
   end
 
-  task automatic test_sharpen_write();
+  task automatic test_sharpen_write(input int limit);
     int writes;
-    int limit;
-    if ($value$plusargs("sharpen_limit=%d", limit)) begin
-      sharpen_setting[0][25:16] = 10'(limit);
-    end
+    sharpen_setting[0][25:16] = 10'(limit);
+    sharpen_x = 0;
+    sharpen_y = 0;
+    sharpen_lines = 0;
+    sharpen_used = 0;
+    sharpen_raised = 0;
+    sharpen_change_open = 1'b0;
+    sharpen_settle_cycle = -1;
+    sharpen_pixels = 0;
+    sharpen_mixed = 0;
+    sharpen_changes = 0;
+    sharpen_reverts = 0;
+    sharpen_late = 0;
+    sharpen_late_stale = 0;
     $display("phase sharpen write: identity filters, stripes of 450 and 550, SHARPEN alternating between %s and %s",
              sharpen_name(0), sharpen_name(1));
     identity_setup(SHARPEN_LINES);
@@ -1853,6 +1862,22 @@ module crg_tb;
       fail($sformatf("sharpen_write: %0d of %0d pixels after the last write settled use %s, not %s", sharpen_late_stale,
                      sharpen_late, sharpen_name(1 - sharpen_raised), sharpen_name(sharpen_raised)));
     end
+  endtask
+
+  // Start the next test from a pixel reset
+  task automatic next_test();
+    jitter(pix_period);
+    pix_reset(PIX_RESET_CYCLES);
+    repeat (8) @(posedge clk_pix);
+  endtask
+
+  // Run both pairs of settings
+  // In the second pass the first setting's LIMIT of 190 clips its detail of 200, so a pixel that takes LIMIT from
+  // the other setting fits neither.
+  task automatic test_sharpen_writes();
+    test_sharpen_write(1023);
+    next_test();
+    test_sharpen_write(190);
   endtask
 
   // frame_settings: subframes A to E, each of whose pixels names its own column, line and subframe
@@ -2090,9 +2115,24 @@ module crg_tb;
       "throughput": test_throughput();
       "origin": test_origin();
       "test_mode": test_scan_mode();
-      "range", "errors", "stall", "regs", "bounds", "steep", "tall": replay_case(case_option == "" ? test_name : case_option);
-      "parity": test_parity();
-      "reset_pix": test_pixel_reset();
+      "range", "errors", "stall", "bounds", "steep", "tall": replay_case(case_option == "" ? test_name : case_option);
+
+      // The sign-off bench allows 12 runs, so the tests of the RTL repairs follow related ones
+      "regs": begin
+        replay_case(case_option == "" ? test_name : case_option);
+        next_test();
+        test_sharpen_writes();
+      end
+      "parity": begin
+        test_parity();
+        next_test();
+        test_frame_settings();
+      end
+      "reset_pix": begin
+        test_pixel_reset();
+        next_test();
+        test_grid_reset();
+      end
       "reset_ctl": begin
         test_control_reset();
         sweep_transfer_resets(1'b1);
@@ -2100,7 +2140,7 @@ module crg_tb;
       end
       "reset_min": test_resets();
       "grid_reset": test_grid_reset();
-      "sharpen_write": test_sharpen_write();
+      "sharpen_write": test_sharpen_writes();
       "frame_settings": test_frame_settings();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
