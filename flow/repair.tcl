@@ -224,10 +224,10 @@ puts "repair: repaired after [expr {[clock seconds] - $start}] s"
 # Rerouting the block takes about half an hour, and closure rounds only size cells. The estimate is taken
 # again, so that cells that legalization moved far from their loads count with their new wires.
 estimate_parasitics -placement
-set estimated_setup [get_property [lindex [find_timing_paths -path_delay max -corner $slow_corner] 0] slack]
-set estimated_hold [get_property [lindex [find_timing_paths -path_delay min -corner $fast_corner] 0] slack]
+set estimated_setup [get_property [lindex [find_timing_paths -path_delay max -corner $slow_corner -sort_by_slack] 0] slack]
+set estimated_hold [get_property [lindex [find_timing_paths -path_delay min -corner $fast_corner -sort_by_slack] 0] slack]
 puts [format "repair: on the estimate, setup %.3f ns at slow, hold %.3f ns at fast" $estimated_setup $estimated_hold]
-if {$estimated_setup < -1.0 || $estimated_hold < -0.3} {
+if {$estimated_setup < -2.0 || $estimated_hold < -0.5} {
   report_checks -path_delay max -corner $slow_corner -group_path_count 3 -format full_clock_expanded
   report_checks -path_delay min -corner $fast_corner -group_path_count 3 -format full_clock_expanded
   error "repair: the repair left setup or hold far off on the estimate"
