@@ -267,3 +267,11 @@ The check was run again with signoff 1.6d on commit ``4f3dc45`` (the same RTL), 
    signoff run signoff/crg.toml --only lock,design,mutants --out build/signoff-mutants -j 3
 
 It gave the same draw and verdicts in 580 s: 25 of 30 caught with 2 others proved equivalent, and survivors 7, 13, 20, 23 and 27. The proof of mutant 20 again ran under a CPU limit of 20 s (``proofs/proof20.log.cmd``: ``prlimit --cpu=20``) and left an empty log, so the ``tool:`` row stands.
+
+The check was run once more on commit ``056e5db``, whose RTL carries the three repairs of release 1.2 (``grid_low`` without reset, GAIN and LIMIT carried with the pixel, FRAME_LINES and PARITY taken at the frame start's transfer) and whose bench holds their tests:
+
+.. code-block:: sh
+
+   signoff run signoff/crg.toml --only lock,design,bench,coverage,mutants -j 2 --out /var/cache/mut-main
+
+Bench and coverage passed (the 12 bench runs took 49 s in all). The mutants gave the same draw and verdicts in 1,594 s: 25 of 30 caught with 2 others proved equivalent, and survivors 7, 13, 20, 23 and 27. Mutant 20's proof again ran under ``prlimit --cpu=20`` and left an empty log, so the ``tool:`` row stands. ``tests/mutant_proof`` was not run again on this RTL; the repairs touch neither ``crg_fetch`` nor the tap registers.
