@@ -274,4 +274,4 @@ The check was run once more on commit ``056e5db``, whose RTL carries the three r
 
    signoff run signoff/crg.toml --only lock,design,bench,coverage,mutants -j 2 --out /var/cache/mut-main
 
-Bench and coverage passed (the 12 bench runs took 49 s in all). The mutants gave the same draw and verdicts in 1,594 s: 25 of 30 caught with 2 others proved equivalent, and survivors 7, 13, 20, 23 and 27. Mutant 20's proof again ran under ``prlimit --cpu=20`` and left an empty log, so the ``tool:`` row stands. ``tests/mutant_proof`` was not run again on this RTL; the repairs touch neither ``crg_fetch`` nor the tap registers.
+Bench and coverage passed (the 12 bench runs took 49 s in all). The mutants gave the same draw and verdicts in 1,594 s: 25 of 30 caught with 2 others proved equivalent, and survivors 7, 13, 20, 23 and 27. Mutant 20's proof again ran under ``prlimit --cpu=20`` and left an empty log, so the ``tool:`` row stands. ``make mutant-proof`` on the same RTL passed in 2,026 s: mutant 20 is proven equivalent at every output of ``crg``, unbounded, and its controls differ or stay unproven, as on the RTL before the repairs.
