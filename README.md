@@ -8,9 +8,13 @@ The picture is the final layout of release 1.1: the frozen block built by run 13
 
 ## Status
 
-**Release 1.2, power recovery, is in progress and not signed off.** The breakdown of release 1.1's power on the sign-off workload is in `runs/power.rst`: by phase of the workload, by group, unit and register group, and the SRAM accesses by kind. Weighted as the product runs (0.75 of the full phase, 0.24 of the idle phase, 0.01 of fill and tail), release 1.1 draws 93.52 mW as the frozen block and 95.47 mW after the kit-update ECO, so release 1.2 must reach 79.49 and 81.15 mW. The candidate adds clock gates to the registers that load in few cycles (`doc/plan.rst`, Changes after freeze) and sizes the clock trees' buffers down (`flow/cts.tcl`, `flow/leaf_size.tcl`).
+**Release 1.2 is in progress and not signed off.** It recovers power and repairs three faults of release 1.1's RTL.
 
-Run 15, the first candidate of release 1.2 routed to sign-off (commits `6132be2` and `ad9b1a6`, `runs/closure.rst`, Run 15), gives **80.46 mW product-weighted on the frozen block, -13.97% against release 1.1, 0.97 mW short of the target**; its full phase draws 96.94 mW and its idle phase 29.66 mW (release 1.1: 105.75 and 55.86 mW). The ECO level of run 15 was not measured. Its frozen sign-off **failed** `electrical` (one net at 2.742 ns of slew against 2.507 ns, which the electrical stage of `1cebb05` now buffers; no run has used that step yet) and **`rtl`**: the final netlist does not match release 1.2's RTL on 572 registers and 6 SRAM write enables. The same miss shows on run 15's placed database, so it comes from the synthesis of the gated RTL, where registers that synthesis merges across the three colours feed the new clock gates' enables (`runs/closure.rst`, Run 15); commit `01c582e` keeps them apart, which the check passes on the placed database. The mutant draw stays one short (25 of 30) with an equivalent survivor that sign-off's proof does not decide (pending, `tool:`). Run 16 (commit `b07a5fd`: the kept registers, the electrical stage's slew buffers, and the pipeline and tap gates split by side and spread again, which the trace of run 15's clock cells puts at about 1.35 mW product-weighted) was started at 02:50; its clock stage and route passed, and its routed repair left clk_pix at -4.820 ns and clk_ctl at -15.752 ns on the extraction, so it was stopped in the closure (`runs/closure.rst`, Run 16). The cause is not traced and run 16 gives no power figure. Until release 1.2 is signed off, release 1.1 is the signed-off release, and you build it from a checkout of `24b2cd8`.
+The repairs (`84e78b5`, `doc/plan.rst`, Changes after freeze) are these. A pixel reset no longer clears the GRID_LO staging register, so a grid point is always stored whole. SHARPEN's GAIN and LIMIT travel with the pixel from the stage that takes T, so every pixel is computed with one SHARPEN value. FRAME_LINES and PARITY are taken where the frame start is transferred at the port and travel with it in the input buffer, and STATUS[8] changes there. Each repair has a bench test that fails on release 1.1's RTL and passes now (`grid_reset`, `sharpen_write`, `frame_settings`, run inside the `reset_pix`, `regs` and `parity` entries, `tb/README.rst`). `doc/interface.rst` gives the bounds that it left open (transfer time, the pixels that still use an old setting, the gap between lines, the pixel reset's need for a running `clk_pix`). On commit `8a43512` the CI rehearsal (fresh clone, empty HOME, `.ci/run`) gave 15 passed, 0 failed, and sign-off's bench, coverage and mutant checks on the RTL gave the same results as before the repairs. No layout of the repaired RTL has reached sign-off yet.
+
+The power part is measured on the sign-off workload (`runs/power.rst`). Weighted as the product runs (0.75 of the full phase, 0.24 of the idle phase, 0.01 of fill and tail), release 1.1 draws 93.52 mW as the frozen block and 95.47 mW after the kit-update ECO, so release 1.2 must reach 79.49 and 81.15 mW. The candidate adds clock gates to the registers that load in few cycles (`doc/plan.rst`, Changes after freeze) and sizes the clock trees' buffers down (`flow/cts.tcl`, `flow/leaf_size.tcl`). The best routed figure so far is run 15's (`ad9b1a6`, `runs/closure.rst`, Run 15): **80.46 mW product-weighted on the frozen block, -13.97% against release 1.1, 0.97 mW short of the target**. Its frozen sign-off failed `electrical` (one net, which the electrical stage of `1cebb05` now buffers) and `rtl` (registers merged across the colours behind the new clock gates, kept apart since `01c582e`), and its ECO level was not measured. Run 16 (`b07a5fd`) was stopped in the closure after its routed repair left clk_pix at -4.820 ns.
+
+Run 17 (`f5478cb`, `runs/closure.rst`, Run 17) is the candidate of release 1.2 with the repairs. It was started at 18:34 and, at the time of this commit, is in its closure rounds at -1.504 ns on clk_pix before the first round; it has no sign-off or power figure yet. The mutant draw stays one short (25 of 30) with an equivalent survivor that sign-off's proof does not decide (pending, `tool:`), so no run of release 1.2 can give SIGNOFF PASS while that row is open. Until release 1.2 is signed off, release 1.1 is the signed-off release, and you build it from a checkout of `24b2cd8`.
 
 **Release 1.1 is commit `24b2cd8`, signed off on both levels by run 13, the release run.** Run 13 is `make release-run` in a fresh clone of `24b2cd8` with an empty build folder, on the 15-core, 47 GB machine with nothing else running. It ran from 11:42:43 to 16:27:25 (4 h 45 min) and gave every verdict itself: sign-off of both levels with `--release` (each compared with the candidate's record in `runs/signoff.csv`), every project check on both levels and the ECO's own checks. Release 1.1 rebuilds the clock trees so that no tree net crosses the SRAM strip over a bank (`runs/clock_tree.rst`), repairs hold once more at the fast corner alone as sign-off times it, and makes the release run one command of its own. Commits from `24b2cd8` to `f7dfeb0` change records and documents only; later commits are the work on release 1.2.
 
@@ -104,8 +108,10 @@ Each make command that you start adds a line with its date, commit and thread se
 * tool: sign-off's power analysis gives the nine line-buffer banks 6.58 mW over the workload's windows (5.19 mW in one run over the whole workload), while their accesses counted by kind, times the macro Liberty's `A_CLK` energy for each kind, give 14.96 mW. The analysis takes the state of `A_MEN`, `A_WEN` and `A_REN` at a clock edge from each pin's duty as if they were independent, so it sees about a third of the reads. `runs/power.rst` gives both figures phase by phase, and savings in the banks are judged on the counts.
 * Release 1.2 is not signed off. Its product-weighted power target and every target of release 1.1 are judged on a candidate run and then on a release run from a clean checkout; see Status.
 * The product-weighted power target of release 1.2 (79.49 mW frozen, 81.15 mW after the ECO) is not met. Best routed figure: run 15's frozen block, 80.46 mW (-13.97%); the ECO level has no routed figure. What limits it (`runs/power.rst`, Third form): the full phase, weighted 0.75, fell only from 105.75 to 96.94 mW, because the gated filter pipelines and tap registers load in 94% of its cycles and their gated subtrees cost as much clock power as the free-running tree; the tree buffers of the full phase are 15.36 mW routed. The attempts so far are the clock gates with buf_8 trees (run 14's first start, clock-stage estimate -12.4%), the same with the control clock's tree at buf_16 and sized leaves (run 14's third start, estimate -13.6%, stopped in the closure when the machine was replaced) and run 15 (routed, -13.97%).
-* Sign-off's `rtl` check fails on release 1.2's netlist (572 registers, 6 SRAM write enables) already at placement, while release 1.1's placed netlist passes it with the same sign-off version. The misses lie behind the new clock gates whose enables read registers that synthesis merges across the three colours (`runs/closure.rst`, Run 15). Commit `01c582e` keeps those registers apart, and with it the check passes on the placed database, with the bench bit-exact and the mutant verdicts unchanged; no layout past placement has been built with it.
-* The electrical stage of `1cebb05` buffers the drivers that sizing leaves over the slew limit (run 15's one net at 2.742 ns); no run has used it yet.
+* Sign-off's `rtl` check fails on release 1.2's netlist (572 registers, 6 SRAM write enables) already at placement, while release 1.1's placed netlist passes it with the same sign-off version. The misses lie behind the new clock gates whose enables read registers that synthesis merges across the three colours (`runs/closure.rst`, Run 15). Commit `01c582e` keeps those registers apart, and with it the check passes on the placed database, with the bench bit-exact and the mutant verdicts unchanged. Run 17 is the first layout with it past placement; no sign-off of it has run yet.
+* The electrical stage of `1cebb05` buffers the drivers that sizing leaves over the slew limit (run 15's one net at 2.742 ns); run 17 is the first run to reach it.
+* Run 16's routed repair left clk_pix at -4.820 ns and clk_ctl at -15.752 ns; run 17, with the same clock stage, ended its routed repair at -0.641 ns, so the cause of run 16's miss is not traced. The repair now stops before its reroute on a miss of that size and prints the worst paths (`flow/repair.tcl`).
+* On run 17 each full detailed route took over 30 iterations (33,712 violations at the first), so the route and the routed repair took 67 and 83 minutes against 19 and 23 on run 15. A full candidate run then no longer fits in one working session with its sign-off, and the cause is not yet traced.
 * The stage estimate (`power/stage.sh`) builds a Verilator model of the whole netlist; beside a candidate at two jobs it had built 76 of 246 objects after 50 minutes, so run 15's clock stage has no estimate.
 * tool: `crg*:mutants` is pending (`signoff/pending`). The clock gates of release 1.2 redraw the mutants, and the check catches 25 of 30 against 26. The new survivor, the lost reset of the blue tap registers, changes no output, but sign-off's equivalence proof stops at its CPU limit on this block; `tests/mutant_proof/run.sh` stands in and proves it equivalent at every output, unbounded (`runs/mutants.rst`, Release 1.2). While the row is open no run of release 1.2 can give SIGNOFF PASS.
 * The release run's time, 4 h 45 min, is inside six hours with 1 h 15 min to spare. Where it goes (`runs/closure.rst`, Run 13): the frozen flow's route, routed repair, closure and hold stages take 2 h 06 min of the 2 h 49 min to the frozen layout, and the ECO 1 h 37 min, of which its 13 detailed routes take most; 8 of them are antenna rounds, which repairing antennas ahead of each detailed route might save, but that changes results and was not tried.
