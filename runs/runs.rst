@@ -384,3 +384,12 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - -
      - -
      - ``closure.rst``
+   * - run 17: candidate of release 1.2 with the RTL repairs
+     - ``f5478cb``
+     - electrical stage reached; the closure left setup missed, so the frozen sign-off cannot pass slack; no power figure at the time of this record
+     - -0.902 (closure)
+     - +0.052 at fast (hold stage)
+     - 0
+     - 0 (router)
+     - 1,585,856 (hold stage)
+     - ``closure.rst``

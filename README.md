@@ -14,7 +14,7 @@ The repairs (`84e78b5`, `doc/plan.rst`, Changes after freeze) are these. A pixel
 
 The power part is measured on the sign-off workload (`runs/power.rst`). Weighted as the product runs (0.75 of the full phase, 0.24 of the idle phase, 0.01 of fill and tail), release 1.1 draws 93.52 mW as the frozen block and 95.47 mW after the kit-update ECO, so release 1.2 must reach 79.49 and 81.15 mW. The candidate adds clock gates to the registers that load in few cycles (`doc/plan.rst`, Changes after freeze) and sizes the clock trees' buffers down (`flow/cts.tcl`, `flow/leaf_size.tcl`). The best routed figure so far is run 15's (`ad9b1a6`, `runs/closure.rst`, Run 15): **80.46 mW product-weighted on the frozen block, -13.97% against release 1.1, 0.97 mW short of the target**. Its frozen sign-off failed `electrical` (one net, which the electrical stage of `1cebb05` now buffers) and `rtl` (registers merged across the colours behind the new clock gates, kept apart since `01c582e`), and its ECO level was not measured. Run 16 (`b07a5fd`) was stopped in the closure after its routed repair left clk_pix at -4.820 ns.
 
-Run 17 (`f5478cb`, `runs/closure.rst`, Run 17) is the candidate of release 1.2 with the repairs. It was started at 18:34 and, at the time of this commit, is in its closure rounds at -1.504 ns on clk_pix before the first round; it has no sign-off or power figure yet. The mutant draw stays one short (25 of 30) with an equivalent survivor that sign-off's proof does not decide (pending, `tool:`), so no run of release 1.2 can give SIGNOFF PASS while that row is open. Until release 1.2 is signed off, release 1.1 is the signed-off release, and you build it from a checkout of `24b2cd8`.
+Run 17 (`f5478cb`, `runs/closure.rst`, Run 17) is the candidate of release 1.2 with the repairs. Its closure **left clk_pix setup at -0.902 ns at slow** (12 endpoints, in the red filter's vertical sum, where the launching register is clocked 0.735 ns after the capturing one behind the spread pipeline gate, and drive-1 cells with no stronger twin drive long wires) and clk_ctl at -0.068 ns, so its frozen sign-off cannot pass `slack`. At the time of this commit it has no sign-off or power figure. **The repairs are therefore not yet in a signed-off layout**; the next layout needs the filter pipeline's gated subtree balanced (or its copies placed compactly, as on run 15) and buffers in front of those long wires. The mutant draw stays one short (25 of 30) with an equivalent survivor that sign-off's proof does not decide (pending, `tool:`), so no run of release 1.2 can give SIGNOFF PASS while that row is open. Until release 1.2 is signed off, release 1.1 is the signed-off release, and you build it from a checkout of `24b2cd8`.
 
 **Release 1.1 is commit `24b2cd8`, signed off on both levels by run 13, the release run.** Run 13 is `make release-run` in a fresh clone of `24b2cd8` with an empty build folder, on the 15-core, 47 GB machine with nothing else running. It ran from 11:42:43 to 16:27:25 (4 h 45 min) and gave every verdict itself: sign-off of both levels with `--release` (each compared with the candidate's record in `runs/signoff.csv`), every project check on both levels and the ECO's own checks. Release 1.1 rebuilds the clock trees so that no tree net crosses the SRAM strip over a bank (`runs/clock_tree.rst`), repairs hold once more at the fast corner alone as sign-off times it, and makes the release run one command of its own. Commits from `24b2cd8` to `f7dfeb0` change records and documents only; later commits are the work on release 1.2.
 
@@ -107,7 +107,7 @@ Each make command that you start adds a line with its date, commit and thread se
 
 * tool: sign-off's power analysis gives the nine line-buffer banks 6.58 mW over the workload's windows (5.19 mW in one run over the whole workload), while their accesses counted by kind, times the macro Liberty's `A_CLK` energy for each kind, give 14.96 mW. The analysis takes the state of `A_MEN`, `A_WEN` and `A_REN` at a clock edge from each pin's duty as if they were independent, so it sees about a third of the reads. `runs/power.rst` gives both figures phase by phase, and savings in the banks are judged on the counts.
 * Release 1.2 is not signed off. Its product-weighted power target and every target of release 1.1 are judged on a candidate run and then on a release run from a clean checkout; see Status.
-* The product-weighted power target of release 1.2 (79.49 mW frozen, 81.15 mW after the ECO) is not met. Best routed figure: run 15's frozen block, 80.46 mW (-13.97%); the ECO level has no routed figure. What limits it (`runs/power.rst`, Third form): the full phase, weighted 0.75, fell only from 105.75 to 96.94 mW, because the gated filter pipelines and tap registers load in 94% of its cycles and their gated subtrees cost as much clock power as the free-running tree; the tree buffers of the full phase are 15.36 mW routed. The attempts so far are the clock gates with buf_8 trees (run 14's first start, clock-stage estimate -12.4%), the same with the control clock's tree at buf_16 and sized leaves (run 14's third start, estimate -13.6%, stopped in the closure when the machine was replaced) and run 15 (routed, -13.97%).
+* The product-weighted power target of release 1.2 (79.49 mW frozen, 81.15 mW after the ECO) is not met and stands in `signoff/pending` (row `product_weighted_power`). Best routed figure: run 15's frozen block, 80.46 mW (-13.97%); the ECO level has no routed figure. What limits it (`runs/power.rst`, Third form): the full phase, weighted 0.75, fell only from 105.75 to 96.94 mW, because the gated filter pipelines and tap registers load in 94% of its cycles and their gated subtrees cost as much clock power as the free-running tree; the tree buffers of the full phase are 15.36 mW routed. The attempts so far are the clock gates with buf_8 trees (run 14's first start, clock-stage estimate -12.4%), the same with the control clock's tree at buf_16 and sized leaves (run 14's third start, estimate -13.6%, stopped in the closure when the machine was replaced), run 15 (routed, -13.97%) and run 17 (the gates split by side and spread, closure left setup at -0.902 ns).
 * Sign-off's `rtl` check fails on release 1.2's netlist (572 registers, 6 SRAM write enables) already at placement, while release 1.1's placed netlist passes it with the same sign-off version. The misses lie behind the new clock gates whose enables read registers that synthesis merges across the three colours (`runs/closure.rst`, Run 15). Commit `01c582e` keeps those registers apart, and with it the check passes on the placed database, with the bench bit-exact and the mutant verdicts unchanged. Run 17 is the first layout with it past placement; no sign-off of it has run yet.
 * The electrical stage of `1cebb05` buffers the drivers that sizing leaves over the slew limit (run 15's one net at 2.742 ns); run 17 is the first run to reach it.
 * Run 16's routed repair left clk_pix at -4.820 ns and clk_ctl at -15.752 ns; run 17, with the same clock stage, ended its routed repair at -0.641 ns, so the cause of run 16's miss is not traced. The repair now stops before its reroute on a miss of that size and prints the worst paths (`flow/repair.tcl`).
