@@ -10,11 +10,11 @@ The picture is the final layout of release 1.1: the frozen block built by run 13
 
 **Release 1.2 is in progress and not signed off.** It recovers power and repairs three faults of release 1.1's RTL.
 
-The repairs (`84e78b5`, `doc/plan.rst`, Changes after freeze) are these. A pixel reset no longer clears the GRID_LO staging register, so a grid point is always stored whole. SHARPEN's GAIN and LIMIT travel with the pixel from the stage that takes T, so every pixel is computed with one SHARPEN value. FRAME_LINES and PARITY are taken where the frame start is transferred at the port and travel with it in the input buffer, and STATUS[8] changes there. Each repair has a bench test that fails on release 1.1's RTL and passes now (`grid_reset`, `sharpen_write`, `frame_settings`, run inside the `reset_pix`, `regs` and `parity` entries, `tb/README.rst`). `doc/interface.rst` gives the bounds that it left open (transfer time, the pixels that still use an old setting, the gap between lines, the pixel reset's need for a running `clk_pix`). On commit `8a43512` the CI rehearsal (fresh clone, empty HOME, `.ci/run`) gave 15 passed, 0 failed, and sign-off's bench, coverage and mutant checks on the RTL gave the same results as before the repairs. No layout of the repaired RTL has reached sign-off yet.
+The repairs (`84e78b5`, `doc/plan.rst`, Changes after freeze) are these. A pixel reset no longer clears the GRID_LO staging register, so a grid point is always stored whole. SHARPEN's GAIN and LIMIT travel with the pixel from the stage that takes T, so every pixel is computed with one SHARPEN value. FRAME_LINES and PARITY are taken where the frame start is transferred at the port and travel with it in the input buffer, and STATUS[8] changes there. Each repair has a bench test that fails on release 1.1's RTL and passes now (`grid_reset`, `sharpen_write`, `frame_settings`, run inside the `reset_pix`, `regs` and `parity` entries, `tb/README.rst`). `doc/interface.rst` gives the bounds that it left open (transfer time, the pixels that still use an old setting, the gap between lines, the pixel reset's need for a running `clk_pix`). On commits `8a43512` and `e8ed2ab` the CI rehearsal (fresh clone, empty HOME, `.ci/run`) gave 15 passed, 0 failed, and sign-off's bench, coverage and mutant checks on the RTL gave the same results as before the repairs. No layout of the repaired RTL has reached sign-off yet.
 
 The power part is measured on the sign-off workload (`runs/power.rst`). Weighted as the product runs (0.75 of the full phase, 0.24 of the idle phase, 0.01 of fill and tail), release 1.1 draws 93.52 mW as the frozen block and 95.47 mW after the kit-update ECO, so release 1.2 must reach 79.49 and 81.15 mW. The candidate adds clock gates to the registers that load in few cycles (`doc/plan.rst`, Changes after freeze) and sizes the clock trees' buffers down (`flow/cts.tcl`, `flow/leaf_size.tcl`). The best routed figure so far is run 15's (`ad9b1a6`, `runs/closure.rst`, Run 15): **80.46 mW product-weighted on the frozen block, -13.97% against release 1.1, 0.97 mW short of the target**. Its frozen sign-off failed `electrical` (one net, which the electrical stage of `1cebb05` now buffers) and `rtl` (registers merged across the colours behind the new clock gates, kept apart since `01c582e`), and its ECO level was not measured. Run 16 (`b07a5fd`) was stopped in the closure after its routed repair left clk_pix at -4.820 ns.
 
-Run 17 (`f5478cb`, `runs/closure.rst`, Run 17) is the candidate of release 1.2 with the repairs. Its closure **left clk_pix setup at -0.902 ns at slow** (12 endpoints, in the red filter's vertical sum, where the launching register is clocked 0.735 ns after the capturing one behind the spread pipeline gate, and drive-1 cells with no stronger twin drive long wires) and clk_ctl at -0.068 ns, so its frozen sign-off cannot pass `slack`. At the time of this commit it has no sign-off or power figure. **The repairs are therefore not yet in a signed-off layout**; the next layout needs the filter pipeline's gated subtree balanced (or its copies placed compactly, as on run 15) and buffers in front of those long wires. The mutant draw stays one short (25 of 30) with an equivalent survivor that sign-off's proof does not decide (pending, `tool:`), so no run of release 1.2 can give SIGNOFF PASS while that row is open. Until release 1.2 is signed off, release 1.1 is the signed-off release, and you build it from a checkout of `24b2cd8`.
+Run 17 (`f5478cb`, `runs/closure.rst`, Run 17) is the candidate of release 1.2 with the repairs. Its closure **left clk_pix setup at -0.902 ns at slow** (12 endpoints, in the red filter's vertical sum, where the launching register is clocked 0.735 ns after the capturing one behind the spread pipeline gate, and drive-1 cells with no stronger twin drive long wires) and clk_ctl at -0.068 ns, so its frozen sign-off cannot pass `slack`. Its frozen sign-off (run in the clone of `f5478cb`, still running at the time of this commit) has so far passed `electrical` (the slew buffers of `1cebb05`), `rtl` (the kept registers of `01c582e`), `power`, `ir`, `lvs`, `clocks` and the rest it reached. It failed `slack` (-0.908 ns) and failed `bench` and `gatesim` in `reset_pix`, because that clone's bench, from before `056e5db`, still expects the zeroed low word that the repair removed. No product-weighted power figure was measured. **The repairs are therefore not yet in a signed-off layout**; the next layout needs the filter pipeline's gated subtree balanced (or its copies placed compactly, as on run 15) and buffers in front of those long wires. The mutant draw stays one short (25 of 30) with an equivalent survivor that sign-off's proof does not decide (pending, `tool:`), so no run of release 1.2 can give SIGNOFF PASS while that row is open. Until release 1.2 is signed off, release 1.1 is the signed-off release, and you build it from a checkout of `24b2cd8`.
 
 **Release 1.1 is commit `24b2cd8`, signed off on both levels by run 13, the release run.** Run 13 is `make release-run` in a fresh clone of `24b2cd8` with an empty build folder, on the 15-core, 47 GB machine with nothing else running. It ran from 11:42:43 to 16:27:25 (4 h 45 min) and gave every verdict itself: sign-off of both levels with `--release` (each compared with the candidate's record in `runs/signoff.csv`), every project check on both levels and the ECO's own checks. Release 1.1 rebuilds the clock trees so that no tree net crosses the SRAM strip over a bank (`runs/clock_tree.rst`), repairs hold once more at the fast corner alone as sign-off times it, and makes the release run one command of its own. Commits from `24b2cd8` to `f7dfeb0` change records and documents only; later commits are the work on release 1.2.
 
