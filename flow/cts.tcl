@@ -84,11 +84,6 @@ proc move_loads {iterms net} {
 # three bank columns, had 1.3 ns of tree behind them and their enables lost that much of the cycle at sign-off.
 # A side group gets a further copy for every 600 um of spread, with the registers nearest to it along the
 # wider axis.
-# Run 15 gave the filter pipeline and tap gates a copy for every compact group of 32 registers (98 copies in all).
-# Traced from the clock port or gate above each clock cell, its routed full phase spent 6.15 mW under the pipeline
-# gates (462 cells) and 2.85 mW under the tap gates (170 cells), against 4.9 and 2.3 mW on run 14's clock-stage
-# estimate with the copies by side and spread, since each copy brings its own drive buffer and subtree root, so
-# those gates are split by side and spread as the others are (runs/power.rst, Third form).
 proc spread_groups {sinks} {
   global dbu
   if {[llength $sinks] < 16} {
@@ -106,6 +101,43 @@ proc spread_groups {sinks} {
     lappend groups [lrange $sinks $first [expr {$first + $size - 1}]]
   }
   return $groups
+}
+
+# Split a group into compact groups of at most a given size
+# Cut across the wider axis at the median until each group fits.
+proc compact_groups {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sinks [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $sinks]
+  set half [expr {int(ceil([llength $sinks] / 2.0))}]
+  return [concat [compact_groups [lrange $sinks 0 [expr {$half - 1}]] $limit] \
+    [compact_groups [lrange $sinks $half end] $limit]]
+}
+
+# Gates that pass most clock edges while pixels stream
+# The filter pipelines and the tap registers load in 94% of the full phase's cycles (runs/power.rst, Release
+# 1.1). These gates get a copy for every compact group of at most 32 registers, which stands among them and reaches
+# them through one short subtree, while the free-running tree carries the clock to the copies. Split only by side
+# and spread (runs 16 and 17), a pipeline gate's copy drove registers up to 600 um apart through one subtree, and
+# run 17's closure left clk_pix at -0.902 ns at slow on a path inside the red filter's vertical sum whose launch
+# register was clocked 0.735 ns after its capture register under the same gate (runs/closure.rst, Run 17). The
+# compact copies cost about 1.35 mW product-weighted by the clock-root trace (runs/power.rst, Third form), but
+# setup met on run 15 with them (+0.053 ns at sign-off).
+set dense_gate_patterns {*u_pipe_gate* *u_tap_gate*}
+set dense_group_size 32
+proc dense_gate {name} {
+  global dense_gate_patterns
+  foreach pattern $dense_gate_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc centre_of {members} {
@@ -128,7 +160,12 @@ foreach inst [$block getInsts] {
   }
   set groups {}
   foreach side {north south} {
-    if {[llength [dict get $sides $side]]} {
+    if {![llength [dict get $sides $side]]} {
+      continue
+    }
+    if {[dense_gate [$inst getName]]} {
+      lappend groups {*}[compact_groups [dict get $sides $side] $dense_group_size]
+    } else {
       lappend groups {*}[spread_groups [dict get $sides $side]]
     }
   }
