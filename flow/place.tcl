@@ -39,6 +39,13 @@ puts "place: global placement took [expr {[clock seconds] - $start}] s"
 # by its input, which has the whole cycle. The global placer left the red filter's vertical coefficient copies
 # beside the tables, south of the strip, with their Booth logic 500 um north of them, and sign-off found the
 # filter's vertical sum 1.5 ns short. Legalization below moves them onto rows.
+# Only a register whose input has the slack to cross is pulled: at least pull_slack at slow on the placement
+# estimate, about twice what a strip crossing cost the coefficient copies (a 1.35 ns slew on 214 fF). Run 17's
+# placement also pulled the red filter's vsum and vcarry registers south to their final adder, so that the
+# vertical dot product, 7.4 ns of logic into their inputs, crossed the strip and stood at -1.52 ns on the
+# placement estimate; the coefficient copies have about 7 ns.
+set pull_slack 3.0
+estimate_parasitics -placement
 set block [ord::get_db_block]
 set strip_y1 1e12
 set strip_y2 -1e12
@@ -53,6 +60,7 @@ proc strip_side {y} {
   return [expr {$y < $::strip_y1 ? -1 : ($y > $::strip_y2 ? 1 : 0)}]
 }
 set pulled {}
+set kept {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
@@ -83,13 +91,15 @@ foreach inst [$block getInsts] {
       set across 0
     }
   }
-  if {$across} {
+  if {$across && [get_property [get_pins [$inst getName]/D] slack_max] < $pull_slack} {
+    lappend kept $inst
+  } elseif {$across} {
     $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
       [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     lappend pulled $inst
   }
 }
-puts "place: [llength $pulled] registers pulled across the strip to their loads"
+puts "place: [llength $pulled] registers pulled across the strip to their loads, [llength $kept] kept for want of slack"
 
 # Stitch the scan chains by location, before repair buffers scan_en and the chain wires
 source [file join [file dirname [info script]] scan_stitch.tcl]
