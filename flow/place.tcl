@@ -29,71 +29,45 @@ set mouth [odb::dbBlockage_create $block [$grid_box xMax] [expr {[$grid_box yMin
 $mouth setSoft
 puts "place: soft blockage east of the grid memory"
 
-# Keep the red filter's vertical dot product in the north street
+# Anchor the red filter's vertical sum registers in the north street
 # The plan puts the red fetch and filters north of the memory strip (doc/plan.rst, Floorplan). The global placer
 # put the last levels of the red vertical dot product's adder tree and its vsum and vcarry registers south of
 # the strip, by the final adder and the sharpener, so that the dot product, about 7.4 ns of logic from the
 # coefficient copies and hround, crossed the strip inside its own cycle: -1.52 ns at slow on run 17's placement,
-# and the closure ended there at -0.902 ns. The cone of the vsum and vcarry inputs, traced back to the registers
-# that feed it, goes into a region over the north street, so that the strip is crossed after vsum, by the final
-# adder's inputs. The region is an inclusive one and is removed after legalization.
-proc sequential_inst {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL" ||
-    [$master findMTerm GATE_N] ne "NULL"}]
-}
-set strip_top -1e12
-foreach inst [$block getInsts] {
-  if {[regexp {^u_front\.u_bank_[rg][0-9]\.u_macro$} [$inst getName]]} {
-    set strip_top [expr {max($strip_top, [[$inst getBBox] yMax])}]
-  }
-}
-set cone [dict create]
-set stack {}
+# and the closure ended there at -0.902 ns. The 40 registers are held during global placement in a block of 5
+# by 8 places at 20 um above the middle red bank, where run 17 placed the dot product's Booth logic, so that
+# both ends of the dot product lie north and the strip is crossed after vsum, by the final adder's inputs. They
+# are freed for legalization. (An inclusive region over the whole north street for the dot product's cone kept
+# every other cell out of the street in the global placer and failed legalization, DPL-0036.)
+set anchored {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_poly_r\.v(sum|carry)\\\[} [$inst getName]]} {
-    dict set cone [$inst getName] $inst
-    lappend stack [$inst findITerm D]
+    lappend anchored $inst
   }
 }
-set cone_registers [dict size $cone]
-while {[llength $stack]} {
-  set iterm [lindex $stack end]
-  set stack [lrange $stack 0 end-1]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach driver [$net getITerms] {
-    set inst [$driver getInst]
-    if {![$driver isOutputSignal] || [sequential_inst $inst] || [dict exists $cone [$inst getName]]} {
-      continue
-    }
-    dict set cone [$inst getName] $inst
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal]} {
-        lappend stack $input
-      }
-    }
-  }
-}
-if {$cone_registers != 40} {
-  puts "place: error: expected 40 vsum and vcarry registers in u_poly_r, found $cone_registers"
+if {[llength $anchored] != 40} {
+  puts "place: error: expected 40 vsum and vcarry registers in u_poly_r, found [llength $anchored]"
   exit 1
 }
-set core [$block getCoreArea]
-set north_region [odb::dbRegion_create $block red_vertical_dot]
-odb::dbBox_create $north_region [$core xMin] [expr {$strip_top + 10 * $dbu}] [$core xMax] [$core yMax]
-set north_group [odb::dbGroup_create $north_region red_vertical_dot]
-foreach inst [dict values $cone] {
-  $north_group addInst $inst
+set middle_bank [[$block findInst u_front.u_bank_r1.u_macro] getBBox]
+set anchor_x [expr {([$middle_bank xMin] + [$middle_bank xMax]) / 2 - 40 * $dbu}]
+set anchor_y [expr {[$middle_bank yMax] + 30 * $dbu}]
+set anchor_index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $anchored] {
+  $inst setLocation [expr {$anchor_x + ($anchor_index % 5) * 20 * $dbu}] \
+    [expr {$anchor_y + ($anchor_index / 5) * 20 * $dbu}]
+  $inst setPlacementStatus FIRM
+  incr anchor_index
 }
-puts "place: [dict size $cone] cells of the red vertical dot product ($cone_registers registers) kept north of the strip"
+puts "place: [llength $anchored] vsum and vcarry registers of the red filter anchored north of the strip"
 
 # Place globally
 set start [clock seconds]
 global_placement -timing_driven -density 0.60
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 # Pull registers across the memory strip to their loads
 # A register whose every load lies on the other side of the strip belongs there, so that the strip is crossed
@@ -214,12 +188,6 @@ repair_design
 
 # Legalize
 detailed_placement
-# Remove the region of the red vertical dot product, so that later stages legalize as before
-foreach inst [$north_group getInsts] {
-  $north_group removeInst $inst
-}
-odb::dbGroup_destroy $north_group
-odb::dbRegion_destroy $north_region
 optimize_mirroring
 check_placement -verbose
 
