@@ -393,3 +393,30 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - 0 (router)
      - 1,585,856 (hold stage)
      - ``closure.rst``
+   * - run 18: compact gate copies again (run 15's clock stage), on run 17's placement
+     - ``f31027e``
+     - detailed route, stopped (the global route's repair left the red filter's vertical sum failing)
+     - -1.298 / -6.355 (global route)
+     - +0.025 at slow, -0.035 at fast (global route, before the routed repair)
+     - 0
+     - -
+     - 1,572,085 (global route)
+     - ``closure.rst``
+   * - run 19: strip pull limited to inputs with 3 ns of slack
+     - ``158ec61``
+     - clock stage, stopped (placement equal to run 17's in timing)
+     - -1.519 / -6.731 (placement)
+     - -
+     - -
+     - -
+     - -
+     - ``closure.rst``
+   * - run 20: region over the north street for the red vertical dot product
+     - ``a45f56b``
+     - placement, failed legalization (DPL-0036)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``closure.rst``
