@@ -420,3 +420,12 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - -
      - -
      - ``closure.rst``
+   * - run 21: the red filter's vsum and vcarry registers anchored north during global placement
+     - ``38076dc``
+     - in progress (global route written at 05:16)
+     - +0.068 placed; +0.006 after the tree; -0.374 / -1.749 at global route
+     - +0.047 at fast (clock stage)
+     - 0
+     - -
+     - 1,573,976 (global route)
+     - ``closure.rst``
