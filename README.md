@@ -8,13 +8,11 @@ The picture is the final layout of release 1.1: the frozen block built by run 13
 
 ## Status
 
-**Release 1.2 is in progress and not signed off.** It recovers power and repairs three faults of release 1.1's RTL.
+**Release 1.2 is in progress and not signed off.** It repairs three faults of release 1.1's RTL and carries the clock gates and clock-tree sizing of a power recovery whose target is set aside until the repairs are signed off (see Open items).
 
-The repairs (`84e78b5`, `doc/plan.rst`, Changes after freeze) are these. A pixel reset no longer clears the GRID_LO staging register, so a grid point is always stored whole. SHARPEN's GAIN and LIMIT travel with the pixel from the stage that takes T, so every pixel is computed with one SHARPEN value. FRAME_LINES and PARITY are taken where the frame start is transferred at the port and travel with it in the input buffer, and STATUS[8] changes there. Each repair has a bench test that fails on release 1.1's RTL and passes now (`grid_reset`, `sharpen_write`, `frame_settings`, run inside the `reset_pix`, `regs` and `parity` entries, `tb/README.rst`). `doc/interface.rst` gives the bounds that it left open (transfer time, the pixels that still use an old setting, the gap between lines, the pixel reset's need for a running `clk_pix`). On commits `8a43512` and `e8ed2ab` the CI rehearsal (fresh clone, empty HOME, `.ci/run`) gave 15 passed, 0 failed, and sign-off's bench, coverage and mutant checks on the RTL gave the same results as before the repairs. No layout of the repaired RTL has reached sign-off yet.
+The repairs (`84e78b5`, `doc/plan.rst`, Changes after freeze) are these. A pixel reset no longer clears the GRID_LO staging register, so a grid point is always stored whole. SHARPEN's GAIN and LIMIT travel with the pixel from the stage that takes T, so every pixel is computed with one SHARPEN value. FRAME_LINES and PARITY are taken where the frame start is transferred at the port and travel with it in the input buffer, and STATUS[8] changes there. Each repair has a bench test that fails on release 1.1's RTL and passes now (`grid_reset`, `sharpen_write`, `frame_settings`, run inside the `reset_pix`, `regs` and `parity` entries, `tb/README.rst`). `doc/interface.rst` gives the bounds that it left open (transfer time, the pixels that still use an old setting, the gap between lines, the pixel reset's need for a running `clk_pix`). Sign-off's bench, coverage and mutant checks on the repaired RTL give the same results as before the repairs (`runs/mutants.rst`, Release 1.2).
 
-The power part is measured on the sign-off workload (`runs/power.rst`). Weighted as the product runs (0.75 of the full phase, 0.24 of the idle phase, 0.01 of fill and tail), release 1.1 draws 93.52 mW as the frozen block and 95.47 mW after the kit-update ECO, so release 1.2 must reach 79.49 and 81.15 mW. The candidate adds clock gates to the registers that load in few cycles (`doc/plan.rst`, Changes after freeze) and sizes the clock trees' buffers down (`flow/cts.tcl`, `flow/leaf_size.tcl`). The best routed figure so far is run 15's (`ad9b1a6`, `runs/closure.rst`, Run 15): **80.46 mW product-weighted on the frozen block, -13.97% against release 1.1, 0.97 mW short of the target**. Its frozen sign-off failed `electrical` (one net, which the electrical stage of `1cebb05` now buffers) and `rtl` (registers merged across the colours behind the new clock gates, kept apart since `01c582e`), and its ECO level was not measured. Run 16 (`b07a5fd`) was stopped in the closure after its routed repair left clk_pix at -4.820 ns.
-
-Run 17 (`f5478cb`, `runs/closure.rst`, Run 17) is the candidate of release 1.2 with the repairs. Its closure **left clk_pix setup at -0.902 ns at slow** (12 endpoints, in the red filter's vertical sum, where the launching register is clocked 0.735 ns after the capturing one behind the spread pipeline gate, and drive-1 cells with no stronger twin drive long wires) and clk_ctl at -0.068 ns, so its frozen sign-off cannot pass `slack`. Its frozen sign-off (run in the clone of `f5478cb`, still running at the time of this commit) has so far passed `electrical` (the slew buffers of `1cebb05`), `rtl` (the kept registers of `01c582e`), `power`, `ir`, `lvs`, `clocks` and the rest it reached. It failed `slack` (-0.908 ns) and failed `bench` and `gatesim` in `reset_pix`, because that clone's bench, from before `056e5db`, still expects the zeroed low word that the repair removed. No product-weighted power figure was measured. **The repairs are therefore not yet in a signed-off layout**; the next layout needs the filter pipeline's gated subtree balanced (or its copies placed compactly, as on run 15) and buffers in front of those long wires. The mutant draw stays one short (25 of 30) with an equivalent survivor that sign-off's proof does not decide (pending, `tool:`), so no run of release 1.2 can give SIGNOFF PASS while that row is open. Until release 1.2 is signed off, release 1.1 is the signed-off release, and you build it from a checkout of `24b2cd8`.
+**No layout of the repaired RTL is signed off yet.** Run 17 (`f5478cb`) reached its final layout with clk_pix setup at -0.908 ns at slow in sign-off, in the red filter's vertical sum. The cause was the placement: the global placer put the last levels of the red vertical dot product and its vsum and vcarry registers south of the memory strip, so the dot product (about 7.4 ns of logic) crossed the strip inside its cycle (-1.52 ns already on the placement estimate); the skew of the spread pipeline-gate copies added to it. The flow now gives those gates compact copies again, as on run 15 (`f31027e`), pulls a register across the strip only when its input has 3 ns of slack (`158ec61`), and holds the 40 vsum and vcarry registers north of the strip during global placement (`38076dc`, `flow/place.tcl`). Run 21 (`38076dc`, `runs/closure.rst`, Run 21) is the candidate with these: its placement has clk_pix at +0.068 ns at slow (run 17: -1.519 ns), its clock stage meets setup and hold on the estimate with the SRAM lead at 1.083 to 1.286 ns, and its global route ends at -0.374 ns before the routed repair and the closure (run 15, which signed off setup at +0.053 ns, was at -0.230 ns there). It was still running when the figures of this commit were written. On this machine (15 cores of a 2.0 GHz Xeon) a full run takes about five hours to the frozen layout, so the frozen and ECO sign-off of run 21 come in a later record. The mutant draw stays one short (25 of 30) with an equivalent survivor that sign-off's proof does not decide (pending, `tool:`), so the best verdict that release 1.2 can have while that row is open is SIGNOFF OPEN. Until release 1.2 is signed off, release 1.1 is the signed-off release, and you build it from a checkout of `24b2cd8`.
 
 **Release 1.1 is commit `24b2cd8`, signed off on both levels by run 13, the release run.** Run 13 is `make release-run` in a fresh clone of `24b2cd8` with an empty build folder, on the 15-core, 47 GB machine with nothing else running. It ran from 11:42:43 to 16:27:25 (4 h 45 min) and gave every verdict itself: sign-off of both levels with `--release` (each compared with the candidate's record in `runs/signoff.csv`), every project check on both levels and the ECO's own checks. Release 1.1 rebuilds the clock trees so that no tree net crosses the SRAM strip over a bank (`runs/clock_tree.rst`), repairs hold once more at the fast corner alone as sign-off times it, and makes the release run one command of its own. Commits from `24b2cd8` to `f7dfeb0` change records and documents only; later commits are the work on release 1.2.
 
@@ -106,12 +104,12 @@ Each make command that you start adds a line with its date, commit and thread se
 ## Open items
 
 * tool: sign-off's power analysis gives the nine line-buffer banks 6.58 mW over the workload's windows (5.19 mW in one run over the whole workload), while their accesses counted by kind, times the macro Liberty's `A_CLK` energy for each kind, give 14.96 mW. The analysis takes the state of `A_MEN`, `A_WEN` and `A_REN` at a clock edge from each pin's duty as if they were independent, so it sees about a third of the reads. `runs/power.rst` gives both figures phase by phase, and savings in the banks are judged on the counts.
-* Release 1.2 is not signed off. Its product-weighted power target and every target of release 1.1 are judged on a candidate run and then on a release run from a clean checkout; see Status.
-* The product-weighted power target of release 1.2 (79.49 mW frozen, 81.15 mW after the ECO) is not met and stands in `signoff/pending` (row `product_weighted_power`). Best routed figure: run 15's frozen block, 80.46 mW (-13.97%); the ECO level has no routed figure. What limits it (`runs/power.rst`, Third form): the full phase, weighted 0.75, fell only from 105.75 to 96.94 mW, because the gated filter pipelines and tap registers load in 94% of its cycles and their gated subtrees cost as much clock power as the free-running tree; the tree buffers of the full phase are 15.36 mW routed. The attempts so far are the clock gates with buf_8 trees (run 14's first start, clock-stage estimate -12.4%), the same with the control clock's tree at buf_16 and sized leaves (run 14's third start, estimate -13.6%, stopped in the closure when the machine was replaced), run 15 (routed, -13.97%) and run 17 (the gates split by side and spread, closure left setup at -0.902 ns).
-* Sign-off's `rtl` check fails on release 1.2's netlist (572 registers, 6 SRAM write enables) already at placement, while release 1.1's placed netlist passes it with the same sign-off version. The misses lie behind the new clock gates whose enables read registers that synthesis merges across the three colours (`runs/closure.rst`, Run 15). Commit `01c582e` keeps those registers apart, and with it the check passes on the placed database, with the bench bit-exact and the mutant verdicts unchanged. Run 17 is the first layout with it past placement; no sign-off of it has run yet.
-* The electrical stage of `1cebb05` buffers the drivers that sizing leaves over the slew limit (run 15's one net at 2.742 ns); run 17 is the first run to reach it.
+* Release 1.2 is not signed off: no layout of the repaired RTL has reached sign-off with its timing met (see Status). Every target of release 1.1 is judged on a candidate run and then on a release run from a clean checkout.
+* The product-weighted power target of release 1.2 (79.49 mW frozen, 81.15 mW after the ECO, 15% below release 1.1) is set aside until the repairs are signed off, and stands unmet in `signoff/pending` (row `product_weighted_power`). Best routed figure: run 15's frozen block, 80.46 mW (-13.97%); the ECO level has no routed figure, and no run since run 15 has been measured. What limits it (`runs/power.rst`, Third form): the full phase, weighted 0.75, fell only from 105.75 to 96.94 mW, because the gated filter pipelines and tap registers load in 94% of its cycles and their gated subtrees cost as much clock power as the free-running tree; the tree buffers of the full phase are 15.36 mW routed. The attempts were the clock gates with buf_8 trees (run 14's first start, clock-stage estimate -12.4%), the same with the control clock's tree at buf_16 and sized leaves (run 14's third start, estimate -13.6%), run 15 (routed, -13.97%) and run 17 (the gates split by side and spread, about 1.35 mW less by the clock-root trace, but setup missed). Runs 18 and later give the filter pipeline and tap gates compact copies again, as run 15 did, for timing.
+* Sign-off's `rtl` check failed on run 15's netlist (572 registers and 6 SRAM write enables behind the new clock gates, whose enables read registers that synthesis merged across the three colours; `runs/closure.rst`, Run 15). Commit `01c582e` keeps those registers apart, and run 17's frozen sign-off passed `rtl` (7 of 7).
+* The electrical stage of `1cebb05` buffers the drivers that sizing leaves over the slew limit (run 15's one net at 2.742 ns); run 17's frozen sign-off passed `electrical` with it.
 * Run 16's routed repair left clk_pix at -4.820 ns and clk_ctl at -15.752 ns; run 17, with the same clock stage, ended its routed repair at -0.641 ns, so the cause of run 16's miss is not traced. The repair now stops before its reroute on a miss of that size and prints the worst paths (`flow/repair.tcl`).
-* On run 17 each full detailed route took over 30 iterations (33,712 violations at the first), so the route and the routed repair took 67 and 83 minutes against 19 and 23 on run 15. A full candidate run then no longer fits in one working session with its sign-off, and the cause is not yet traced.
+* Since run 17 the runs have been on a machine with 15 cores of a 2.0 GHz Xeon. There each full detailed route takes over 30 iterations from about 33,000 violations at the first (run 17: 33,712; run 18: 32,830), and the route, routed repair and closure took 67, 83 and 75 minutes on run 17 against 19, 23 and 37 on run 15. A full candidate run then takes about five hours to the frozen layout, so it no longer fits in one working session with the sign-off of both levels; whether the machine alone explains it has not been measured.
 * The stage estimate (`power/stage.sh`) builds a Verilator model of the whole netlist; beside a candidate at two jobs it had built 76 of 246 objects after 50 minutes, so run 15's clock stage has no estimate.
 * tool: `crg*:mutants` is pending (`signoff/pending`). The clock gates of release 1.2 redraw the mutants, and the check catches 25 of 30 against 26. The new survivor, the lost reset of the blue tap registers, changes no output, but sign-off's equivalence proof stops at its CPU limit on this block; `tests/mutant_proof/run.sh` stands in and proves it equivalent at every output, unbounded (`runs/mutants.rst`, Release 1.2). While the row is open no run of release 1.2 can give SIGNOFF PASS.
 * The release run's time, 4 h 45 min, is inside six hours with 1 h 15 min to spare. Where it goes (`runs/closure.rst`, Run 13): the frozen flow's route, routed repair, closure and hold stages take 2 h 06 min of the 2 h 49 min to the frozen layout, and the ECO 1 h 37 min, of which its 13 detailed routes take most; 8 of them are antenna rounds, which repairing antennas ahead of each detailed route might save, but that changes results and was not tried.
