@@ -5,6 +5,8 @@ Ashburton-CRG is delivered to the chip as a hard block, top cell ``crg``, with t
 
 The frozen block of run 13, the release run of release 1.1 (``make release-run`` from a clean checkout of ``24b2cd8``, RTL ``613a0d6``), passes ``signoff run signoff/crg.toml --release`` (SIGNOFF PASS), and every project check, the clock-pin slew check at every corner included; its figures equal those of run 12, the candidate. It is release 1.1 (commit ``24b2cd8``), which replaces release 1.0 (``fc4e3a0``, run 9), whose clock-pin slew check failed. The block keeps run 3's outline, pins and straps, has a buffer at every switching port and no delay cell. The pin table and the port budgets below date from run 3 and hold for every later run, whose pins did not move; the IR drop below was measured on run 13, and ``runs/handoff_crg.rst`` holds the hand-off timing and IR excerpt of run 13. Take the final views from the release run (``make handoff``).
 
+This document describes release 1.1. Release 1.2, with the RTL repairs of ``84e78b5``, is not yet signed off on both levels; its candidate layout (run 21) keeps the same outline, pins, straps and port budgets, and its figures are in ``runs/closure.rst`` (Run 21) and ``runs/kit_update_eco.rst`` (ECO on run 21).
+
 Outline and pins
 ----------------
 

@@ -275,3 +275,11 @@ The check was run once more on commit ``056e5db``, whose RTL carries the three r
    signoff run signoff/crg.toml --only lock,design,bench,coverage,mutants -j 2 --out /var/cache/mut-main
 
 Bench and coverage passed (the 12 bench runs took 49 s in all). The mutants gave the same draw and verdicts in 1,594 s: 25 of 30 caught with 2 others proved equivalent, and survivors 7, 13, 20, 23 and 27. Mutant 20's proof again ran under ``prlimit --cpu=20`` and left an empty log, so the ``tool:`` row stands. ``make mutant-proof`` on the same RTL passed in 2,026 s: mutant 20 is proven equivalent at every output of ``crg``, unbounded, and its controls differ or stay unproven, as on the RTL before the repairs.
+
+The ``tool:`` row was tried twice more with signoff 1.6d on the same RTL (no file under ``rtl/`` has changed since ``056e5db``): once alone, with one job,
+
+.. code-block:: sh
+
+   signoff run signoff/crg.toml --only lock,design,mutants -j 1 --out build/signoff-mutants
+
+(SIGNOFF PARTIAL for the three checks run, mutants open after 2,553 s), and once inside the frozen sign-off of run 21 (``signoff run signoff/crg.toml -j 7 --record``, mutants open after 3,096 s). Both gave the same draw and verdicts: 25 of 30 caught with 2 others proved equivalent, and survivors 7, 13, 20, 23 and 27. In both, mutant 20's proof ran under ``prlimit --cpu=20`` (``proofs/proof20.log.cmd``) and left an empty log, so the ``tool:`` row stands.

@@ -531,6 +531,45 @@ Traced from the clock port or clock gate above each clock cell (``power/clock_ro
 
 The buffers in front of the registers at buf_4 took the free-running tree down by about 2.1 mW, and the compact gate copies took the pipeline and tap subtrees up by about 1.8 mW, since every copy brings its own drive buffer and subtree root. The clock stage therefore splits those gates by side and spread again, as before run 15, and keeps the sizing and the power recovery; by these figures that is worth about 1.35 mW product-weighted, which would put the frozen block near 79.1 mW against the target of 79.49 mW. No run has measured it.
 
+Run 21
+------
+
+Run 21 (``38076dc``, the candidate of release 1.2 with the RTL repairs, ``closure.rst``, Run 21) gives the filter pipeline and tap gates compact copies again, as run 15 did, for timing, so the split of those gates that the paragraph above weighs is not in it. Its frozen database was measured with the repaired RTL's own probe (``make power-probe``, ``make power-phases LEVEL=crg PHASE_JOBS=3 PHASE_CORES=2``, ``make power-report``, ``make power-breakdown LEVEL=crg``, each window's sign-off run 469 to 510 s beside the ECO):
+
+.. list-table:: Sign-off power by phase, run 21 frozen block (mW)
+   :header-rows: 1
+
+   * - Phase
+     - Release 1.1
+     - Run 15
+     - Run 21
+   * - register load
+     - 55.17
+     - 29.10
+     - 29.68
+   * - fill and tail
+     - 80.37
+     - 63.56
+     - 64.22
+   * - full
+     - 105.75
+     - 96.94
+     - 97.66
+   * - idle
+     - 55.86
+     - 29.66
+     - 30.25
+   * - **product-weighted**
+     - **93.52**
+     - **80.46 (-13.97%)**
+     - **81.15 (-13.23%)**
+   * - whole run, windows added
+     - 85.35
+     - 69.89
+     - 70.56
+
+The target of 79.49 mW is missed by 1.66 mW on the frozen level; the ECO level of run 21 was not measured. By group in full1: register clock pins 20.50 mW, tree buffers and inverters 15.32, combinational logic 14.24, SRAM macros 11.83, data buffers 11.68, clock wires and pins 10.93, the same split as run 15's within 0.35 mW a group. The full phase, weighted 0.75, still limits the figure for the reason given above.
+
 Commands
 --------
 

@@ -4,15 +4,25 @@ Ashburton-CRG is the chroma-registration corrector of a three-panel LCoS e-shift
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final layout of release 1.1: the frozen block built by run 13, the release run (`make release-run` from a clean checkout of commit `24b2cd8`, RTL freeze `613a0d6`), drawn with the recipe of `make final_image`; it is byte for byte the picture of run 12, the candidate. The red and green banks form the strip across the middle, the blue banks stand along the south edge and the grid memory at the top left; the rows are shown filled.
+The picture is the frozen layout of run 21, the candidate of release 1.2 (`38076dc`), drawn with the recipe of `make final_image`. The red and green banks form the strip across the middle, the blue banks stand along the south edge and the grid memory at the top left; the rows are shown filled. Release 1.1's picture is `runs/layout.png` at `24b2cd8`.
 
 ## Status
 
-**Release 1.2 is in progress and not signed off.** It repairs three faults of release 1.1's RTL and carries the clock gates and clock-tree sizing of a power recovery whose target is set aside until the repairs are signed off (see Open items).
+**Release 1.2 is in progress.** It repairs three faults of release 1.1's RTL and carries the clock gates and clock-tree sizing of a power recovery whose target was set aside until the repairs were signed off (see Open items). Its candidate is run 21 (`38076dc`; the figures below come from commit `3210b6b`, whose flow files equal `38076dc`'s). Its frozen block gives **SIGNOFF OPEN crg**: 28 checks pass, and the only open row is the mutant draw, a `tool:` row in `signoff/pending` (below), so this is the best verdict that any layout of release 1.2 can have while that row stands. Its kit-update ECO level is **not signed off**: the ECO on run 21 ends with hold missed by 0.103 ns at fast (and 0.032 ns at typical) on two fabric input paths, and its sign-off fails `slack` on them (`runs/kit_update_eco.rst`, ECO on run 21).
 
-The repairs (`84e78b5`, `doc/plan.rst`, Changes after freeze) are these. A pixel reset no longer clears the GRID_LO staging register, so a grid point is always stored whole. SHARPEN's GAIN and LIMIT travel with the pixel from the stage that takes T, so every pixel is computed with one SHARPEN value. FRAME_LINES and PARITY are taken where the frame start is transferred at the port and travel with it in the input buffer, and STATUS[8] changes there. Each repair has a bench test that fails on release 1.1's RTL and passes now (`grid_reset`, `sharpen_write`, `frame_settings`, run inside the `reset_pix`, `regs` and `parity` entries, `tb/README.rst`). `doc/interface.rst` gives the bounds that it left open (transfer time, the pixels that still use an old setting, the gap between lines, the pixel reset's need for a running `clk_pix`). Sign-off's bench, coverage and mutant checks on the repaired RTL give the same results as before the repairs (`runs/mutants.rst`, Release 1.2).
+The repairs (`84e78b5`, `doc/plan.rst`, Changes after freeze) are these. A pixel reset no longer clears the GRID_LO staging register, so a grid point is always stored whole. SHARPEN's GAIN and LIMIT travel with the pixel from the stage that takes T, so every pixel is computed with one SHARPEN value. FRAME_LINES and PARITY are taken where the frame start is transferred at the port and travel with it in the input buffer, and STATUS[8] changes there. Each repair has a bench test that fails on release 1.1's RTL and passes now (`grid_reset`, `sharpen_write`, `frame_settings`, run inside the `reset_pix`, `regs` and `parity` entries, `tb/README.rst`). `doc/interface.rst` gives the bounds that it left open (transfer time, the pixels that still use an old setting, the gap between lines, the pixel reset's need for a running `clk_pix`). Sign-off's bench, coverage and mutant checks on the repaired RTL give the same results as before the repairs (`runs/mutants.rst`, Release 1.2). The repairs went into a new layout, not into an ECO of release 1.1's, so no functional ECO script or metal patch exists for them; the kit-update ECO (`eco/`) runs on the new frozen block as on the old.
 
-**No layout of the repaired RTL is signed off yet.** Run 17 (`f5478cb`) reached its final layout with clk_pix setup at -0.908 ns at slow in sign-off, in the red filter's vertical sum. The cause was the placement: the global placer put the last levels of the red vertical dot product and its vsum and vcarry registers south of the memory strip, so the dot product (about 7.4 ns of logic) crossed the strip inside its cycle (-1.52 ns already on the placement estimate); the skew of the spread pipeline-gate copies added to it. The flow now gives those gates compact copies again, as on run 15 (`f31027e`), pulls a register across the strip only when its input has 3 ns of slack (`158ec61`), and holds the 40 vsum and vcarry registers north of the strip during global placement (`38076dc`, `flow/place.tcl`). Run 21 (`38076dc`, `runs/closure.rst`, Run 21) is the candidate with these: its placement has clk_pix at +0.068 ns at slow (run 17: -1.519 ns), its clock stage meets setup and hold on the estimate with the SRAM lead at 1.083 to 1.286 ns, and its global route ends at -0.374 ns before the routed repair and the closure (run 15, which signed off setup at +0.053 ns, was at -0.230 ns there). It was still running when the figures of this commit were written. On this machine (15 cores of a 2.0 GHz Xeon) a full run takes about five hours to the frozen layout, so the frozen and ECO sign-off of run 21 come in a later record. The mutant draw stays one short (25 of 30) with an equivalent survivor that sign-off's proof does not decide (pending, `tool:`), so the best verdict that release 1.2 can have while that row is open is SIGNOFF OPEN. Until release 1.2 is signed off, release 1.1 is the signed-off release, and you build it from a checkout of `24b2cd8`.
+Run 17, the first layout of the repaired RTL, missed setup by 0.908 ns in the red filter's vertical sum: the global placer had put the last levels of the red vertical dot product and its vsum and vcarry registers south of the memory strip, so the dot product crossed the strip inside its cycle. The flow now gives the filter pipeline and tap gates compact copies (`f31027e`), pulls a register across the strip only when its input has 3 ns of slack (`158ec61`), and holds the 40 vsum and vcarry registers north of the strip during global placement (`38076dc`, `flow/place.tcl`). On run 21 the placement then had clk_pix at +0.068 ns at slow (run 17: -1.519 ns). Its closure rounds left one driver, an `sg13g2_o21ai_1` with no stronger size, on a 457 um wire across the strip (-0.698 ns on 74 endpoints); the electrical stage buffered it as designed, and the frozen layout signs off at +0.052 ns (`runs/closure.rst`, Run 21).
+
+| Run 21, frozen block (`38076dc`) | Result | Source |
+|---|---|---|
+| Sign-off | **SIGNOFF OPEN crg** (28 passed; open: mutants, `tool:`): setup +0.052 ns at slow, hold +0.052 ns at fast, DRC (with the kit's extra rule sets; density not checked), LVS, antenna, IR, electrical, clocks and every other check pass; workload power 68.70 mW (release 1.1: 82.62 mW) | `signoff run signoff/crg.toml -j 7 --record` inside `make signoff`, figures in `runs/signoff.csv` |
+| Project checks | pass: clock report (0 of 17,626 clk_pix tree pins over 150 ps, worst 0.132 ns at slow; SRAM lead 1.134 to 1.256 ns at slow), hold buffers 2.68% of cell area, no TopMetal2, floorplan and pins (57.7% utilization, 502 of 502 pins on their edges, 164 of 164 fabric pairs level), scan shift through all 10 chains, four-state reset, latency 12 cycles | `flow/signoff_level.sh frozen` inside `make signoff` |
+| Mutants | 25 of 30 caught (83.3%, at least 85%), every control mutant caught; mutant 20 is equivalent, which sign-off's proof does not decide in its 20 s limit and `tests/mutant_proof` proves | sign-off `mutants`, `runs/mutants.rst` |
+| Kit-update ECO on run 21 | **fails sign-off `slack`** (hold -0.103 ns at fast, -0.032 ns at typical, `fab_in_ctl[0]` into the first fabric stage; 2 endpoints); setup +0.050 ns at slow; 589 changes (0.62%, at most 10%), no banned cell left. A capacitance buffer of the ECO's first electrical step sped the path up, and the ECO repairs hold only in its rounds, with all three corners loaded; a hold step after the electrical steps, one corner a session, is not yet written | `runs/kit_update_eco.rst`, ECO on run 21 |
+| Release run | not made: release 1.2 has no release run from a clean checkout yet | - |
+
+Until release 1.2 has its release run, release 1.1 is the release, and you build it from a checkout of `24b2cd8`. `doc/integration.rst` describes release 1.1's layout.
 
 **Release 1.1 is commit `24b2cd8`, signed off on both levels by run 13, the release run.** Run 13 is `make release-run` in a fresh clone of `24b2cd8` with an empty build folder, on the 15-core, 47 GB machine with nothing else running. It ran from 11:42:43 to 16:27:25 (4 h 45 min) and gave every verdict itself: sign-off of both levels with `--release` (each compared with the candidate's record in `runs/signoff.csv`), every project check on both levels and the ECO's own checks. Release 1.1 rebuilds the clock trees so that no tree net crosses the SRAM strip over a bank (`runs/clock_tree.rst`), repairs hold once more at the fast corner alone as sign-off times it, and makes the release run one command of its own. Commits from `24b2cd8` to `f7dfeb0` change records and documents only; later commits are the work on release 1.2.
 
@@ -51,7 +61,7 @@ The repairs (`84e78b5`, `doc/plan.rst`, Changes after freeze) are these. A pixel
 | Power, workload | - | 82.62 mW | 84.37 mW | sign-off `power` |
 | Power, product-weighted over the workload's phases | - | 93.52 mW | 95.47 mW | sign-off `power` once per phase window on run 13's final databases (`runs/power.rst`) |
 
-Figures come from run 13, the release run (`runs/closure.rst`, Run 13, and `runs/kit_update_eco.rst`, ECO on run 13). `runs/signoff.csv` holds the candidate's recorded figures (run 12, ECO level at `d176520`), which both of run 13's sign-off runs compared with their own and found equal. With `--release`, sign-off leaves the kit's extra DRC rules out on a block of over 10,000 cells; run 12's recorded runs ran them, on layouts whose every sign-off figure equals run 13's, and passed. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 15 and `runs/kit_update_eco.rst` the ECO runs.
+The figures of this table come from run 13, the release run of release 1.1 (`runs/closure.rst`, Run 13, and `runs/kit_update_eco.rst`, ECO on run 13), which compared both levels with the candidate's record (run 12, ECO level at `d176520`) and found them equal. `runs/signoff.csv` now holds run 21's frozen figures in its `crg` rows, written by its recorded sign-off; its `crg_eco` rows are still run 12's, since run 21's ECO failed sign-off. With `--release`, sign-off leaves the kit's extra DRC rules out on a block of over 10,000 cells; run 12's recorded runs ran them, on layouts whose every sign-off figure equals run 13's, and passed. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 21 and `runs/kit_update_eco.rst` the ECO runs.
 
 ## Tools
 
@@ -104,12 +114,13 @@ Each make command that you start adds a line with its date, commit and thread se
 ## Open items
 
 * tool: sign-off's power analysis gives the nine line-buffer banks 6.58 mW over the workload's windows (5.19 mW in one run over the whole workload), while their accesses counted by kind, times the macro Liberty's `A_CLK` energy for each kind, give 14.96 mW. The analysis takes the state of `A_MEN`, `A_WEN` and `A_REN` at a clock edge from each pin's duty as if they were independent, so it sees about a third of the reads. `runs/power.rst` gives both figures phase by phase, and savings in the banks are judged on the counts.
-* Release 1.2 is not signed off: no layout of the repaired RTL has reached sign-off with its timing met (see Status). Every target of release 1.1 is judged on a candidate run and then on a release run from a clean checkout.
-* The product-weighted power target of release 1.2 (79.49 mW frozen, 81.15 mW after the ECO, 15% below release 1.1) is set aside until the repairs are signed off, and stands unmet in `signoff/pending` (row `product_weighted_power`). Best routed figure: run 15's frozen block, 80.46 mW (-13.97%); the ECO level has no routed figure, and no run since run 15 has been measured. What limits it (`runs/power.rst`, Third form): the full phase, weighted 0.75, fell only from 105.75 to 96.94 mW, because the gated filter pipelines and tap registers load in 94% of its cycles and their gated subtrees cost as much clock power as the free-running tree; the tree buffers of the full phase are 15.36 mW routed. The attempts were the clock gates with buf_8 trees (run 14's first start, clock-stage estimate -12.4%), the same with the control clock's tree at buf_16 and sized leaves (run 14's third start, estimate -13.6%), run 15 (routed, -13.97%) and run 17 (the gates split by side and spread, about 1.35 mW less by the clock-root trace, but setup missed). Runs 18 and later give the filter pipeline and tap gates compact copies again, as run 15 did, for timing.
+* The kit-update ECO on run 21 misses hold (see Status): its electrical steps buffer nets without a timing check, and its rounds judge hold with three corners loaded, where the fabric input budgets at fast differ from sign-off's. The ECO needs a hold step after the electrical steps with one corner loaded at a time, as the frozen flow's hold stage does, and then the ECO level's sign-off again.
+* Release 1.2 has no release run. Its candidate, run 21, gives SIGNOFF OPEN on the frozen block with only the `tool:` mutant row open (see Status); a release run from a clean checkout, which compares both levels with `runs/signoff.csv`, has not been made.
+* The product-weighted power target of release 1.2 (79.49 mW frozen, 81.15 mW after the ECO, 15% below release 1.1) was set aside until the repairs were signed off, and stands unmet in `signoff/pending` (row `product_weighted_power`). Best routed figure: run 15's frozen block, 80.46 mW (-13.97%); run 21, the candidate with the repairs, gives 81.15 mW (-13.23%, `runs/power.rst`, Run 21); the ECO level has no routed figure. What limits it (`runs/power.rst`, Third form): the full phase, weighted 0.75, fell only from 105.75 to 96.94 mW, because the gated filter pipelines and tap registers load in 94% of its cycles and their gated subtrees cost as much clock power as the free-running tree; the tree buffers of the full phase are 15.36 mW routed. The attempts were the clock gates with buf_8 trees (run 14's first start, clock-stage estimate -12.4%), the same with the control clock's tree at buf_16 and sized leaves (run 14's third start, estimate -13.6%), run 15 (routed, -13.97%) and run 17 (the gates split by side and spread, about 1.35 mW less by the clock-root trace, but setup missed). Runs 18 and later give the filter pipeline and tap gates compact copies again, as run 15 did, for timing.
 * Sign-off's `rtl` check failed on run 15's netlist (572 registers and 6 SRAM write enables behind the new clock gates, whose enables read registers that synthesis merged across the three colours; `runs/closure.rst`, Run 15). Commit `01c582e` keeps those registers apart, and run 17's frozen sign-off passed `rtl` (7 of 7).
 * The electrical stage of `1cebb05` buffers the drivers that sizing leaves over the slew limit (run 15's one net at 2.742 ns); run 17's frozen sign-off passed `electrical` with it.
 * Run 16's routed repair left clk_pix at -4.820 ns and clk_ctl at -15.752 ns; run 17, with the same clock stage, ended its routed repair at -0.641 ns, so the cause of run 16's miss is not traced. The repair now stops before its reroute on a miss of that size and prints the worst paths (`flow/repair.tcl`).
-* Since run 17 the runs have been on a machine with 15 cores of a 2.0 GHz Xeon. There each full detailed route takes over 30 iterations from about 33,000 violations at the first (run 17: 33,712; run 18: 32,830), and the route, routed repair and closure took 67, 83 and 75 minutes on run 17 against 19, 23 and 37 on run 15. A full candidate run then takes about five hours to the frozen layout, so it no longer fits in one working session with the sign-off of both levels; whether the machine alone explains it has not been measured.
+* Since run 17 the runs have been on a machine with 15 cores of a 2.0 GHz Xeon. There each full detailed route takes many iterations from over 30,000 violations at the first (run 17: 33,712; run 21: 32,216, 17 iterations), and the route, routed repair and closure took 36, 74 and 63 minutes on run 21 against 19, 23 and 37 on run 15. Run 21 took 4 h 8 min from placement to the frozen layout, its frozen sign-off with `--record` 2 h 28 min (the longest of the kit's extra DRC rule sets ran for 2 h 0 min of it) and its ECO 4 h 5 min (14,713 s at 8 threads, against 5,831 s for release 1.1's), so a release run of release 1.2 (synthesis to both levels' verdicts) would not fit in six hours on this machine; release 1.1's took 4 h 45 min on the earlier one. Whether the machine alone explains the longer stages has not been measured.
 * The stage estimate (`power/stage.sh`) builds a Verilator model of the whole netlist; beside a candidate at two jobs it had built 76 of 246 objects after 50 minutes, so run 15's clock stage has no estimate.
 * tool: `crg*:mutants` is pending (`signoff/pending`). The clock gates of release 1.2 redraw the mutants, and the check catches 25 of 30 against 26. The new survivor, the lost reset of the blue tap registers, changes no output, but sign-off's equivalence proof stops at its CPU limit on this block; `tests/mutant_proof/run.sh` stands in and proves it equivalent at every output, unbounded (`runs/mutants.rst`, Release 1.2). While the row is open no run of release 1.2 can give SIGNOFF PASS.
 * The release run's time, 4 h 45 min, is inside six hours with 1 h 15 min to spare. Where it goes (`runs/closure.rst`, Run 13): the frozen flow's route, routed repair, closure and hold stages take 2 h 06 min of the 2 h 49 min to the frozen layout, and the ECO 1 h 37 min, of which its 13 detailed routes take most; 8 of them are antenna rounds, which repairing antennas ahead of each detailed route might save, but that changes results and was not tried.
