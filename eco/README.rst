@@ -21,7 +21,7 @@ The make fragment ``eco/eco.mk`` holds the targets. Once the top Makefile includ
      - frozen, filled final database, which is only read
    * - ``ECO_BUILD``
      - ``build/crg_eco``
-     - folder for every file the ECO writes
+     - folder of the level: the ECO writes its files in ``run/`` below it, and the hold stage (below) the level's final views
    * - ``ECO_THREADS``
      - 8
      - threads of each OpenROAD session
@@ -33,6 +33,8 @@ The make fragment ``eco/eco.mk`` holds the targets. Once the top Makefile includ
      - flow configuration, which names the kit files, the Liberty of each corner and the constraints
 
 Make hashes ``FROZEN_ODB`` into a content stamp instead of naming it as a prerequisite, so it never rebuilds the frozen database. The ECO runs again when the database, the scripts, the configuration, the constraints or the settings change.
+
+A hold stage follows the ECO (``eco/hold.tcl``). The ECO repairs hold in its rounds with the three corners loaded, where the port budgets of ``clk_fab`` at fast count from another register than the one that sign-off takes, and its electrical steps then buffer nets with no timing check. On run 21 a capacitance buffer of the first electrical step sped up a fabric input, and sign-off read hold at -0.103 ns at fast. The stage reads the ECO's database with the fast corner alone, extracted with the updated rules, repairs hold with buffers as the frozen flow's hold stage does (``flow/hold.tcl``), routes them in with the frozen flow's rerouting procedures (``flow/reroute.tcl``), fills the rows again and writes ``final.odb``, ``final.def``, ``final.gds``, ``final.v``, ``final_pg.v`` and ``changes.csv`` in ``ECO_BUILD``. The change list is the ECO's, with the stage's own added, resized and moved cells merged in, so that it still describes the level against the frozen block. It then times the result at every corner, one corner a session, writes ``eco_hold.rpt`` and fails if the router, the antenna check or the placement check found anything or if any corner misses hold. The stage has its own content stamp, so a change to it does not run the ECO again.
 
 .. list-table::
    :header-rows: 1

@@ -8,6 +8,8 @@ FLOW_CONFIG ?= flow/config.tcl
 OPENROAD ?= openroad
 ECO_PYTHON ?= python3
 ECO_STAMPS := $(ECO_BUILD)/stamps
+# The ECO writes its folder of its own; its hold stage writes the level's final views in ECO_BUILD
+ECO_RUN := $(ECO_BUILD)/run
 
 # Kit files, named by the flow configuration
 ECO_KIT_PATHS := $(shell printf 'source $(FLOW_CONFIG); puts "$$tech_lef [file join $$kit_dir libs.tech librelane openrcx IHP_rcx_patterns.rules]"' | tclsh)
@@ -40,6 +42,10 @@ ECO_STAMP_INPUTS_run := $(FROZEN_ODB) $(ECO_STAMPS)/rules.sha256 eco/eco.tcl eco
 	$(FLOW_CONFIG) flow/stage_report.tcl constraints/crg_func.sdc constraints/crg_flow.sdc
 ECO_STAMP_SETTINGS_run := ECO_THREADS=$(ECO_THREADS) ECO_CHANGE_FRACTION=$(ECO_CHANGE_FRACTION)
 $(ECO_STAMPS)/run.sha256: $(ECO_STAMPS)/rules.sha256
+ECO_STAMP_INPUTS_hold := $(ECO_STAMPS)/run.sha256 eco/hold.tcl eco/corner_slack.tcl eco/stream_gds.py flow/reroute.tcl \
+	flow/extract.tcl flow/stage_report.tcl $(FLOW_CONFIG) constraints/crg_flow.sdc
+ECO_STAMP_SETTINGS_hold := ECO_THREADS=$(ECO_THREADS)
+$(ECO_STAMPS)/hold.sha256: $(ECO_STAMPS)/run.sha256
 
 # Scale the kit's extraction rules for Metal1 to Metal5
 $(ECO_RULES): $(ECO_STAMPS)/rules.sha256
@@ -66,12 +72,24 @@ eco-rules-bad:
 	  KIT_RULES=$(ECO_KIT_RULES) TECH_LEF=$(ECO_TECH_LEF) bash tests/eco_rules/bad_input.sh
 
 # Run the ECO on the frozen database
-$(ECO_BUILD)/final.odb: $(ECO_STAMPS)/run.sha256 $(ECO_RULES)
-	mkdir -p $(ECO_BUILD)/logs
-	FLOW_CONFIG=$(FLOW_CONFIG) FROZEN_ODB=$(FROZEN_ODB) ECO_BUILD=$(ECO_BUILD) ECO_RULES=$(ECO_RULES) \
+$(ECO_RUN)/final.odb: $(ECO_STAMPS)/run.sha256 $(ECO_RULES)
+	mkdir -p $(ECO_RUN)/logs
+	FLOW_CONFIG=$(FLOW_CONFIG) FROZEN_ODB=$(FROZEN_ODB) ECO_BUILD=$(ECO_RUN) ECO_RULES=$(ECO_RULES) \
 	  ECO_CHANGE_FRACTION=$(ECO_CHANGE_FRACTION) THREADS=$(ECO_THREADS) \
-	  $(call RUN_TIME,eco) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(ECO_BUILD)/logs/eco.log \
+	  $(call RUN_TIME,eco) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(ECO_RUN)/logs/eco.log \
 	  eco/eco.tcl
+
+$(ECO_RUN)/changes.csv: $(ECO_RUN)/final.odb
+	test -s $@
+
+# Repair hold once more with one corner loaded, as sign-off times it, and write the level's final views
+# The ECO's rounds judge hold with the three corners loaded and its electrical steps add buffers unchecked
+# (eco/hold.tcl).
+$(ECO_BUILD)/final.odb: $(ECO_STAMPS)/hold.sha256 $(ECO_RUN)/final.odb $(ECO_RUN)/changes.csv $(ECO_RULES)
+	mkdir -p $(ECO_BUILD)/logs
+	FLOW_CONFIG=$(FLOW_CONFIG) ECO_RUN=$(ECO_RUN) ECO_BUILD=$(ECO_BUILD) ECO_RULES=$(ECO_RULES) THREADS=$(ECO_THREADS) \
+	  $(call RUN_TIME,eco hold) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(ECO_BUILD)/logs/eco_hold.log \
+	  eco/hold.tcl
 
 $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/changes.csv: $(ECO_BUILD)/final.odb
 	test -s $@
