@@ -422,7 +422,7 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - ``closure.rst``
    * - run 21: the red filter's vsum and vcarry registers anchored north during global placement
      - ``38076dc``
-     - final; frozen sign-off OPEN (mutants, ``tool:``), every other check passes; ECO sign-off FAIL (hold -0.103 ns at fast), then the ECO's hold stage: hold +0.051 ns at fast by its own timing, sign-off of it running; 81.15 mW product-weighted
+     - final; frozen sign-off OPEN (mutants, ``tool:``), every other check passes; ECO sign-off FAIL (hold -0.103 ns at fast), then the ECO's hold stage: SIGNOFF OPEN crg_eco (mutants, ``tool:``) on its result, hold +0.051 ns at fast; 81.15 mW product-weighted
      - +0.068 placed; -0.374 / -1.749 at global route; -0.698 after the closure rounds; +0.052 (sign-off)
      - +0.052 at fast (sign-off)
      - 0

@@ -17,17 +17,17 @@ crg,timed_endpoints,56565
 crg,wire_length_um,6.75195e+06
 crg_eco,bench_cycles,37146
 crg_eco,bench_line_cycles,672
-crg_eco,cell_area_um2,1.61305e+06
+crg_eco,cell_area_um2,1.6003e+06
 crg_eco,core_area_um2,5.26728e+06
 crg_eco,die_area_um2,5.37015e+06
-crg_eco,excepted_endpoints,15592
+crg_eco,excepted_endpoints,15706
 crg_eco,exceptions,22
-crg_eco,hold_slack_ns,0.036356
+crg_eco,hold_slack_ns,0.050892
 crg_eco,max_delays_ns,48.695
 crg_eco,multicycles,1
 crg_eco,period_ns,8.695
-crg_eco,power_mw,84.368
-crg_eco,setup_slack_ns,0.044918
-crg_eco,synth_cells,70086
-crg_eco,timed_endpoints,55983
-crg_eco,wire_length_um,6.66042e+06
+crg_eco,power_mw,70.3367
+crg_eco,setup_slack_ns,0.05037
+crg_eco,synth_cells,69511
+crg_eco,timed_endpoints,56565
+crg_eco,wire_length_um,6.75665e+06

@@ -8,7 +8,7 @@ The picture is the frozen layout of run 21, the candidate of release 1.2 (`38076
 
 ## Status
 
-**Release 1.2 is in progress.** It repairs three faults of release 1.1's RTL and carries the clock gates and clock-tree sizing of a power recovery whose target was set aside until the repairs were signed off (see Open items). Its candidate is run 21 (`38076dc`; the figures below come from commit `3210b6b`, whose flow files equal `38076dc`'s). Its frozen block gives **SIGNOFF OPEN crg**: 28 checks pass, and the only open row is the mutant draw, a `tool:` row in `signoff/pending` (below), so this is the best verdict that any layout of release 1.2 can have while that row stands. Its kit-update ECO level is **not signed off yet**: the ECO on run 21 ended with hold missed by 0.103 ns at fast (and 0.032 ns at typical) on two fabric input paths, and its sign-off failed `slack` on them. A hold stage after the ECO (`c2204b0`, `eco/hold.tcl`) now repairs hold with one corner loaded, as sign-off times it; on run 21 its own timing reads hold +0.051 ns at fast and setup +0.050 ns at slow, and the ECO level's sign-off of that result had not ended when this was written (`runs/kit_update_eco.rst`, ECO on run 21).
+**Release 1.2 is in progress.** It repairs three faults of release 1.1's RTL and carries the clock gates and clock-tree sizing of a power recovery whose target was set aside until the repairs were signed off (see Open items). Its candidate is run 21 (`38076dc`; the figures below come from commit `3210b6b`, whose flow files equal `38076dc`'s). Its frozen block gives **SIGNOFF OPEN crg**: 28 checks pass, and the only open row is the mutant draw, a `tool:` row in `signoff/pending` (below), so this is the best verdict that any layout of release 1.2 can have while that row stands. Its kit-update ECO level, the ECO on run 21 followed by the ECO's new hold stage (`c2204b0`, `eco/hold.tcl`), gives **SIGNOFF OPEN crg_eco** with the same single open row (29 checks pass): setup +0.050 ns at slow, hold +0.051 ns at fast. The ECO alone had missed hold by 0.103 ns at fast on two fabric input paths, which the hold stage repaired with the fast corner loaded alone, as sign-off times it (`runs/kit_update_eco.rst`, ECO on run 21). Both levels of release 1.2 therefore stand at the best verdict that the open `tool:` row allows, with every project check passing.
 
 The repairs (`84e78b5`, `doc/plan.rst`, Changes after freeze) are these. A pixel reset no longer clears the GRID_LO staging register, so a grid point is always stored whole. SHARPEN's GAIN and LIMIT travel with the pixel from the stage that takes T, so every pixel is computed with one SHARPEN value. FRAME_LINES and PARITY are taken where the frame start is transferred at the port and travel with it in the input buffer, and STATUS[8] changes there. Each repair has a bench test that fails on release 1.1's RTL and passes now (`grid_reset`, `sharpen_write`, `frame_settings`, run inside the `reset_pix`, `regs` and `parity` entries, `tb/README.rst`). `doc/interface.rst` gives the bounds that it left open (transfer time, the pixels that still use an old setting, the gap between lines, the pixel reset's need for a running `clk_pix`). Sign-off's bench, coverage and mutant checks on the repaired RTL give the same results as before the repairs (`runs/mutants.rst`, Release 1.2). The repairs went into a new layout, not into an ECO of release 1.1's, so no functional ECO script or metal patch exists for them; the kit-update ECO (`eco/`) runs on the new frozen block as on the old.
 
@@ -19,7 +19,7 @@ Run 17, the first layout of the repaired RTL, missed setup by 0.908 ns in the re
 | Sign-off | **SIGNOFF OPEN crg** (28 passed; open: mutants, `tool:`): setup +0.052 ns at slow, hold +0.052 ns at fast, DRC (with the kit's extra rule sets; density not checked), LVS, antenna, IR, electrical, clocks and every other check pass; workload power 68.70 mW (release 1.1: 82.62 mW) | `signoff run signoff/crg.toml -j 7 --record` inside `make signoff`, figures in `runs/signoff.csv` |
 | Project checks | pass: clock report (0 of 17,626 clk_pix tree pins over 150 ps, worst 0.132 ns at slow; SRAM lead 1.134 to 1.256 ns at slow), hold buffers 2.68% of cell area, no TopMetal2, floorplan and pins (57.7% utilization, 502 of 502 pins on their edges, 164 of 164 fabric pairs level), scan shift through all 10 chains, four-state reset, latency 12 cycles | `flow/signoff_level.sh frozen` inside `make signoff` |
 | Mutants | 25 of 30 caught (83.3%, at least 85%), every control mutant caught; mutant 20 is equivalent, which sign-off's proof does not decide in its 20 s limit and `tests/mutant_proof` proves | sign-off `mutants`, `runs/mutants.rst` |
-| Kit-update ECO on run 21 | the ECO alone **failed sign-off `slack`** (hold -0.103 ns at fast, -0.032 ns at typical, `fab_in_ctl[0]` into the first fabric stage; 2 endpoints): a capacitance buffer of the ECO's first electrical step sped the path up, and the ECO repairs hold only in its rounds, with all three corners loaded. The hold stage added 14 buffers (603 changes in all, 0.64%, at most 10%): hold +0.051 ns at fast, +0.126 ns at typical, setup +0.050 ns at slow by its own timing, one corner a session. Sign-off of the result: not ended when this was written | `runs/kit_update_eco.rst`, ECO on run 21 and The hold stage of the ECO |
+| Kit-update ECO on run 21 | the ECO alone **failed sign-off `slack`** (hold -0.103 ns at fast, -0.032 ns at typical, `fab_in_ctl[0]` into the first fabric stage; 2 endpoints): a capacitance buffer of the ECO's first electrical step sped the path up, and the ECO repairs hold only in its rounds, with all three corners loaded. The hold stage added 14 buffers (603 changes in all, 0.64%, at most 10%): hold +0.051 ns at fast, +0.126 ns at typical, setup +0.050 ns at slow by its own timing, one corner a session. Sign-off of the result: **SIGNOFF OPEN crg_eco** (29 passed; open: mutants, `tool:`), setup +0.050 ns at slow, hold +0.051 ns at fast, DRC with the kit's extra rule sets passes; the level's project checks pass (ECO checks with 766 listed changes agreeing with both databases, clock report with 0 pins over 150 ps and the worst at 0.143 ns at slow, SRAM lead 1.167 to 1.288 ns, hold buffers 2.69%, TopMetal2, floorplan and pins, scan shift through 10 chains) | `runs/kit_update_eco.rst`, ECO on run 21 and The hold stage of the ECO |
 | Release run | not made: release 1.2 has no release run from a clean checkout yet | - |
 
 Until release 1.2 has its release run, release 1.1 is the release, and you build it from a checkout of `24b2cd8`. `doc/integration.rst` describes release 1.1's layout.
@@ -61,7 +61,7 @@ Until release 1.2 has its release run, release 1.1 is the release, and you build
 | Power, workload | - | 82.62 mW | 84.37 mW | sign-off `power` |
 | Power, product-weighted over the workload's phases | - | 93.52 mW | 95.47 mW | sign-off `power` once per phase window on run 13's final databases (`runs/power.rst`) |
 
-The figures of this table come from run 13, the release run of release 1.1 (`runs/closure.rst`, Run 13, and `runs/kit_update_eco.rst`, ECO on run 13), which compared both levels with the candidate's record (run 12, ECO level at `d176520`) and found them equal. `runs/signoff.csv` now holds run 21's frozen figures in its `crg` rows, written by its recorded sign-off; its `crg_eco` rows are still run 12's, since run 21's ECO failed sign-off. With `--release`, sign-off leaves the kit's extra DRC rules out on a block of over 10,000 cells; run 12's recorded runs ran them, on layouts whose every sign-off figure equals run 13's, and passed. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 21 and `runs/kit_update_eco.rst` the ECO runs.
+The figures of this table come from run 13, the release run of release 1.1 (`runs/closure.rst`, Run 13, and `runs/kit_update_eco.rst`, ECO on run 13), which compared both levels with the candidate's record (run 12, ECO level at `d176520`) and found them equal. `runs/signoff.csv` now holds run 21's frozen figures in its `crg` rows, written by its recorded sign-off; its `crg_eco` rows those of run 21's ECO with its hold stage, written by that level's recorded sign-off. With `--release`, sign-off leaves the kit's extra DRC rules out on a block of over 10,000 cells; run 12's recorded runs ran them, on layouts whose every sign-off figure equals run 13's, and passed. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 21 and `runs/kit_update_eco.rst` the ECO runs.
 
 ## Tools
 
@@ -114,7 +114,7 @@ Each make command that you start adds a line with its date, commit and thread se
 ## Open items
 
 * tool: sign-off's power analysis gives the nine line-buffer banks 6.58 mW over the workload's windows (5.19 mW in one run over the whole workload), while their accesses counted by kind, times the macro Liberty's `A_CLK` energy for each kind, give 14.96 mW. The analysis takes the state of `A_MEN`, `A_WEN` and `A_REN` at a clock edge from each pin's duty as if they were independent, so it sees about a third of the reads. `runs/power.rst` gives both figures phase by phase, and savings in the banks are judged on the counts.
-* The kit-update ECO on run 21 missed hold (see Status): its electrical steps buffer nets without a timing check, and its rounds judge hold with three corners loaded, where the fabric input budgets at fast differ from sign-off's. The hold stage (`eco/hold.tcl`) mends it after the fact with the fast corner loaded alone; the ECO's own rounds still judge hold with three corners loaded. The ECO level is not signed off until its sign-off of the stage's result passes.
+* The kit-update ECO on run 21 missed hold (see Status): its electrical steps buffer nets without a timing check, and its rounds judge hold with three corners loaded, where the fabric input budgets at fast differ from sign-off's. The hold stage (`eco/hold.tcl`) mends it after the fact with the fast corner loaded alone; the ECO's own rounds still judge hold with three corners loaded. Its sign-off of the stage's result gives SIGNOFF OPEN with only the `tool:` mutant row open.
 * Release 1.2 has no release run. Its candidate, run 21, gives SIGNOFF OPEN on the frozen block with only the `tool:` mutant row open (see Status); a release run from a clean checkout, which compares both levels with `runs/signoff.csv`, has not been made.
 * The product-weighted power target of release 1.2 (79.49 mW frozen, 81.15 mW after the ECO, 15% below release 1.1) was set aside until the repairs were signed off, and stands unmet in `signoff/pending` (row `product_weighted_power`). Best routed figure: run 15's frozen block, 80.46 mW (-13.97%); run 21, the candidate with the repairs, gives 81.15 mW (-13.23%, `runs/power.rst`, Run 21); the ECO level has no routed figure. What limits it (`runs/power.rst`, Third form): the full phase, weighted 0.75, fell only from 105.75 to 96.94 mW, because the gated filter pipelines and tap registers load in 94% of its cycles and their gated subtrees cost as much clock power as the free-running tree; the tree buffers of the full phase are 15.36 mW routed. The attempts were the clock gates with buf_8 trees (run 14's first start, clock-stage estimate -12.4%), the same with the control clock's tree at buf_16 and sized leaves (run 14's third start, estimate -13.6%), run 15 (routed, -13.97%) and run 17 (the gates split by side and spread, about 1.35 mW less by the clock-root trace, but setup missed). Runs 18 and later give the filter pipeline and tap gates compact copies again, as run 15 did, for timing.
 * Sign-off's `rtl` check failed on run 15's netlist (572 registers and 6 SRAM write enables behind the new clock gates, whose enables read registers that synthesis merged across the three colours; `runs/closure.rst`, Run 15). Commit `01c582e` keeps those registers apart, and run 17's frozen sign-off passed `rtl` (7 of 7).
