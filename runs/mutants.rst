@@ -283,3 +283,11 @@ The ``tool:`` row was tried twice more with signoff 1.6d on the same RTL (no fil
    signoff run signoff/crg.toml --only lock,design,mutants -j 1 --out build/signoff-mutants
 
 (SIGNOFF PARTIAL for the three checks run, mutants open after 2,553 s), and once inside the frozen sign-off of run 21 (``signoff run signoff/crg.toml -j 7 --record``, mutants open after 3,096 s). Both gave the same draw and verdicts: 25 of 30 caught with 2 others proved equivalent, and survivors 7, 13, 20, 23 and 27. In both, mutant 20's proof ran under ``prlimit --cpu=20`` (``proofs/proof20.log.cmd``) and left an empty log, so the ``tool:`` row stands.
+
+The row was tried again on a replaced machine (15 cores of an AMD EPYC), with signoff 1.6d on commit ``d399f2d`` (no file under ``rtl/`` or ``tb/`` changed since ``056e5db``), after sign-off's closing notes again asked for every ``tool:`` row to be tried:
+
+.. code-block:: sh
+
+   signoff run signoff/crg.toml --only lock,design,mutants --out build/signoff-mut -j 4
+
+It gave SIGNOFF PARTIAL for the three checks run, mutants open after 403 s, with the same draw and verdicts: 25 of 30 caught with 2 others proved equivalent, and survivors 7, 13, 20, 23 and 27. Mutant 20's proof again ran under ``prlimit --cpu=20`` (``proofs/proof20.log.cmd``) and left an empty log, so the ``tool:`` row stands.

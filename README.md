@@ -122,7 +122,7 @@ Each make command that you start adds a line with its date, commit and thread se
 * Run 16's routed repair left clk_pix at -4.820 ns and clk_ctl at -15.752 ns; run 17, with the same clock stage, ended its routed repair at -0.641 ns, so the cause of run 16's miss is not traced. The repair now stops before its reroute on a miss of that size and prints the worst paths (`flow/repair.tcl`).
 * Since run 17 the runs have been on a machine with 15 cores of a 2.0 GHz Xeon. There each full detailed route takes many iterations from over 30,000 violations at the first (run 17: 33,712; run 21: 32,216, 17 iterations), and the route, routed repair and closure took 36, 74 and 63 minutes on run 21 against 19, 23 and 37 on run 15. Run 21 took 4 h 8 min from placement to the frozen layout, its frozen sign-off with `--record` 2 h 28 min (the longest of the kit's extra DRC rule sets ran for 2 h 0 min of it) and its ECO 4 h 5 min (14,713 s at 8 threads, against 5,831 s for release 1.1's), so a release run of release 1.2 (synthesis to both levels' verdicts) would not fit in six hours on this machine; release 1.1's took 4 h 45 min on the earlier one. Whether the machine alone explains the longer stages has not been measured.
 * The stage estimate (`power/stage.sh`) builds a Verilator model of the whole netlist; beside a candidate at two jobs it had built 76 of 246 objects after 50 minutes, so run 15's clock stage has no estimate.
-* tool: `crg*:mutants` is pending (`signoff/pending`). The clock gates of release 1.2 redraw the mutants, and the check catches 25 of 30 against 26. The new survivor, the lost reset of the blue tap registers, changes no output, but sign-off's equivalence proof stops at its CPU limit on this block; `tests/mutant_proof/run.sh` stands in and proves it equivalent at every output, unbounded (`runs/mutants.rst`, Release 1.2). While the row is open no run of release 1.2 can give SIGNOFF PASS.
+* tool: `crg*:mutants` is pending (`signoff/pending`). The clock gates of release 1.2 redraw the mutants, and the check catches 25 of 30 against 26. The new survivor, the lost reset of the blue tap registers, changes no output, but sign-off's equivalence proof stops at its CPU limit on this block; `tests/mutant_proof/run.sh` stands in and proves it equivalent at every output, unbounded (`runs/mutants.rst`, Release 1.2). The row was last tried on `d399f2d` with signoff 1.6d, with the same draw and verdicts. While the row is open no run of release 1.2 can give SIGNOFF PASS.
 * The release run's time, 4 h 45 min, is inside six hours with 1 h 15 min to spare. Where it goes (`runs/closure.rst`, Run 13): the frozen flow's route, routed repair, closure and hold stages take 2 h 06 min of the 2 h 49 min to the frozen layout, and the ECO 1 h 37 min, of which its 13 detailed routes take most; 8 of them are antenna rounds, which repairing antennas ahead of each detailed route might save, but that changes results and was not tried.
 * The frozen flow's global routes now name one congestion report held in a session variable, as the ECO's do; on release 1.1's clocked database the route gives byte-identical guides either way (`runs/route_report.rst`).
 * The ECO did not repeat exactly between runs 8 and 9 at a pinned thread count; the ECOs of runs 12 and 13 at the ECO script of `d176520` gave equal change lists. The evidence and what was pinned are in `runs/kit_update_eco.rst`.
