@@ -429,3 +429,12 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% derates unless a column s
      - 0 (sign-off)
      - 1,595,843
      - ``closure.rst``, ``kit_update_eco.rst``, ``power.rst``
+   * - run 22: run 21 repeated from an empty build folder on a replaced machine (AMD EPYC)
+     - ``d399f2d``
+     - final; both levels' sign-off and project checks as run 21's, with the same figures at every stage; 1 h 54 min from placement to the frozen layout (run 21: 4 h 8 min)
+     - +0.068 placed; -0.374 / -1.749 at global route; -0.698 after the closure rounds; +0.052 (sign-off)
+     - +0.052 at fast (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 1,595,843
+     - ``closure.rst``, ``kit_update_eco.rst``, ``run22_record.rst``

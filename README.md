@@ -8,7 +8,7 @@ The picture is the frozen layout of run 21, the candidate of release 1.2 (`38076
 
 ## Status
 
-**Release 1.2 is in progress.** It repairs three faults of release 1.1's RTL and carries the clock gates and clock-tree sizing of a power recovery whose target was set aside until the repairs were signed off (see Open items). Its candidate is run 21 (`38076dc`; the figures below come from commit `3210b6b`, whose flow files equal `38076dc`'s). Its frozen block gives **SIGNOFF OPEN crg**: 28 checks pass, and the only open row is the mutant draw, a `tool:` row in `signoff/pending` (below), so this is the best verdict that any layout of release 1.2 can have while that row stands. Its kit-update ECO level, the ECO on run 21 followed by the ECO's new hold stage (`c2204b0`, `eco/hold.tcl`), gives **SIGNOFF OPEN crg_eco** with the same single open row (29 checks pass): setup +0.050 ns at slow, hold +0.051 ns at fast. The ECO alone had missed hold by 0.103 ns at fast on two fabric input paths, which the hold stage repaired with the fast corner loaded alone, as sign-off times it (`runs/kit_update_eco.rst`, ECO on run 21). Both levels of release 1.2 therefore stand at the best verdict that the open `tool:` row allows, with every project check passing.
+**Release 1.2 is in progress.** It repairs three faults of release 1.1's RTL and carries the clock gates and clock-tree sizing of a power recovery whose target was set aside until the repairs were signed off (see Open items). Its candidate is run 21 (`38076dc`; the figures below come from commit `3210b6b`, whose flow files equal `38076dc`'s). Its frozen block gives **SIGNOFF OPEN crg**: 28 checks pass, and the only open row is the mutant draw, a `tool:` row in `signoff/pending` (below), so this is the best verdict that any layout of release 1.2 can have while that row stands. Its kit-update ECO level, the ECO on run 21 followed by the ECO's new hold stage (`c2204b0`, `eco/hold.tcl`), gives **SIGNOFF OPEN crg_eco** with the same single open row (29 checks pass): setup +0.050 ns at slow, hold +0.051 ns at fast. The ECO alone had missed hold by 0.103 ns at fast on two fabric input paths, which the hold stage repaired with the fast corner loaded alone, as sign-off times it (`runs/kit_update_eco.rst`, ECO on run 21). Both levels of release 1.2 therefore stand at the best verdict that the open `tool:` row allows, with every project check passing. Run 22 built run 21 again from an empty build folder on a replaced machine (`d399f2d`, `make` then `make signoff`) and gave the same figures at every stage, the same verdicts on both levels and an unchanged `runs/signoff.csv` (`runs/closure.rst`, Run 22).
 
 The repairs (`84e78b5`, `doc/plan.rst`, Changes after freeze) are these. A pixel reset no longer clears the GRID_LO staging register, so a grid point is always stored whole. SHARPEN's GAIN and LIMIT travel with the pixel from the stage that takes T, so every pixel is computed with one SHARPEN value. FRAME_LINES and PARITY are taken where the frame start is transferred at the port and travel with it in the input buffer, and STATUS[8] changes there. Each repair has a bench test that fails on release 1.1's RTL and passes now (`grid_reset`, `sharpen_write`, `frame_settings`, run inside the `reset_pix`, `regs` and `parity` entries, `tb/README.rst`). `doc/interface.rst` gives the bounds that it left open (transfer time, the pixels that still use an old setting, the gap between lines, the pixel reset's need for a running `clk_pix`). Sign-off's bench, coverage and mutant checks on the repaired RTL give the same results as before the repairs (`runs/mutants.rst`, Release 1.2). The repairs went into a new layout, not into an ECO of release 1.1's, so no functional ECO script or metal patch exists for them; the kit-update ECO (`eco/`) runs on the new frozen block as on the old.
 
@@ -61,7 +61,7 @@ Until release 1.2 has its release run, release 1.1 is the release, and you build
 | Power, workload | - | 82.62 mW | 84.37 mW | sign-off `power` |
 | Power, product-weighted over the workload's phases | - | 93.52 mW | 95.47 mW | sign-off `power` once per phase window on run 13's final databases (`runs/power.rst`) |
 
-The figures of this table come from run 13, the release run of release 1.1 (`runs/closure.rst`, Run 13, and `runs/kit_update_eco.rst`, ECO on run 13), which compared both levels with the candidate's record (run 12, ECO level at `d176520`) and found them equal. `runs/signoff.csv` now holds run 21's frozen figures in its `crg` rows, written by its recorded sign-off; its `crg_eco` rows those of run 21's ECO with its hold stage, written by that level's recorded sign-off. With `--release`, sign-off leaves the kit's extra DRC rules out on a block of over 10,000 cells; run 12's recorded runs ran them, on layouts whose every sign-off figure equals run 13's, and passed. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 21 and `runs/kit_update_eco.rst` the ECO runs.
+The figures of this table come from run 13, the release run of release 1.1 (`runs/closure.rst`, Run 13, and `runs/kit_update_eco.rst`, ECO on run 13), which compared both levels with the candidate's record (run 12, ECO level at `d176520`) and found them equal. `runs/signoff.csv` now holds run 21's frozen figures in its `crg` rows, written by its recorded sign-off; its `crg_eco` rows those of run 21's ECO with its hold stage, written by that level's recorded sign-off. With `--release`, sign-off leaves the kit's extra DRC rules out on a block of over 10,000 cells; run 12's recorded runs ran them, on layouts whose every sign-off figure equals run 13's, and passed. `runs/runs.rst` lists every run, `runs/closure.rst` records runs 4 to 22 and `runs/kit_update_eco.rst` the ECO runs.
 
 ## Tools
 
@@ -120,7 +120,7 @@ Each make command that you start adds a line with its date, commit and thread se
 * Sign-off's `rtl` check failed on run 15's netlist (572 registers and 6 SRAM write enables behind the new clock gates, whose enables read registers that synthesis merged across the three colours; `runs/closure.rst`, Run 15). Commit `01c582e` keeps those registers apart, and run 17's frozen sign-off passed `rtl` (7 of 7).
 * The electrical stage of `1cebb05` buffers the drivers that sizing leaves over the slew limit (run 15's one net at 2.742 ns); run 17's frozen sign-off passed `electrical` with it.
 * Run 16's routed repair left clk_pix at -4.820 ns and clk_ctl at -15.752 ns; run 17, with the same clock stage, ended its routed repair at -0.641 ns, so the cause of run 16's miss is not traced. The repair now stops before its reroute on a miss of that size and prints the worst paths (`flow/repair.tcl`).
-* Since run 17 the runs have been on a machine with 15 cores of a 2.0 GHz Xeon. There each full detailed route takes many iterations from over 30,000 violations at the first (run 17: 33,712; run 21: 32,216, 17 iterations), and the route, routed repair and closure took 36, 74 and 63 minutes on run 21 against 19, 23 and 37 on run 15. Run 21 took 4 h 8 min from placement to the frozen layout, its frozen sign-off with `--record` 2 h 28 min (the longest of the kit's extra DRC rule sets ran for 2 h 0 min of it) and its ECO 4 h 5 min (14,713 s at 8 threads, against 5,831 s for release 1.1's), so a release run of release 1.2 (synthesis to both levels' verdicts) would not fit in six hours on this machine; release 1.1's took 4 h 45 min on the earlier one. Whether the machine alone explains the longer stages has not been measured.
+* Runs 17 to 21 ran on a machine with 15 cores of a 2.0 GHz Xeon, where run 21 took 4 h 8 min from placement to the frozen layout, its frozen sign-off with `--record` 2 h 28 min and its ECO 4 h 5 min. Run 22 repeated run 21 from an empty build folder on a machine with 15 cores of an AMD EPYC and gave the same figures at every stage, in 1 h 54 min from placement to the frozen layout, 1 h 6 min for the frozen sign-off and 1 h 40 min for the ECO (`runs/closure.rst`, Run 22; `runs/run22_record.rst`): the machine explains the longer stages. No release run of release 1.2 has been timed; from run 22's stages one would take about 4 h 15 min on such a machine, but it cannot pass while the `tool:` mutant row is open.
 * The stage estimate (`power/stage.sh`) builds a Verilator model of the whole netlist; beside a candidate at two jobs it had built 76 of 246 objects after 50 minutes, so run 15's clock stage has no estimate.
 * tool: `crg*:mutants` is pending (`signoff/pending`). The clock gates of release 1.2 redraw the mutants, and the check catches 25 of 30 against 26. The new survivor, the lost reset of the blue tap registers, changes no output, but sign-off's equivalence proof stops at its CPU limit on this block; `tests/mutant_proof/run.sh` stands in and proves it equivalent at every output, unbounded (`runs/mutants.rst`, Release 1.2). The row was last tried on `d399f2d` with signoff 1.6d, with the same draw and verdicts. While the row is open no run of release 1.2 can give SIGNOFF PASS.
 * The release run's time, 4 h 45 min, is inside six hours with 1 h 15 min to spare. Where it goes (`runs/closure.rst`, Run 13): the frozen flow's route, routed repair, closure and hold stages take 2 h 06 min of the 2 h 49 min to the frozen layout, and the ECO 1 h 37 min, of which its 13 detailed routes take most; 8 of them are antenna rounds, which repairing antennas ahead of each detailed route might save, but that changes results and was not tried.
